@@ -90,9 +90,11 @@ subband writes the shifted product into G without reading it. Every later elemen
 32-bit component saturates at −2^31 and 2^31 − 1. A saturation sets the subband's overflow flag,
 which the report carries, and the sticky OVERFLOW event.
 
-The shift of 7 lets 16 elements of full-scale samples (each product at most 2^33 before the shift)
-accumulate without saturation. Fourteen is the most the block takes, so saturation needs samples
-beyond full scale, which two's complement allows only at −32768.
+The shift of 7 lets 16 elements of full-scale samples (each product at most 2^33 before the shift,
+reached only with samples at −32768) accumulate without saturation. Fourteen is the most the block
+takes, so every component stays within 14·2^26 and G never saturates in operation, even with every
+sample at −32768. The saturation and the overflow flag are a guard, and the flag reads 0 for every
+legal subband. D is then below 2^30, so gsh is at most 15.
 
 Only entries with a ≤ b are formed. G is Hermitian, and the search takes G[b][a] as conj(G[a][b]).
 
@@ -277,7 +279,8 @@ With the winner's s and u:
 - Minv[i][k] = sat22(−v_i), Minv[k][i] its conjugate, Minv[k][k] = y
 - Cν = Cν + L(s)
 
-sat22 saturates at −2^21 and 2^21 − 1. The hypothesis ends when it has ν columns.
+sat22 saturates at −2^21 and 2^21 − 1. A mirrored entry's negated imaginary part is saturated to
+2^21 − 1, as for x. The hypothesis ends when it has ν columns.
 
 Capacity
 ~~~~~~~~
