@@ -1,0 +1,42 @@
+{
+  "top": "lacquer_pmi",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/ram_256x64.sv",
+    "rtl/ram_128x64.sv",
+    "rtl/gram_accumulator.sv",
+    "rtl/gram_banks.sv",
+    "rtl/beam_lane.sv",
+    "rtl/cophase_selector.sv",
+    "rtl/beam_scorer.sv",
+    "rtl/layer_update.sv",
+    "rtl/rank_report.sv",
+    "rtl/sequencer.sv",
+    "rtl/apb_regs.sv",
+    "rtl/lacquer_pmi.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.1111, "target_ns": 1.1111},
+    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "lacquer_pmi_tb",
+    "files": ["tb/lacquer_pmi_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pmi_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
