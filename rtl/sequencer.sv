@@ -75,6 +75,7 @@ module sequencer (
   endfunction
 
   logic        crossing_rst_n;
+  logic        enable_delayed;
 
   logic        commit_capture;
   logic [15:0] cfg_fields;
@@ -213,13 +214,15 @@ module sequencer (
   // Unit activity
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      acc_enable   <= 1'b0;
-      scorer_busy  <= 1'b0;
+      enable_delayed <= 1'b0;
+      acc_enable     <= 1'b0;
+      scorer_busy    <= 1'b0;
       release_seen <= 1'b0;
       table_seen   <= 1'b0;
       layer_busy   <= 1'b0;
     end else begin
-      acc_enable <= enable_sync;
+      enable_delayed <= enable_sync;
+      acc_enable     <= enable_delayed;
 
       if (start_ready) begin
         release_seen <= 1'b0;
@@ -248,9 +251,10 @@ module sequencer (
   end
 
   // Root clock gate enables
-  // The accumulator sees ENABLE one cycle after its clock is woken. Each gate stays open three
-  // cycles after its unit is done, so pulse outputs fall and state machines settle before it closes.
-  assign unit_active[UNIT_ACC]    = enable_sync | acc_enable | acc_busy;
+  // The accumulator sees ENABLE two cycles after enable_sync, so its clock runs a cycle before.
+  // Each gate stays open three cycles after its unit is done, so pulse outputs fall and state
+  // machines settle before it closes.
+  assign unit_active[UNIT_ACC]    = enable_sync | enable_delayed | acc_enable | acc_busy;
   assign unit_active[UNIT_BANKS]  = unit_active[UNIT_ACC] | unit_active[UNIT_SCORER];
   assign unit_active[UNIT_SCORER] = start_ready | scorer_busy;
   assign unit_active[UNIT_LAYER]  = start_ready | layer_busy;
