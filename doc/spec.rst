@@ -259,9 +259,13 @@ Scoring
 With k columns chosen, a candidate j that is valid (see Codeword masks) and not chosen gets
 
 - b_i = x(c_i, j) for i < k
-- u_i = sat20( (Σ_l Minv[i][l]·b_l) >>> 20 ), complex, sum exact, shift per component
-- q = (Σ_i Re(conj(b_i)·u_i)) >>> 6, sum exact
+- u_i = sat20( (Σ_l Minv[i][l]·b_l) >>> 14 ), complex, sum exact, shift per component
+- q = (Σ_i Re(conj(b_i)·u_i)) >>> 12, sum exact
 - s = clamp(64 + x(j,j).re − q, 64, 2^19 − 1)
+
+u has 12 fraction bits. The norm of (I + x)^−1·x^½ is at most 1/2, so |u| stays below 46 and fits
+20 bits. The fraction bits matter because q can nearly cancel x(j,j): with 6 of them, a candidate
+that leaks into a strong layer loses up to half a bit of capacity per layer at high ρ.
 
 s is the Schur complement of the bordered matrix I + x, so det grows by s when j is folded in. Valid
 candidates are scored in increasing j. The winner is the largest s, the smallest j among equal
@@ -273,8 +277,8 @@ Fold
 With the winner's s and u:
 
 - y = floor(2^26 / s)
-- v_i = sat22( (y·u_i) >>> 6 )
-- Minv[i][l] = sat22( Minv[i][l] + ((v_i·conj(u_l)) >>> 6) ) for i ≤ l < k, mirrored as the conjugate,
+- v_i = sat22( (y·u_i) >>> 12 )
+- Minv[i][l] = sat22( Minv[i][l] + ((v_i·conj(u_l)) >>> 12) ) for i ≤ l < k, mirrored as the conjugate,
   with the imaginary part of the diagonal set to 0
 - Minv[i][k] = sat22(−v_i), Minv[k][i] its conjugate, Minv[k][k] = y
 - Cν = Cν + L(s)

@@ -616,8 +616,8 @@ def run_hypothesis(config, rho, gsh, winner, table, rank):
                 total = ZERO
                 for l in range(k):
                     total = cadd(total, cmul(minv[i][l], b[l]))
-                u.append(csat(cshift(total, 20), 20))
-            q = sum(bi.re * ui.re + bi.im * ui.im for bi, ui in zip(b, u)) >> 6
+                u.append(csat(cshift(total, 14), 20))
+            q = sum(bi.re * ui.re + bi.im * ui.im for bi, ui in zip(b, u)) >> 12
             s = clamp(64 + x(j, j).re - q, 64, MAX20)
             scores[j] = s
             if best is None or s > best[1]:
@@ -626,11 +626,11 @@ def run_hypothesis(config, rho, gsh, winner, table, rank):
         # fold
         j, s, u = best
         y = (1 << 26) // s
-        v = [csat(cshift(Cx(y * ui.re, y * ui.im), 6), 22) for ui in u]
+        v = [csat(cshift(Cx(y * ui.re, y * ui.im), 12), 22) for ui in u]
         grown = [[ZERO] * (k + 1) for _ in range(k + 1)]
         for i in range(k):
             for l in range(i, k):
-                entry = csat(cadd(minv[i][l], cshift(cmul(v[i], cconj(u[l])), 6)), 22)
+                entry = csat(cadd(minv[i][l], cshift(cmul(v[i], cconj(u[l])), 12)), 22)
                 if i == l:
                     entry = Cx(entry.re, 0)
                 grown[i][l] = entry
