@@ -5,6 +5,7 @@ import cmath
 import math
 import random
 import sys
+import tempfile
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -384,16 +385,40 @@ def generate(out_dir, names=None, quiet=False):
     return generated
 
 
+def compare(reference_dir, fresh_dir):
+    """Names of case files that differ between two folders, or exist in only one."""
+    reference = {path.name: path for path in Path(reference_dir).glob("*.hex")}
+    fresh = {path.name: path for path in Path(fresh_dir).glob("*.hex")}
+    differing = []
+    for name in sorted(set(reference) | set(fresh)):
+        if name not in reference or name not in fresh:
+            differing.append(name)
+        elif reference[name].read_bytes() != fresh[name].read_bytes():
+            differing.append(name)
+    return differing
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(CASES_DIR), help="output folder")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare with --out")
     parser.add_argument("cases", nargs="*", help="cases to write (all by default)")
     args = parser.parse_args(argv)
     unknown = set(args.cases) - set(CASES)
     if unknown:
         parser.error(f"unknown case {', '.join(sorted(unknown))}")
-    generate(args.out, args.cases or None)
-    return 0
+    if not args.check:
+        generate(args.out, args.cases or None)
+        return 0
+
+    with tempfile.TemporaryDirectory() as fresh:
+        generate(fresh, quiet=True)
+        differing = compare(args.out, fresh)
+    for name in differing:
+        print(f"stale: {name}")
+    print(f"{len(differing)} stale case files" if differing else "case files up to date")
+    return 1 if differing else 0
 
 
 if __name__ == "__main__":

@@ -748,7 +748,8 @@ class Framed:
     config_word: int
     rho_word: int
     beats: list
-    discarded: bool
+    discarded: bool = False
+    reason: str = ""       # early, missing or incomplete when discarded
 
 
 def frame_stream(segments):
@@ -764,20 +765,22 @@ def frame_stream(segments):
             last = bool(beat >> 128 & 1)
             if current is None:
                 config = Config.from_word(config_word)
-                current = Framed(config_word, rho_word, [], False)
+                current = Framed(config_word, rho_word, [])
                 expected = config.ports * config.s
             current.beats.append(beat)
             index = len(current.beats) - 1
-            if not current.discarded and index < expected - 1 and last:
+            if not current.discarded and last and index < expected - 1:
                 current.discarded = True
-            elif not current.discarded and index == expected - 1 and not last:
+                current.reason = "early"
+            elif not current.discarded and not last and index == expected - 1:
                 current.discarded = True
-                continue
+                current.reason = "missing"
             if last:
                 framed.append(current)
                 current = None
     if current is not None:
         current.discarded = True
+        current.reason = "incomplete"
         framed.append(current)
     return framed
 
