@@ -88,10 +88,6 @@ def random_cophase(config, rng):
     return tuple(rng.randrange(4) for _ in range(config.ng - 1))
 
 
-def grid_column(channel, l, m, n, p):
-    return channel.steering(l, m, n, p)
-
-
 # Stream encoding
 
 def encode_beat(samples, last=False):
@@ -145,7 +141,7 @@ def codeword_channel(config, rng, l, m, n, p, members, gains_db, scatter_db):
     for (offset, s), gain in zip(members, gains_db):
         beam_l = (l + 4 * offset[0]) % (4 * config.n1)
         beam_m = (m + 4 * offset[1]) % (4 * config.n2) if config.n2 == 2 else 0
-        channel.add_path(grid_column(channel, beam_l, beam_m, (n + 2 * s) % 4, p), gain)
+        channel.add_path(channel.steering(beam_l, beam_m, (n + 2 * s) % 4, p), gain)
     channel.add_scatter(scatter_db)
     return channel
 

@@ -125,10 +125,6 @@ class Config:
     def candidates(self):
         return 2 * self.n1 * self.n2
 
-    @property
-    def cophase_count(self):
-        return 4 ** self.ng
-
     # port numbering
     def block(self, a):
         return a // self.block_ports
@@ -173,6 +169,12 @@ def cophase_of_index(config, h):
     n = h % 4
     p = tuple((h >> (2 + 2 * i)) & 3 for i in range(config.ng - 1))
     return n, p
+
+
+def panel_cophases(config):
+    """Every inter-panel co-phase p, in increasing co-phase index."""
+    return [tuple((i >> (2 * g)) & 3 for g in range(config.ng - 1))
+            for i in range(4 ** (config.ng - 1))]
 
 
 def cophase_index(n, p):
@@ -391,8 +393,7 @@ def layer1(config, gn):
     best = None
     for beta in range(config.beam_count):
         forms = block_forms(config, gn, beta)
-        for ph in range(config.cophase_count // 4):
-            n0, p = cophase_of_index(config, ph * 4)
+        for p in panel_cophases(config):
             sums = cophase_sums(config, forms, p)
             for n in range(4):
                 score = column_score(sums, n)

@@ -128,6 +128,37 @@ def test_report_word_layout():
     assert w1 & ~(0x1F | 7 << 8 | 3 << 12 | 0x3F << 16 | 3 << 24 | 0xFFF << 32) == 0
 
 
+def test_layer1_and_table_follow_float_quadratic_forms():
+    for index, (ng, n1, n2) in enumerate(pm.SUPPORTED):
+        rng = random.Random(4000 + index)
+        config = pm.Config(ng=ng, n1=n1, n2=n2, s=1, rank_limit=1)
+        channel = gc.ray_channel(config, rng, paths=3, spread_db=3, scatter_db=-15)
+        result = pm.subband(config.word, 0x001A4000,
+                            gc.subband_beats(channel.elements(3000, -30, config.s)))
+        ports = config.ports
+        normalized = np.array([[complex(*pm.norm_entry(result.normalized, a, b))
+                                for b in range(ports)] for a in range(ports)])
+
+        columns = []
+        for beta in range(config.beam_count):
+            l, m = pm.beam_of_index(config, beta)
+            for h in range(4 ** ng):
+                n, p = pm.cophase_of_index(config, h)
+                columns.append(column_vector(config, l, m, n, p))
+        w = np.array(columns).T
+        scores = np.einsum("ac,ab,bc->c", w.conj(), normalized, w).real
+
+        # per term: the floors of rot and the twiddles rounded to 1/512
+        slack = 1.5 * ports * ports + np.abs(normalized).sum() / 512
+        assert scores.max() - slack <= result.winner.score <= scores.max() + 1
+        assert abs(scores[result.winner.beta * 4 ** ng + result.winner.h] - result.winner.score) <= slack
+
+        candidates = candidate_matrix(result, range(config.candidates))
+        table = candidates.conj().T @ normalized @ candidates
+        for (i, j), value in result.table.items():
+            assert abs(table[i, j] - complex(*value)) <= slack, (config, i, j)
+
+
 # Review case O1: rank by capacity
 
 def test_o1_single_path_reports_rank_1(fresh):
