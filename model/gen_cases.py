@@ -42,9 +42,9 @@ class Channel:
     def random_rx(self):
         return [cmath.exp(2j * math.pi * self.rng.random()) for _ in range(4)]
 
-    def add_path(self, vector, gain_db=0.0, rx=None):
+    def add_path(self, vector, gain_db=0.0):
         """A path that the column `vector` receives in full."""
-        rx = rx or self.random_rx()
+        rx = self.random_rx()
         gain = 10 ** (gain_db / 20) * cmath.exp(2j * math.pi * self.rng.random())
         for i in range(4):
             for a, value in enumerate(vector):
@@ -98,15 +98,17 @@ def encode_beat(samples, last=False):
 
 
 def subband_beats(elements, last_at=None, missing=False):
-    """Beats of one subband with est_last on beat `last_at`, which ends the subband early.
+    """Beats of one subband, with est_last on its final beat.
 
-    By default est_last is on the final beat. With `missing` no beat carries it.
+    A `last_at` before the final beat ends the subband there, and with `missing` no beat
+    carries est_last.
     """
     flat = [port for element in elements for port in element]
     if last_at is None:
         last_at = len(flat) - 1
     flat = flat[:last_at + 1]
-    return [encode_beat(samples, index == last_at and not missing) for index, samples in enumerate(flat)]
+    return [encode_beat(samples, index == last_at and not missing)
+            for index, samples in enumerate(flat)]
 
 
 def rho_word(rho_norm, amplitude, elements):
@@ -119,6 +121,8 @@ def rho_word(rho_norm, amplitude, elements):
     exponent = 0
     while rho * 2 ** (exponent + 1) < 65536:
         exponent += 1
+    if exponent > 63:
+        raise ValueError(f"rho {rho} below the RHO range")
     return pm.Rho(mant=int(rho * 2 ** exponent), exp=exponent).word
 
 
@@ -207,11 +211,13 @@ def case_sizes():
         for _ in range(count):
             channel = ray_channel(config, rng, paths=3, spread_db=3, scatter_db=-20)
             subbands.append(subband_beats(channel.elements(amplitude, -30, s, full_scale)))
+        # sign-clipped samples of three paths carry about a third of full scale in each
         rho_amplitude = FULL_SCALE * math.sqrt(2) / 3 if full_scale else amplitude
         segments.append(segment(config, rho_word(4.0, rho_amplitude, s), subbands))
     return segments
 
 
+# (Ng, N1, N2), S, rank limit, subbands, rho per unit path
 CONFIG_ORDER = (
     ((2, 2, 1), 4, 3, 2, 1.0),
     ((4, 2, 2), 3, 4, 1, 4.0),
