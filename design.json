@@ -28,9 +28,13 @@
   ],
   "bench": {
     "top": "lacquer_pmi_tb",
-    "files": ["tb/lacquer_pmi_tb.sv"],
+    "files": ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_128x64.v", "tb/lacquer_pmi_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=reset_clk", "+test=reset_pclk",
+                 "+test=backpressure", "+test=sizes", "+test=configs", "+test=codebook", "+test=apb",
+                 "+test=framing"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pmi_model.py",
