@@ -284,7 +284,7 @@ module lacquer_pmi_tb;
       end
     end
     clk_cycle <= clk_cycle + 1;
-    rpt_ready <= next_ready();
+    rpt_ready <= #(period_ns / 10.0) next_ready();
   end
 
   always @(negedge rst_n) begin
