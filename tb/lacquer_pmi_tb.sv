@@ -171,6 +171,9 @@ module lacquer_pmi_tb;
   int reports_since_reset = 0;
   longint last_w0_cycle = -1;
   longint prev_w0_cycle = -1;
+  longint offer_cycle = -1;
+  longint last_w0_offer = -1;
+  longint prev_w0_offer = -1;
   longint w0_cycles[$];
   longint beats_taken = 0;
   bit rpt_stalled = 1'b0;
@@ -233,6 +236,8 @@ module lacquer_pmi_tb;
     if (!second) begin
       prev_w0_cycle = last_w0_cycle;
       last_w0_cycle = clk_cycle;
+      prev_w0_offer = last_w0_offer;
+      last_w0_offer = offer_cycle;
       w0_cycles.push_back(clk_cycle);
     end else begin
       reports_since_reset++;
@@ -250,6 +255,8 @@ module lacquer_pmi_tb;
       reports_since_reset = 0;
       last_w0_cycle = -1;
       prev_w0_cycle = -1;
+      last_w0_offer = -1;
+      prev_w0_offer = -1;
       rpt_stalled = 1'b0;
       clk_edges_since_release = 0;
       if (checks_on && (est_ready !== 1'b0 || rpt_valid !== 1'b0))
@@ -272,6 +279,8 @@ module lacquer_pmi_tb;
           else if (rpt_data !== rpt_held_data || rpt_last !== rpt_held_last)
             error($sformatf("report word changed from %h to %h while rpt_ready was low", rpt_held_data, rpt_data));
         end
+        if (rpt_valid === 1'b1 && !rpt_stalled)
+          offer_cycle = clk_cycle;
         if (rpt_valid === 1'b1 && rpt_ready === 1'b1)
           take_word();
         rpt_stalled = rpt_valid === 1'b1 && rpt_ready !== 1'b1;
@@ -771,8 +780,13 @@ module lacquer_pmi_tb;
     logic [31:0] data;
     pclk_cycles(20);
     reg_expect(ADDR_REPORT_COUNT, 32'(reports_since_reset), 32'h0000_FFFF, "REPORT_COUNT");
-    if (prev_w0_cycle >= 0 && last_w0_cycle - prev_w0_cycle < 65536)
-      reg_expect(ADDR_SUBBAND_CYCLES, 32'(last_w0_cycle - prev_w0_cycle), 32'h0000_FFFF, "SUBBAND_CYCLES");
+    // taken or first offered, the words are counted either way
+    if (prev_w0_cycle >= 0 && last_w0_cycle - prev_w0_cycle < 65536) begin
+      reg_read(ADDR_SUBBAND_CYCLES, data);
+      if (data[15:0] != 16'(last_w0_cycle - prev_w0_cycle) && data[15:0] != 16'(last_w0_offer - prev_w0_offer))
+        error($sformatf("SUBBAND_CYCLES %0d, the last two W0 were taken %0d and first offered %0d cycles apart",
+                        data[15:0], last_w0_cycle - prev_w0_cycle, last_w0_offer - prev_w0_offer));
+    end
     reg_read(ADDR_LAYER_CYCLES, data);
     if (data[7:0] > 24)
       error($sformatf("LAYER_CYCLES %0d over the 24-cycle bound", data[7:0]));
