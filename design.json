@@ -11,6 +11,11 @@
     "rtl/beam_lane.sv",
     "rtl/cophase_selector.sv",
     "rtl/beam_scorer.sv",
+    "rtl/codeword_offset.sv",
+    "rtl/codeword_mask.sv",
+    "rtl/reciprocal.sv",
+    "rtl/table_scaler.sv",
+    "rtl/layer_mac_lane.sv",
     "rtl/layer_update.sv",
     "rtl/rank_report.sv",
     "rtl/sequencer.sv",
