@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan of Lacquer-PMI was reviewed before design work, from the requirements and the plan alone,
+by working concrete cases through it. A second reading of the plan against the requirements found
+five more cases (R1 to R5 below). Every case held for the plan as written, so each led to a change.
+The table gives the failing case, its severity, the fix and the test or run that covers it. Bench
+runs are named as in design.json, model tests as in model/test_model.py, and flow runs by their
+record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - One path on beam (1,2), scatter at −23 dB, ρ = 0.5. One determinant at one scale gives
+       6.03, 6.05, 6.07 and 6.07 bit for ranks 1 to 4, so rank 4 is always reported.
+     - serious
+     - A determinant, inverse and capacity for each rank hypothesis at its own scale ρ/ν.
+     - model test_o1_rank_one; bench test=codebook (case rank1)
+   * - O2
+     - Scoring layer 2 from a fresh pass over G needs 256 reads before any score, against 24
+       cycles.
+     - serious
+     - Candidate table of at most 16 columns after layer 1, in the layer banks; layers 2 to 4
+       score from it.
+     - bench FIGURE layer_update_cycles; assertion in layer_update
+   * - O3
+     - With rpt_ready only registered, word W0 taken in cycle t is offered again in t+1, and the
+       report ends twice.
+     - serious
+     - rpt_ready drives the load enable of the output and skid registers.
+     - bench test=backpressure
+   * - O4
+     - At S = 8, P = 32 the last element's column 31 retires about 37 cycles after the last
+       beat, and at S = 4 the accumulation ends before the search, so a swap on the last beat
+       loses data or hands a set over mid-search.
+     - serious
+     - Swap only when the last write has retired and the search has released its set. Element 0
+       writes without reading.
+     - bench test=sizes, test=workload
+   * - O5
+     - Layer 1 at beam (1,2) and layer 2 at (5,2) form a valid rank-2 codeword, yet no rank-3
+       codeword with i1,1 = 1 holds both.
+     - serious
+     - Candidates from the beam group by the i1,3 tables, and i1, i2 rebuilt from the chosen
+       columns.
+     - model test_o5_rebuild, test_reports_rebuild_columns; bench test=codebook
+   * - L1
+     - Full-scale samples give 2^36 on the diagonal after 8 elements, which wraps a 32-bit field
+       and makes G indefinite.
+     - serious
+     - Each product is shifted right by 7 before accumulation, the sums saturate, and a flag is
+       reported.
+     - model test_l1_full_scale; bench test=sizes
+   * - L2
+     - est_ready high at edge k−1 with rst_n falling before edge k counts a beat the block drops,
+       and a zero-wait APB write after presetn completes while the registers are still in reset.
+     - serious
+     - est_ready, rpt_valid and apb_ready are ANDed with the synchronized reset after the port
+       flop.
+     - bench test=reset_clk, test=reset_pclk
+   * - L3
+     - With rpt_valid high and rpt_ready low the report gate is shut, so a reset never reaches
+       rpt_valid and the stale word is sent after release.
+     - serious
+     - Clock gates are forced open in reset, and a reset lasts at least 8 cycles.
+     - bench test=reset_clk; four-state reset simulation
+   * - L4
+     - After one start, rst_n alone clears the seen flop while the synchronizer still shows the
+       toggle, so the engine restarts unasked.
+     - serious
+     - Both halves of every crossing are reset while either domain is. A clk reset aborts the
+       subband and sets CLK_RESET.
+     - bench test=reset_clk, test=reset_pclk
+   * - L5
+     - Changing P from 32 to 16 while one subband is searched and the next accumulates frames one
+       of them wrongly.
+     - moderate
+     - A configuration snapshot at the first beat of each subband travels with its set.
+     - bench test=configs
+   * - B1
+     - Double-buffered block forms give 2,304 flops a lane, 111% of the lane band with logic.
+     - serious
+     - One copy of the block forms, the outline from flop-weighted area, and lanes allowed beyond
+       the bank row.
+     - trial placement density by region
+   * - B2
+     - A full Sherman-Morrison step on a 4x4 inverse takes 34 cycles with two multipliers.
+     - serious
+     - Inverse in flops, bordered update of at most 3 x 3 when another layer follows, budget of
+       9,000 cells.
+     - bench FIGURE layer_update_cycles; placed timing of layer_update
+   * - B3
+     - One bump row gives 15 to 26 mV of static drop against 16.8 mV.
+     - serious
+     - Grid designed for one row, M7 straps added, M8 and M9 at their densest. The two-row figure
+       is reported beside it.
+     - signoff ir with one bump row; own two-row run
+   * - B4
+     - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
+     - moderate
+     - Unit budgets raised, and LANES set from the first synthesis count.
+     - cell count by unit at the first synthesis
+   * - B5
+     - A 15 um channel leaves 13 um of rows after halos, below the 14 um at which taps are placed.
+     - moderate
+     - Channels are 18 um between macro edges.
+     - tap rule in signoff --early; floorplan check
+   * - B6
+     - The stage budget left out 50 ps of skew and about 30 ps of clock derate.
+     - moderate
+     - Stage budget of 850 ps, one array or carry chain per stage.
+     - placed WNS at SS at or above −56 ps
+   * - R1
+     - The candidate table takes about 520 cycles after layer 1, so layer 2's first score is over
+       500 cycles after the winner if only the table is scored.
+     - serious
+     - The compare tree keeps T00, T01 and T11 of the winner, so candidate 1 is scored within the
+       budget while the table is built, and the latency is counted after layer 1 too.
+     - bench FIGURE layer_update_cycles; assertion in layer_update
+   * - R2
+     - At (Ng, N1, N2) = (2, 8, 1), layer 1 at +0 and layer 2 at −4 is a legal rank-2 pair, but
+       no rank-3 codeword holds both, so a single greedy chain strands ranks 3 and 4.
+     - serious
+     - Each rank hypothesis picks its own layers, from candidates that a codeword mask of its
+       rank still allows.
+     - model test_stranded_rank3; bench test=codebook
+   * - R3
+     - rst_n alone after 100 beats of a P = 32, S = 8 subband, with the estimator not reset, makes
+       the block take port 4 of element 3 as port 0 of element 0, and every later set is rotated.
+     - serious
+     - est_last marks the last beat. A subband whose est_last is early or missing is dropped
+       through est_last and FRAME_ERROR is set.
+     - bench test=framing, test=reset_clk
+   * - R4
+     - Moving the bump row 25 um along the strip leaves VSS with three bumps and both ends 90 um
+       from the nearest one, so a grid that passes at one position can fail at another.
+     - serious
+     - Sign-off feeds the grid at the worst row position that the bump pitch allows.
+     - signoff ir with the worst-position sources
+   * - R5
+     - A subband that starts between two register writes runs with a mixture of old and new
+       configuration, and S changing from 7 to 8 can be captured as 0 or 15.
+     - serious
+     - COMMIT hands CONFIG and RHO to the clk side by a handshake, and the first beat copies only
+       that register.
+     - bench test=configs, test=apb
