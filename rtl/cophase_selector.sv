@@ -1,0 +1,314 @@
+// Co-phasing selector: one slice per lane and the compare tree of layer 1.
+// A slice takes Pe+Po, Pe-Po and Q of one inter-panel co-phase p from its lane, picks the best of the
+// four polarization co-phases n and keeps its lane's best column. Within a lane the keys only grow, so
+// a slice replaces its best on a strictly larger score. After the last pass the compare tree visits
+// the lanes in order, breaks ties by the smaller key and forms T00, T11 and T01 of the winner.
+
+module cophase_selector #(
+  parameter int LANES = 8
+) (
+  input  logic                 clk,
+  input  logic                 srst_n,
+  input  logic                 scan_en,
+
+  input  logic                 search_start,
+  input  logic [7:0]           beam_count,
+  input  logic                 n2_two,
+
+  input  logic                 result_valid,
+  input  logic [5:0]           result_cophase,
+  input  logic [4:0]           result_pass,
+  input  logic [LANES*112-1:0] lane_sums,
+
+  input  logic                 reduce_start,
+  output logic                 win_valid,
+  output logic [4:0]           win_l,
+  output logic [2:0]           win_m,
+  output logic [1:0]           win_n,
+  output logic [5:0]           win_p,
+  output logic [31:0]          win_t00,
+  output logic [31:0]          win_t11,
+  output logic [63:0]          win_t01
+);
+
+  localparam int INDEX_W = $clog2(LANES);
+
+  // Captured sums of the current co-phase
+
+  logic        gclk_capture;
+  logic        capture_valid;
+  logic [5:0]  capture_cophase;
+  logic [4:0]  capture_pass;
+
+  clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_capture)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_capture) begin
+    capture_cophase <= result_cophase;
+    capture_pass <= result_pass;
+  end
+
+  // Slices
+
+  logic               best_valid [LANES];
+  logic signed [29:0] best_score [LANES];
+  logic signed [27:0] best_pp [LANES];
+  logic signed [27:0] best_pm [LANES];
+  logic signed [27:0] best_u [LANES];
+  logic [1:0]         best_n [LANES];
+  logic [5:0]         best_cophase [LANES];
+  logic [8:0]         best_beta [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_slice
+    logic signed [27:0] in_pp;
+    logic signed [27:0] in_pm;
+    logic signed [27:0] in_re;
+    logic signed [27:0] in_im;
+    logic signed [28:0] magnitude_diff;
+    logic [1:0]         n_re;
+    logic [1:0]         n_im;
+    logic [1:0]         n_best;
+    logic signed [27:0] pp;
+    logic signed [27:0] pm;
+    logic signed [27:0] q_re;
+    logic signed [27:0] q_im;
+    logic [1:0]         n;
+    logic signed [27:0] t_value;
+    logic               t_negate;
+    logic signed [29:0] score;
+    logic signed [30:0] margin;
+    logic [8:0]         beta;
+    logic               active;
+    logic               update;
+    logic               gclk_best;
+    logic signed [29:0] keep_score;
+    logic signed [27:0] keep_pp;
+    logic signed [27:0] keep_pm;
+    logic signed [27:0] keep_u;
+    logic [1:0]         keep_n;
+    logic [5:0]         keep_cophase;
+    logic [8:0]         keep_beta;
+    logic               keep_valid;
+
+    assign in_pp = lane_sums[112*lane +: 28];
+    assign in_pm = lane_sums[112*lane + 28 +: 28];
+    assign in_re = lane_sums[112*lane + 56 +: 28];
+    assign in_im = lane_sums[112*lane + 84 +: 28];
+
+    // n = 0..3 score Q.re, -Q.im, -Q.re, Q.im; the larger of |Q.re| and |Q.im| wins, ties to small n
+    always_comb begin
+      magnitude_diff = (in_re[27] ? ~29'(in_re) : 29'(in_re)) + (in_im[27] ? 29'(in_im) : ~29'(in_im))
+                       + 29'(in_re[27]) + 29'(~in_im[27]);
+      n_re = in_re[27] ? 2'd2 : 2'd0;
+      n_im = (!in_im[27] && (in_im != 28'sd0)) ? 2'd3 : 2'd1;
+      if (magnitude_diff == 29'sd0) begin
+        n_best = (n_re < n_im) ? n_re : n_im;
+      end else if (magnitude_diff[28]) begin
+        n_best = n_im;
+      end else begin
+        n_best = n_re;
+      end
+    end
+
+    always_ff @(posedge gclk_capture) begin
+      pp <= in_pp;
+      pm <= in_pm;
+      q_re <= in_re;
+      q_im <= in_im;
+      n <= n_best;
+    end
+
+    // Score of the chosen n and the compare with the lane's best
+    always_comb begin
+      t_value = n[0] ? q_im : q_re;
+      t_negate = n[0] ^ n[1];
+      score = 30'(pp) + (t_negate ? ~(30'(t_value) <<< 1) : (30'(t_value) <<< 1)) + 30'(t_negate);
+      margin = 31'(pp) + (t_negate ? ~(31'(t_value) <<< 1) : (31'(t_value) <<< 1)) + 31'(t_negate)
+               + ~31'(best_score[lane]);
+      beta = 9'(capture_pass) * 9'(LANES) + 9'(lane);
+      active = beta < {1'b0, beam_count};
+      update = capture_valid && active && (!best_valid[lane] || !margin[30]);
+    end
+
+    clock_gate u_gate_best (
+      .clk         (clk),
+      .enable      (update),
+      .test_enable (scan_en),
+      .force_open  (~srst_n),
+      .gated_clk   (gclk_best)
+    );
+
+    always_ff @(posedge gclk_best) begin
+      keep_score <= score;
+      keep_pp <= pp;
+      keep_pm <= pm;
+      keep_u <= n[0] ? q_re : q_im;
+      keep_n <= n;
+      keep_cophase <= capture_cophase;
+      keep_beta <= beta;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n || search_start) begin
+        keep_valid <= 1'b0;
+      end else if (update) begin
+        keep_valid <= 1'b1;
+      end
+    end
+
+    assign best_valid[lane] = keep_valid;
+    assign best_score[lane] = keep_score;
+    assign best_pp[lane] = keep_pp;
+    assign best_pm[lane] = keep_pm;
+    assign best_u[lane] = keep_u;
+    assign best_n[lane] = keep_n;
+    assign best_cophase[lane] = keep_cophase;
+    assign best_beta[lane] = keep_beta;
+  end
+
+  // Compare tree, one lane a cycle
+
+  logic                 reducing;
+  logic [INDEX_W-1:0]   reduce_index;
+  logic                 candidate_valid;
+  logic                 candidate_last;
+  logic                 finishing;
+  logic                 gclk_candidate;
+  logic signed [29:0]   cand_score;
+  logic signed [27:0]   cand_pp;
+  logic signed [27:0]   cand_pm;
+  logic signed [27:0]   cand_u;
+  logic [1:0]           cand_n;
+  logic [5:0]           cand_cophase;
+  logic [8:0]           cand_beta;
+  logic                 cand_present;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      reducing <= 1'b0;
+      reduce_index <= '0;
+      candidate_valid <= 1'b0;
+      candidate_last <= 1'b0;
+      finishing <= 1'b0;
+    end else begin
+      candidate_valid <= reducing;
+      candidate_last <= reducing && (reduce_index == INDEX_W'(LANES - 1));
+      finishing <= candidate_last;
+      if (reduce_start) begin
+        reducing <= 1'b1;
+        reduce_index <= '0;
+      end else if (reducing) begin
+        reducing <= reduce_index != INDEX_W'(LANES - 1);
+        reduce_index <= reduce_index + 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_gate_candidate (
+    .clk         (clk),
+    .enable      (reducing),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_candidate)
+  );
+
+  always_ff @(posedge gclk_candidate) begin
+    cand_present <= best_valid[reduce_index];
+    cand_score <= best_score[reduce_index];
+    cand_pp <= best_pp[reduce_index];
+    cand_pm <= best_pm[reduce_index];
+    cand_u <= best_u[reduce_index];
+    cand_n <= best_n[reduce_index];
+    cand_cophase <= best_cophase[reduce_index];
+    cand_beta <= best_beta[reduce_index];
+  end
+
+  logic                 global_valid;
+  logic signed [29:0]   global_score;
+  logic signed [27:0]   global_pp;
+  logic signed [27:0]   global_pm;
+  logic signed [27:0]   global_u;
+  logic [1:0]           global_n;
+  logic [5:0]           global_cophase;
+  logic [8:0]           global_beta;
+  logic                 take;
+  logic                 gclk_global;
+
+  always_comb begin
+    take = candidate_valid && cand_present
+           && (!global_valid || (cand_score > global_score)
+               || ((cand_score == global_score)
+                   && ({cand_beta, cand_cophase, cand_n} < {global_beta, global_cophase, global_n})));
+  end
+
+  clock_gate u_gate_global (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_global)
+  );
+
+  always_ff @(posedge gclk_global) begin
+    global_score <= cand_score;
+    global_pp <= cand_pp;
+    global_pm <= cand_pm;
+    global_u <= cand_u;
+    global_n <= cand_n;
+    global_cophase <= cand_cophase;
+    global_beta <= cand_beta;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || reduce_start) begin
+      global_valid <= 1'b0;
+    end else if (take) begin
+      global_valid <= 1'b1;
+    end
+  end
+
+  // Winner register
+
+  logic gclk_win;
+
+  clock_gate u_gate_win (
+    .clk         (clk),
+    .enable      (finishing),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_win)
+  );
+
+  always_ff @(posedge gclk_win) begin
+    win_l <= n2_two ? global_beta[7:3] : global_beta[4:0];
+    win_m <= n2_two ? global_beta[2:0] : 3'd0;
+    win_n <= global_n;
+    win_p <= global_cophase;
+    win_t00 <= 32'(global_score);
+    win_t11 <= (32'(global_pp) <<< 1) - 32'(global_score);
+    win_t01[31:0] <= 32'(global_pm);
+    win_t01[63:32] <= global_n[1] ? (32'(global_u) <<< 1) : -(32'(global_u) <<< 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      win_valid <= 1'b0;
+    end else begin
+      win_valid <= finishing;
+    end
+  end
+
+endmodule
