@@ -115,6 +115,7 @@ module lacquer_pmi_tb;
   bit clk_hold = 1'b0;
   bit checks_on = 1'b0;
   int errors = 0;
+  int max_errors = 10;
   real watchdog_us = 150.0;
 
   // clocks
@@ -144,7 +145,7 @@ module lacquer_pmi_tb;
   function automatic void error(input string message);
     errors++;
     $display("BENCH FAIL: %s (time %0.3f ns, test %s)", message, $realtime, test_name);
-    if (errors >= 10) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL: stopping after %0d errors", errors);
       $finish;
     end
@@ -1551,6 +1552,7 @@ module lacquer_pmi_tb;
     for (int i = 0; i < test_name.len(); i++)
       seed = seed * 31 + int'(test_name[i]);
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
     void'($urandom(seed));
     case (test_name)
       "workload", "reset_clk", "configs": watchdog_us = 200.0;
