@@ -8,6 +8,7 @@
     "rtl/ram_128x64.sv",
     "rtl/gram_accumulator.sv",
     "rtl/gram_banks.sv",
+    "rtl/twiddle_products.sv",
     "rtl/beam_lane.sv",
     "rtl/cophase_selector.sv",
     "rtl/beam_scorer.sv",
