@@ -68,27 +68,33 @@ module gram_accumulator (
   logic [4:0] e_row;
   logic [4:0] e_col;
   logic [3:0] e_element;
+  logic [31:0] col_select;
   logic need_low;
   snapshot_t engine_snapshot;
 
+  typedef struct packed {
+    logic [4:0] row;
+    logic [4:0] col;
+    logic       first;
+    logic       diagonal;
+    logic       final_pair;
+  } tag_t;
+
   logic s1_valid;
-  logic s1_first;
-  logic s1_diagonal;
-  logic s1_final;
   logic s2_valid;
-  logic s2_first;
-  logic s2_diagonal;
-  logic s2_final;
-  logic [4:0] s2_row;
-  logic [4:0] s2_col;
   logic s3_valid;
-  logic s3_first;
-  logic s3_diagonal;
-  logic s3_final;
-  logic [4:0] s3_row;
-  logic [4:0] s3_col;
-  logic s4_diagonal;
-  logic s4_final;
+  logic s4_valid;
+  logic s5_valid;
+  logic s6_valid;
+  logic s7_valid;
+  tag_t s1_tag;
+  tag_t s2_tag;
+  tag_t s3_tag;
+  tag_t s4_tag;
+  tag_t s5_tag;
+  tag_t s6_tag;
+  tag_t s7_tag;
+  tag_t s8_tag;
   logic done_pending;
 
   // Port register
@@ -181,12 +187,14 @@ module gram_accumulator (
   assign kill = engine_abort && e_active;
   assign activate = writer_pending && !e_active && set_free && !need_low && !abort;
 
-  // The write of the next cycle is the pair now in stage 3, so a read to its bank waits a cycle.
+  // A pair issued now reads G two cycles later, in the cycle that the pair now in stage 6 writes,
+  // so a read to that bank waits a cycle. Six cycles from read to write keep the reads of one row
+  // clear of the writes.
   assign needs_read = (e_element != 4'd0);
   assign beat_present = ahead || (e_col < w_beat);
   assign issue_bank = e_row[1:0] + e_col[1:0];
-  assign write_bank = s3_row[1:0] + s3_col[1:0];
-  assign conflict = needs_read && s3_valid && (issue_bank == write_bank);
+  assign write_bank = s6_tag.row[1:0] + s6_tag.col[1:0];
+  assign conflict = needs_read && s6_valid && (issue_bank == write_bank);
   assign issue = e_active && beat_present && !conflict && !engine_abort;
 
   assign row_end = (e_col == engine_snapshot.last_port);
@@ -213,6 +221,7 @@ module gram_accumulator (
       e_active <= 1'b0;
       e_row <= 5'd0;
       e_col <= 5'd0;
+      col_select <= 32'd1;
       e_element <= 4'd0;
       need_low <= 1'b0;
       sub_discard <= 1'b0;
@@ -260,6 +269,7 @@ module gram_accumulator (
         e_active <= 1'b0;
         e_row <= 5'd0;
         e_col <= 5'd0;
+        col_select <= 32'd1;
         e_element <= 4'd0;
       end else if (activate) begin
         e_active <= 1'b1;
@@ -267,13 +277,16 @@ module gram_accumulator (
         if (element_end) begin
           e_row <= 5'd0;
           e_col <= 5'd0;
+          col_select <= 32'd1;
           e_element <= subband_end ? 4'd0 : e_element + 4'd1;
           e_active <= !subband_end;
         end else if (row_end) begin
           e_row <= e_row + 5'd1;
           e_col <= e_row + 5'd1;
+          col_select <= 32'd2 << e_row;
         end else begin
           e_col <= e_col + 5'd1;
+          col_select <= col_select << 1;
         end
       end
 
@@ -318,157 +331,235 @@ module gram_accumulator (
     assign slot_beat[slot] = beat;
   end
 
-  // Buffer read, one-hot AND-OR on the column
-  logic [31:0] col_select;
+  // Buffer read, AND-OR on the one-hot column
   logic [127:0] port_beat;
 
   always_comb begin
-    col_select = 32'd1 << e_col;
     port_beat = '0;
     for (int slot = 0; slot < 32; slot++) begin
       port_beat = port_beat | (slot_beat[slot] & {128{col_select[slot]}});
     end
   end
 
-  // Stage 1: operands and pre-adds
+  // Stage 1: port beat of the column
+
+  logic [127:0] beat_b;
+  logic gclk_beat;
+
+  clock_gate u_gate_beat (.clk(clk), .enable(issue), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_beat));
+
+  always_ff @(posedge gclk_beat) begin
+    beat_b <= port_beat;
+    s1_tag.row <= e_row;
+    s1_tag.col <= e_col;
+    s1_tag.first <= !needs_read;
+    s1_tag.diagonal <= (e_row == e_col);
+    s1_tag.final_pair <= subband_end;
+  end
+
+  // Stage 2: pre-adds
   // conj(x).y per antenna takes three products: k1 = Ib(Ia - Qa), k2 = Ia(Qb - Ib), k3 = Qa(Ib + Qb),
-  // with re = k1 + k3 and im = k1 + k2. The row operand x is loaded at the diagonal pair.
+  // with re = k1 + k3 and im = k1 + k2. The row operand x is taken from the diagonal pair.
   logic signed [15:0] b_i [4];
   logic signed [16:0] b_diff [4];
   logic signed [16:0] b_sum [4];
   logic signed [15:0] a_i [4];
   logic signed [15:0] a_q [4];
   logic signed [16:0] a_diff [4];
-  logic row_load;
   logic gclk_operand_b;
   logic gclk_operand_a;
 
-  assign row_load = issue && (e_row == e_col);
-
-  clock_gate u_gate_operand_b (.clk(clk), .enable(issue), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_operand_b));
-  clock_gate u_gate_operand_a (.clk(clk), .enable(row_load), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_operand_a));
+  clock_gate u_gate_operand_b (.clk(clk), .enable(s1_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_operand_b));
+  clock_gate u_gate_operand_a (.clk(clk), .enable(s1_valid && s1_tag.diagonal), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_operand_a));
 
   always_ff @(posedge gclk_operand_b) begin
     for (int i = 0; i < 4; i++) begin
       logic signed [15:0] sample_i;
       logic signed [15:0] sample_q;
-      sample_i = port_beat[32*i +: 16];
-      sample_q = port_beat[32*i+16 +: 16];
+      sample_i = beat_b[32*i +: 16];
+      sample_q = beat_b[32*i+16 +: 16];
       b_i[i] <= sample_i;
       b_diff[i] <= 17'(sample_q) - 17'(sample_i);
       b_sum[i] <= 17'(sample_i) + 17'(sample_q);
     end
-    acc_rd_row <= e_row;
-    acc_rd_col <= e_col;
-    s1_first <= !needs_read;
-    s1_diagonal <= (e_row == e_col);
-    s1_final <= subband_end;
+    s2_tag <= s1_tag;
   end
 
   always_ff @(posedge gclk_operand_a) begin
     for (int i = 0; i < 4; i++) begin
       logic signed [15:0] sample_i;
       logic signed [15:0] sample_q;
-      sample_i = port_beat[32*i +: 16];
-      sample_q = port_beat[32*i+16 +: 16];
+      sample_i = beat_b[32*i +: 16];
+      sample_q = beat_b[32*i+16 +: 16];
       a_i[i] <= sample_i;
       a_q[i] <= sample_q;
       a_diff[i] <= 17'(sample_i) - 17'(sample_q);
     end
   end
 
-  // Stage 2: products
-  logic signed [32:0] k1 [4];
-  logic signed [32:0] k2 [4];
-  logic signed [32:0] k3 [4];
+  assign acc_rd_row = s2_tag.row;
+  assign acc_rd_col = s2_tag.col;
+
+  // Stage 3: products, each split at bit 8 of its 16-bit factor
+  logic signed [24:0] k1_high [4];
+  logic signed [24:0] k1_low [4];
+  logic signed [24:0] k2_high [4];
+  logic signed [24:0] k2_low [4];
+  logic signed [24:0] k3_high [4];
+  logic signed [24:0] k3_low [4];
   logic gclk_product;
 
-  clock_gate u_gate_product (.clk(clk), .enable(s1_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_product));
+  clock_gate u_gate_product (.clk(clk), .enable(s2_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_product));
 
   always_ff @(posedge gclk_product) begin
     for (int i = 0; i < 4; i++) begin
-      k1[i] <= b_i[i] * a_diff[i];
-      k2[i] <= a_i[i] * b_diff[i];
-      k3[i] <= a_q[i] * b_sum[i];
+      k1_high[i] <= a_diff[i] * $signed(b_i[i][15:8]);
+      k1_low[i] <= a_diff[i] * $signed({1'b0, b_i[i][7:0]});
+      k2_high[i] <= b_diff[i] * $signed(a_i[i][15:8]);
+      k2_low[i] <= b_diff[i] * $signed({1'b0, a_i[i][7:0]});
+      k3_high[i] <= b_sum[i] * $signed(a_q[i][15:8]);
+      k3_low[i] <= b_sum[i] * $signed({1'b0, a_q[i][7:0]});
     end
-    s2_row <= acc_rd_row;
-    s2_col <= acc_rd_col;
-    s2_first <= s1_first;
-    s2_diagonal <= s1_diagonal;
-    s2_final <= s1_final;
+    s3_tag <= s2_tag;
   end
 
-  // Stage 3: sums over the antennas, shifted right by 7
+  // Stage 4: sums of the high and low parts over the antennas
+  logic signed [27:0] re_high;
+  logic signed [28:0] re_low;
+  logic signed [27:0] im_high;
+  logic signed [28:0] im_low;
+  logic gclk_partial;
+
+  clock_gate u_gate_partial (.clk(clk), .enable(s3_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_partial));
+
+  always_ff @(posedge gclk_partial) begin
+    re_high <= 28'(k1_high[0]) + 28'(k3_high[0]) + 28'(k1_high[1]) + 28'(k3_high[1]) + 28'(k1_high[2]) + 28'(k3_high[2]) + 28'(k1_high[3]) + 28'(k3_high[3]);
+    re_low <= 29'(k1_low[0]) + 29'(k3_low[0]) + 29'(k1_low[1]) + 29'(k3_low[1]) + 29'(k1_low[2]) + 29'(k3_low[2]) + 29'(k1_low[3]) + 29'(k3_low[3]);
+    im_high <= 28'(k1_high[0]) + 28'(k2_high[0]) + 28'(k1_high[1]) + 28'(k2_high[1]) + 28'(k1_high[2]) + 28'(k2_high[2]) + 28'(k1_high[3]) + 28'(k2_high[3]);
+    im_low <= 29'(k1_low[0]) + 29'(k2_low[0]) + 29'(k1_low[1]) + 29'(k2_low[1]) + 29'(k1_low[2]) + 29'(k2_low[2]) + 29'(k1_low[3]) + 29'(k2_low[3]);
+    s4_tag <= s3_tag;
+  end
+
+  // Stage 5: dot product, shifted right by 7
   logic signed [34:0] dot_re_full;
   logic signed [34:0] dot_im_full;
   logic signed [27:0] dot_re;
   logic signed [27:0] dot_im;
   logic gclk_dot;
 
-  assign dot_re_full = 35'(k1[0]) + 35'(k3[0]) + 35'(k1[1]) + 35'(k3[1]) + 35'(k1[2]) + 35'(k3[2]) + 35'(k1[3]) + 35'(k3[3]);
-  assign dot_im_full = 35'(k1[0]) + 35'(k2[0]) + 35'(k1[1]) + 35'(k2[1]) + 35'(k1[2]) + 35'(k2[2]) + 35'(k1[3]) + 35'(k2[3]);
+  assign dot_re_full = (35'(re_high) <<< 8) + 35'(re_low);
+  assign dot_im_full = (35'(im_high) <<< 8) + 35'(im_low);
 
-  clock_gate u_gate_dot (.clk(clk), .enable(s2_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_dot));
+  clock_gate u_gate_dot (.clk(clk), .enable(s4_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_dot));
 
   always_ff @(posedge gclk_dot) begin
     dot_re <= dot_re_full[34:7];
     dot_im <= dot_im_full[34:7];
-    s3_row <= s2_row;
-    s3_col <= s2_col;
-    s3_first <= s2_first;
-    s3_diagonal <= s2_diagonal;
-    s3_final <= s2_final;
+    s5_tag <= s4_tag;
   end
 
-  // Stage 4: add to G and saturate
-  // The first element writes the product alone, and its read data is not looked at.
-  logic signed [31:0] old_re;
-  logic signed [31:0] old_im;
+  // Read data of G
+  // The bank's read register is two cycles behind the request, in the cycle before the add. We
+  // register it here so that the read bus from the banks has a stage of its own.
+  logic [63:0] old_entry;
+  logic gclk_old;
+
+  clock_gate u_gate_old (.clk(clk), .enable(s4_valid && !s4_tag.first), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_old));
+
+  always_ff @(posedge gclk_old) begin
+    old_entry <= acc_rd_data;
+  end
+
+  // Stage 6: low half of the add to G
+  // The first element writes the product alone, and its old entry is not looked at.
+  logic [31:0] old_re;
+  logic [31:0] old_im;
+  logic [16:0] low_re;
+  logic [16:0] low_im;
+  logic [15:0] old_re_high;
+  logic [15:0] old_im_high;
+  logic [11:0] dot_re_high;
+  logic [11:0] dot_im_high;
+  logic gclk_low;
+
+  assign old_re = s5_tag.first ? 32'd0 : old_entry[31:0];
+  assign old_im = s5_tag.first ? 32'd0 : old_entry[63:32];
+
+  clock_gate u_gate_low (.clk(clk), .enable(s5_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_low));
+
+  always_ff @(posedge gclk_low) begin
+    low_re <= {1'b0, old_re[15:0]} + {1'b0, dot_re[15:0]};
+    low_im <= {1'b0, old_im[15:0]} + {1'b0, dot_im[15:0]};
+    old_re_high <= old_re[31:16];
+    old_im_high <= old_im[31:16];
+    dot_re_high <= dot_re[27:16];
+    dot_im_high <= dot_im[27:16];
+    s6_tag <= s5_tag;
+  end
+
+  // Stage 7: high half of the add
   logic signed [32:0] sum_re;
   logic signed [32:0] sum_im;
+  logic gclk_sum;
+
+  clock_gate u_gate_sum (.clk(clk), .enable(s6_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_sum));
+
+  always_ff @(posedge gclk_sum) begin
+    sum_re[15:0] <= low_re[15:0];
+    sum_im[15:0] <= low_im[15:0];
+    sum_re[32:16] <= 17'($signed(old_re_high)) + 17'($signed(dot_re_high)) + 17'(low_re[16]);
+    sum_im[32:16] <= 17'($signed(old_im_high)) + 17'($signed(dot_im_high)) + 17'(low_im[16]);
+    s7_tag <= s6_tag;
+  end
+
+  // Stage 8: saturation and write
   logic overflow_re;
   logic overflow_im;
   logic [31:0] new_re;
   logic [31:0] new_im;
   logic gclk_write;
 
-  assign old_re = s3_first ? 32'sd0 : acc_rd_data[31:0];
-  assign old_im = s3_first ? 32'sd0 : acc_rd_data[63:32];
-  assign sum_re = 33'(old_re) + 33'(dot_re);
-  assign sum_im = 33'(old_im) + 33'(dot_im);
   assign overflow_re = (sum_re[32] != sum_re[31]);
   assign overflow_im = (sum_im[32] != sum_im[31]);
   assign new_re = overflow_re ? {sum_re[32], {31{!sum_re[32]}}} : sum_re[31:0];
   assign new_im = overflow_im ? {sum_im[32], {31{!sum_im[32]}}} : sum_im[31:0];
 
-  clock_gate u_gate_write (.clk(clk), .enable(s3_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_write));
+  clock_gate u_gate_write (.clk(clk), .enable(s7_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_write));
 
   always_ff @(posedge gclk_write) begin
     acc_wr_data <= {new_im, new_re};
-    acc_wr_row <= s3_row;
-    acc_wr_col <= s3_col;
-    s4_diagonal <= s3_diagonal;
-    s4_final <= s3_final;
+    s8_tag <= s7_tag;
   end
+
+  assign acc_wr_row = s8_tag.row;
+  assign acc_wr_col = s8_tag.col;
 
   // Pipeline valid bits
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       s1_valid <= 1'b0;
-      acc_rd_valid <= 1'b0;
       s2_valid <= 1'b0;
+      acc_rd_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
       acc_wr_valid <= 1'b0;
       done_pending <= 1'b0;
       sub_done <= 1'b0;
     end else begin
       s1_valid <= issue;
-      acc_rd_valid <= issue && needs_read;
       s2_valid <= s1_valid && !kill;
+      acc_rd_valid <= s1_valid && !s1_tag.first && !kill;
       s3_valid <= s2_valid && !kill;
-      acc_wr_valid <= s3_valid && !kill;
-      done_pending <= acc_wr_valid && s4_final;
+      s4_valid <= s3_valid && !kill;
+      s5_valid <= s4_valid && !kill;
+      s6_valid <= s5_valid && !kill;
+      s7_valid <= s6_valid && !kill;
+      acc_wr_valid <= s7_valid && !kill;
+      done_pending <= acc_wr_valid && s8_tag.final_pair;
       sub_done <= done_pending;
     end
   end
@@ -480,14 +571,14 @@ module gram_accumulator (
   logic diagonal_update;
   logic gclk_status;
 
-  assign diagonal_update = acc_wr_valid && s4_diagonal && !acc_wr_data[31] && (acc_wr_data[30:0] > diagonal_max);
+  assign diagonal_update = acc_wr_valid && s8_tag.diagonal && !acc_wr_data[31] && (acc_wr_data[30:0] > diagonal_max);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       overflow <= 1'b0;
     end else if (activate) begin
       overflow <= 1'b0;
-    end else if (s3_valid && (overflow_re || overflow_im)) begin
+    end else if (s7_valid && (overflow_re || overflow_im)) begin
       overflow <= 1'b1;
     end
   end
@@ -525,7 +616,7 @@ module gram_accumulator (
     if (!srst_n) begin
       acc_busy <= 1'b0;
     end else begin
-      acc_busy <= take || in_valid || !port_first || w_discard || writer_pending || e_active || need_low || s1_valid || s2_valid || s3_valid || acc_wr_valid || done_pending || sub_done;
+      acc_busy <= take || in_valid || !port_first || w_discard || writer_pending || e_active || need_low || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid || s7_valid || acc_wr_valid || done_pending || sub_done;
     end
   end
 
