@@ -32,6 +32,10 @@ module layer_mac_lane (
   logic gclk_acc;
   logic gclk_ctrl;
 
+  logic signed [31:0] prod1_high;
+  logic signed [32:0] prod1_low;
+  logic signed [31:0] prod2_high;
+  logic signed [32:0] prod2_low;
   logic signed [31:0] p1_high;
   logic signed [32:0] p1_low;
   logic signed [31:0] p2_high;
@@ -82,12 +86,17 @@ module layer_mac_lane (
     .gated_clk   (gclk_ctrl)
   );
 
-  // Stage 1: partial products
+  // Stage 1: partial products, inverted here when subtracted so the sum stage has no XOR
+  assign prod1_high = a1 * $signed(b1[19:10]);
+  assign prod1_low = a1 * $signed({1'b0, b1[9:0]});
+  assign prod2_high = a2 * $signed(b2[19:10]);
+  assign prod2_low = a2 * $signed({1'b0, b2[9:0]});
+
   always_ff @(posedge gclk_prod) begin
-    p1_high <= a1 * $signed(b1[19:10]);
-    p1_low <= a1 * $signed({1'b0, b1[9:0]});
-    p2_high <= a2 * $signed(b2[19:10]);
-    p2_low <= a2 * $signed({1'b0, b2[9:0]});
+    p1_high <= prod1_high ^ {32{p1_negate}};
+    p1_low <= prod1_low ^ {33{p1_negate}};
+    p2_high <= prod2_high ^ {32{p2_negate}};
+    p2_low <= prod2_low ^ {33{p2_negate}};
     route1_im <= p1_to_im;
     route2_im <= p2_to_im;
     negate1 <= p1_negate;
@@ -105,11 +114,11 @@ module layer_mac_lane (
     end
   end
 
-  // Stage 2: signed sum into the accumulator, negation as inversion plus two
-  assign term1_high = 46'($signed({p1_high, 10'd0})) ^ {46{negate1}};
-  assign term1_low = 46'(p1_low) ^ {46{negate1}};
-  assign term2_high = 46'($signed({p2_high, 10'd0})) ^ {46{negate2}};
-  assign term2_low = 46'(p2_low) ^ {46{negate2}};
+  // Stage 2: signed sum into the accumulator; a negated product adds two for its two halves
+  assign term1_high = {{4{p1_high[31]}}, p1_high, {10{negate1}}};
+  assign term1_low = 46'(p1_low);
+  assign term2_high = {{4{p2_high[31]}}, p2_high, {10{negate2}}};
+  assign term2_low = 46'(p2_low);
   assign mask1_re = {46{~route1_im}};
   assign mask1_im = {46{route1_im}};
   assign mask2_re = {46{~route2_im}};

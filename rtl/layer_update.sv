@@ -1615,7 +1615,7 @@ module layer_update (
   end
 
   // The fixed latency bound of the layer update
-  assert property (@(posedge clk) disable iff (!srst_n) latency_valid |-> (latency_cycles <= 8'd24));
-  assert property (@(posedge clk) disable iff (!srst_n) lat_active |-> (lat_count < 8'd24));
+  assert property (@(posedge clk) disable iff (!srst_n) !latency_valid || (latency_cycles <= 8'd24));
+  assert property (@(posedge clk) disable iff (!srst_n) !lat_active || (lat_count < 8'd24));
 
 endmodule

@@ -1,7 +1,7 @@
-// Exact reciprocal y = floor(2^26 / s) by restoring division, four quotient bits a cycle.
+// Exact reciprocal y = floor(2^26 / s) by radix-4 restoring division, two digits a cycle.
 // The caller loads s normalized to d = s << (18 - e) with e the leading-one position, and
-// shift = e - 6. y is the first 20 - shift bits of floor(2^38 / d), so the division simply
-// stops early for large s and finishes within five cycles.
+// shift = e - 6. y is the first 20 - shift bits of floor(2^38 / d), so the division stops early
+// for large s and finishes within five cycles. Each digit compares against d, 2d and 3d at once.
 
 module reciprocal (
   input  logic        clk,
@@ -14,16 +14,17 @@ module reciprocal (
   output logic [20:0] quotient
 );
 
+  logic        gclk;
   logic        busy;
   logic [18:0] divisor;
-  logic [19:0] remainder;
+  logic [20:0] divisor3;
+  logic [18:0] remainder;
   logic [19:0] partial;
   logic [4:0]  remaining;
   logic        power_of_two;
   logic [3:0]  shift;
-  logic        gclk;
 
-  logic [19:0] rem_step [5];
+  logic [18:0] rem_digit [3];
   logic [3:0]  bits;
   logic [19:0] next_partial;
   logic [20:0] exact_power;
@@ -36,15 +37,32 @@ module reciprocal (
     .gated_clk   (gclk)
   );
 
-  // Four restoring steps
-  assign rem_step[0] = remainder;
-  for (genvar i = 0; i < 4; i++) begin : g_step
-    logic [20:0] doubled;
-    logic [20:0] trial;
-    assign doubled = {rem_step[i], 1'b0};
-    assign trial = doubled - {2'b00, divisor};
-    assign bits[3-i] = ~trial[20];
-    assign rem_step[i+1] = trial[20] ? doubled[19:0] : trial[19:0];
+  // Two radix-4 digits
+  assign rem_digit[0] = remainder;
+  for (genvar i = 0; i < 2; i++) begin : g_digit
+    logic [21:0] scaled;
+    logic [21:0] less1;
+    logic [21:0] less2;
+    logic [21:0] less3;
+    assign scaled = {1'b0, rem_digit[i], 2'b00};
+    assign less1 = scaled - {3'b000, divisor};
+    assign less2 = scaled - {2'b00, divisor, 1'b0};
+    assign less3 = scaled - {1'b0, divisor3};
+    always_comb begin
+      if (!less3[21]) begin
+        bits[3-2*i -: 2] = 2'd3;
+        rem_digit[i+1] = less3[18:0];
+      end else if (!less2[21]) begin
+        bits[3-2*i -: 2] = 2'd2;
+        rem_digit[i+1] = less2[18:0];
+      end else if (!less1[21]) begin
+        bits[3-2*i -: 2] = 2'd1;
+        rem_digit[i+1] = less1[18:0];
+      end else begin
+        bits[3-2*i -: 2] = 2'd0;
+        rem_digit[i+1] = scaled[18:0];
+      end
+    end
   end
 
   // Keep only the bits still needed
@@ -72,16 +90,18 @@ module reciprocal (
     end
   end
 
+  // Starting from 2^18, the first digit's top bit is q19, which is always set
   always_ff @(posedge gclk) begin
     if (load) begin
       divisor <= d_in;
-      remainder <= 20'h40000;
+      divisor3 <= {2'b00, d_in} + {1'b0, d_in, 1'b0};
+      remainder <= 19'h40000;
       partial <= 20'd0;
       remaining <= 5'd20 - {1'b0, shift_in};
       power_of_two <= (d_in == 19'h40000);
       shift <= shift_in;
     end else if (busy) begin
-      remainder <= rem_step[4];
+      remainder <= rem_digit[2];
       partial <= next_partial;
       remaining <= remaining - 5'd4;
     end
