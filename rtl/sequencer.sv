@@ -252,10 +252,12 @@ module sequencer (
 
   // Root clock gate enables
   // The accumulator sees ENABLE two cycles after enable_sync, so its clock runs a cycle before.
+  // acc_busy rises the cycle after the first beat is taken, at least two cycles before the
+  // accumulator's first bank request, so the banks can sleep while the accumulator waits for beats.
   // Each gate stays open three cycles after its unit is done, so pulse outputs fall and state
   // machines settle before it closes.
   assign unit_active[UNIT_ACC]    = enable_sync | enable_delayed | acc_enable | acc_busy;
-  assign unit_active[UNIT_BANKS]  = unit_active[UNIT_ACC] | unit_active[UNIT_SCORER];
+  assign unit_active[UNIT_BANKS]  = acc_busy | start_ready | scorer_busy;
   assign unit_active[UNIT_SCORER] = start_ready | scorer_busy;
   assign unit_active[UNIT_LAYER]  = start_ready | layer_busy;
   assign unit_active[UNIT_REPORT] = start_ready | search_busy;
