@@ -170,7 +170,8 @@ module beam_lane (
   logic               term_double [4];
   logic               term_active [4];
   logic [1:0]         turn [4];
-  logic [4:0]         record [4];
+  logic signed [23:0] record_re [2][4];
+  logic signed [23:0] record_im [2][4];
   logic signed [24:0] term_re [4];
   logic signed [24:0] term_im [4];
   logic [1:0]         term_carry_re [4];
@@ -190,21 +191,47 @@ module beam_lane (
     .gated_clk   (gclk_select)
   );
 
+  // record of pairs c and c+3, words E+O, E-O, A+B, A-B
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        case (cop_record)
+          2'd1: begin
+            record_re[r][k] = pair_re[12*r + 4 + k];
+            record_im[r][k] = pair_im[12*r + 4 + k];
+          end
+          2'd2: begin
+            record_re[r][k] = pair_re[12*r + 8 + k];
+            record_im[r][k] = pair_im[12*r + 8 + k];
+          end
+          default: begin
+            record_re[r][k] = pair_re[12*r + k];
+            record_im[r][k] = pair_im[12*r + k];
+          end
+        endcase
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      product[i] = bus_slots[144*i + 36*entry_slot[i] +: 36];
+      case (entry_slot[i])
+        2'd1: product[i] = bus_slots[144*i + 36 +: 36];
+        2'd2: product[i] = bus_slots[144*i + 72 +: 36];
+        2'd3: product[i] = bus_slots[144*i + 108 +: 36];
+        default: product[i] = bus_slots[144*i +: 36];
+      endcase
       turn[i] = cop_turn[2*(i%2) +: 2];
-      record[i] = {3'(cop_record) + ((i % 2 == 1) ? 3'd3 : 3'd0), 2'b00};
       if (cop_valid) begin
         // Re(j^d z) and Im(j^d z) of E+O, E-O in entries 0 and 1, of A+B, A-B in entries 2 and 3
         if (i < 2) begin
-          value_re[i] = turn[i][0] ? pair_im[record[i]] : pair_re[record[i]];
-          value_im[i] = turn[i][0] ? pair_im[record[i] + 5'd1] : pair_re[record[i] + 5'd1];
+          value_re[i] = turn[i][0] ? record_im[i%2][0] : record_re[i%2][0];
+          value_im[i] = turn[i][0] ? record_im[i%2][1] : record_re[i%2][1];
           invert_re[i] = turn[i][0] ^ turn[i][1];
           invert_im[i] = turn[i][0] ^ turn[i][1];
         end else begin
-          value_re[i] = turn[i][0] ? pair_im[record[i] + 5'd2] : pair_re[record[i] + 5'd2];
-          value_im[i] = turn[i][0] ? pair_re[record[i] + 5'd3] : pair_im[record[i] + 5'd3];
+          value_re[i] = turn[i][0] ? record_im[i%2][2] : record_re[i%2][2];
+          value_im[i] = turn[i][0] ? record_re[i%2][3] : record_im[i%2][3];
           invert_re[i] = turn[i][0] ^ turn[i][1];
           invert_im[i] = turn[i][1];
         end

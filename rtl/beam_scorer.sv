@@ -164,6 +164,24 @@ module beam_scorer #(
     endcase
   endfunction
 
+  // panel g and kind (0 even diagonal, 1 odd diagonal, 2 cross block) of a diagonal target
+  function automatic logic [3:0] diagonal_target(input logic [5:0] local_index);
+    case (local_index[3:0])
+      4'd0: diagonal_target = {2'd0, 2'd0};
+      4'd1: diagonal_target = {2'd0, 2'd1};
+      4'd2: diagonal_target = {2'd0, 2'd2};
+      4'd3: diagonal_target = {2'd1, 2'd0};
+      4'd4: diagonal_target = {2'd1, 2'd1};
+      4'd5: diagonal_target = {2'd1, 2'd2};
+      4'd6: diagonal_target = {2'd2, 2'd0};
+      4'd7: diagonal_target = {2'd2, 2'd1};
+      4'd8: diagonal_target = {2'd2, 2'd2};
+      4'd9: diagonal_target = {2'd3, 2'd0};
+      4'd10: diagonal_target = {2'd3, 2'd1};
+      default: diagonal_target = {2'd3, 2'd2};
+    endcase
+  endfunction
+
   function automatic target_t target_params(input logic [5:0] index, input logic second);
     target_t    params;
     logic [5:0] pairs4;
@@ -173,7 +191,9 @@ module beam_scorer #(
     logic [2:0] h;
     logic [2:0] row_block;
     logic [2:0] unit_value;
+    logic [3:0] kind;
     params = '0;
+    kind = 4'd0;
     pairs4 = ng_four ? 6'd24 : 6'd4;
     row_block = 3'd0;
     unit_value = 3'd0;
@@ -234,13 +254,14 @@ module beam_scorer #(
           endcase
         end else begin
           local_index = index - pairs4;
-          g = 3'(local_index / 6'd3);
-          case (6'(local_index % 6'd3))
-            6'd0: begin
+          kind = diagonal_target(local_index);
+          g = {1'b0, kind[3:2]};
+          case (kind[1:0])
+            2'd0: begin
               row_block = {g[1:0], 1'b0};
               unit_value = {g[1:0], 1'b0};
             end
-            6'd1: begin
+            2'd1: begin
               row_block = {g[1:0], 1'b1};
               unit_value = {g[1:0], 1'b1};
             end
@@ -272,7 +293,7 @@ module beam_scorer #(
     logic [5:0] pairs4;
     logic [5:0] local_index;
     logic [4:0] word;
-    logic [2:0] g;
+    logic [3:0] kind;
     logic       first_panel;
     pairs4 = ng_four ? 6'd24 : 6'd4;
     for (int k = 0; k < 4; k++) begin
@@ -281,7 +302,7 @@ module beam_scorer #(
     close_count = 3'd1;
     local_index = 6'd0;
     word = 5'd0;
-    g = 3'd0;
+    kind = 4'd0;
     first_panel = 1'b0;
     if (table_mode) begin
       if (n_log == 2'd1) begin
@@ -344,11 +365,11 @@ module beam_scorer #(
         end
       end else begin
         local_index = target - pairs4;
-        g = 3'(local_index / 6'd3);
-        first_panel = g == 3'd0;
-        case (6'(local_index % 6'd3))
-          6'd0: close_op[0] = flush_word(FLUSH_ACC, SOURCE_BOTH, 1'b0, 1'b0, 5'd0, first_panel, MODE_DIAG_EVEN);
-          6'd1: close_op[0] = flush_word(FLUSH_ACC, SOURCE_BOTH, 1'b0, 1'b0, 5'd0, 1'b0, MODE_DIAG_ODD);
+        kind = diagonal_target(local_index);
+        first_panel = kind[3:2] == 2'd0;
+        case (kind[1:0])
+          2'd0: close_op[0] = flush_word(FLUSH_ACC, SOURCE_BOTH, 1'b0, 1'b0, 5'd0, first_panel, MODE_DIAG_EVEN);
+          2'd1: close_op[0] = flush_word(FLUSH_ACC, SOURCE_BOTH, 1'b0, 1'b0, 5'd0, 1'b0, MODE_DIAG_ODD);
           default: close_op[0] = flush_word(FLUSH_ACC, SOURCE_BOTH, 1'b0, 1'b0, 5'd1, first_panel, MODE_PLAIN);
         endcase
       end
@@ -1190,10 +1211,16 @@ module beam_scorer #(
     .gated_clk   (gclk_readout)
   );
 
+  logic [223:0] lane_word_set [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_word_set
+    assign lane_word_set[lane] = lane_words[224*lane +: 224];
+  end
+
   always_ff @(posedge gclk_readout) begin
     for (int t = 0; t < 4; t++) begin
-      readout_re[t] <= lane_words[224*readout_lane + 56*t +: 28];
-      readout_im[t] <= lane_words[224*readout_lane + 56*t + 28 +: 28];
+      readout_re[t] <= lane_word_set[readout_lane][56*t +: 28];
+      readout_im[t] <= lane_word_set[readout_lane][56*t + 28 +: 28];
     end
   end
 
