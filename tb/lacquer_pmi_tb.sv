@@ -1263,6 +1263,7 @@ module lacquer_pmi_tb;
     logic [11:0] unmapped [8];
     logic [31:0] invalid [16];
     logic [31:0] layer_cycles;
+    int ranks_above_one;
 
     // reset values and at most one wait state
     read_all_defaults("reset value");
@@ -1328,6 +1329,12 @@ module lacquer_pmi_tb;
     rho_a = segment_rho[case_segment_base[id]];
     if (config_a == CONFIG_DEFAULT)
       fatal("APB: case framing runs at the default CONFIG");
+    ranks_above_one = 0;
+    for (int r = 0; r < case_reports(id); r++)
+      if (case_rank(id, r) > 1)
+        ranks_above_one++;
+    if (ranks_above_one == 0)
+      fatal("APB: case framing has no report above rank 1");
     reg_write(ADDR_CONFIG, config_a);
     reg_write(ADDR_RHO, rho_a);
     reg_write(ADDR_COMMIT, 32'h1);
@@ -1340,8 +1347,10 @@ module lacquer_pmi_tb;
     reg_write(ADDR_COMMIT, 32'h1);
     reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS with clk stopped after COMMIT");
     reg_write_refused(ADDR_COMMIT, 32'h1);
-    reg_write(ADDR_CONFIG, CONFIG_DEFAULT);
-    reg_write(ADDR_RHO, RHO_DEFAULT);
+
+    // A copy of this rank-1 configuration would change the rank-2 reports of the case.
+    reg_write(ADDR_CONFIG, {config_a[31:27], 3'd1, config_a[23:0]});
+    reg_write(ADDR_RHO, rho_a ^ 32'h0000_0F00);
     reg_write_refused(ADDR_COMMIT, 32'h1);
     reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS with clk stopped after COMMIT");
     clk_hold = 1'b0;
