@@ -94,7 +94,7 @@ module layer_update (
   localparam logic [3:0] G_C1 = 4'd8;
 
   // Controller phases
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PH_IDLE,
     PH_WAIT_WIN,
     PH_START,
@@ -102,7 +102,8 @@ module layer_update (
     PH_LAST,
     PH_NEXT,
     PH_WAIT_Y,
-    PH_DONE
+    PH_DONE,
+    PH_C1
   } phase_t;
 
   typedef struct packed {
@@ -188,10 +189,11 @@ module layer_update (
   logic [4:0]         third_count;
   logic [2:0]         third_sum;
   logic [2:0]         log2_ports;
+  logic               sh_load;
 
   clock_gate u_gate_cfg (
     .clk         (clk),
-    .enable      (search_start | (third_count != 5'd0)),
+    .enable      (search_start | sh_load | (third_count != 5'd0)),
     .test_enable (scan_en),
     .force_open  (~srst_n),
     .gated_clk   (gclk_cfg)
@@ -200,6 +202,15 @@ module layer_update (
   assign log2_ports = 3'd1 + (search_config[2:0] == 3'd4 ? 3'd2 : 3'd1)
                     + (search_config[7:4] == 4'd8 ? 3'd3 : search_config[7:4] == 4'd4 ? 3'd2 : 3'd1)
                     + (search_config[9:8] == 2'd2 ? 3'd1 : 3'd0);
+
+  // The scaler takes its shift constants in the cycle after the search starts
+  always_ff @(posedge gclk_cfg) begin
+    if (!srst_n) begin
+      sh_load <= 1'b0;
+    end else begin
+      sh_load <= search_start;
+    end
+  end
 
   always_ff @(posedge gclk_cfg) begin
     if (search_start) begin
@@ -379,7 +390,7 @@ module layer_update (
 
   clock_gate u_gate_fetch (
     .clk         (clk),
-    .enable      (fetch_req | fetch_active | meta1.valid | meta2.valid | meta3.valid | im_pending),
+    .enable      (search_start | fetch_req | fetch_active | meta1.valid | meta2.valid | meta3.valid | im_pending),
     .test_enable (scan_en),
     .force_open  (~srst_n),
     .gated_clk   (gclk_fetch)
@@ -481,7 +492,9 @@ module layer_update (
       meta3 <= '0;
       im_pending <= 1'b0;
     end else begin
-      if (fetch_req) begin
+      if (search_start) begin
+        fetch_active <= 1'b0;
+      end else if (fetch_req) begin
         fetch_active <= 1'b1;
         fetch_hold <= 1'b0;
       end else if (item_issue) begin
@@ -577,6 +590,7 @@ module layer_update (
     .in_negate (scale_negate),
     .in_tag    (scale_tag),
     .rho       (rho_cur),
+    .sh_load   (sh_load),
     .sh        (scale_sh),
     .out_valid (scaled_valid),
     .out_value (scaled_value),
@@ -668,6 +682,7 @@ module layer_update (
   logic [22:0]        d0_norm;
   logic [11:0]        d0_log;
   logic               c1_event;
+  logic               start_event;
 
   clock_gate u_gate_d0 (
     .clk         (clk),
@@ -696,7 +711,8 @@ module layer_update (
   assign d0 = (d0_sum < 21'sd64) ? 19'd64 : (d0_sum > 21'sd524287) ? 19'h7FFFF : d0_sum[18:0];
   assign d0_norm = normalize(d0);
   assign d0_log = {d0_norm[22:19], d0_norm[17:10]};
-  assign c1_event = x00_valid && x00_c1;
+  assign c1_event = x00_valid && x00_c1 && ((phase == PH_START) || (phase == PH_C1));
+  assign start_event = x00_valid && !x00_c1 && (phase == PH_START);
 
   // -------------------------------------------------------------------------
   // Reciprocal
@@ -896,7 +912,7 @@ module layer_update (
 
   clock_gate u_gate_prog (
     .clk         (clk),
-    .enable      (prog_run | prog_start),
+    .enable      (prog_run | prog_start | search_start),
     .test_enable (scan_en),
     .force_open  (~srst_n),
     .gated_clk   (gclk_prog)
@@ -911,6 +927,8 @@ module layer_update (
 
   always_ff @(posedge gclk_prog) begin
     if (!srst_n) begin
+      prog_run <= 1'b0;
+    end else if (search_start) begin
       prog_run <= 1'b0;
     end else if (prog_start) begin
       prog_run <= 1'b1;
@@ -1338,7 +1356,7 @@ module layer_update (
   assign winner_j = better ? scored_j : best_j;
   assign winner_norm = better ? s_norm : best_norm;
   assign winner_log = {winner_norm[22:19], winner_norm[17:10]};
-  assign step_final = s_valid && scored_last;
+  assign step_final = s_valid && scored_last && (phase == PH_LAST);
   assign more_layers = ({1'b0, chosen_count} + 3'd1) < rank;
   assign more_hypotheses = rank < cfg_limit;
 
@@ -1355,7 +1373,7 @@ module layer_update (
   end
 
   // Divider loads: a hypothesis' d0, or the step winner when another layer follows
-  assign div_load = (x00_valid && !x00_c1) || (step_final && more_layers);
+  assign div_load = start_event || (step_final && more_layers);
   assign div_norm = step_final ? winner_norm : d0_norm;
 
   // -------------------------------------------------------------------------
@@ -1471,7 +1489,9 @@ module layer_update (
       end
 
       // latency from a winner register to the next first score
-      if (win_valid && phase == PH_WAIT_WIN) begin
+      if (search_start) begin
+        lat_active <= 1'b0;
+      end else if (win_valid && phase == PH_WAIT_WIN) begin
         lat_active <= (cfg_limit != 3'd1);
         lat_count <= 8'd1;
       end else if (step_final && (more_layers || more_hypotheses)) begin
@@ -1489,7 +1509,7 @@ module layer_update (
         case (phase)
           PH_WAIT_WIN: begin
             if (win_valid) begin
-              phase <= (cfg_limit == 3'd1) ? PH_IDLE : PH_START;
+              phase <= (cfg_limit == 3'd1) ? PH_C1 : PH_START;
             end
           end
           PH_START: begin
@@ -1517,6 +1537,11 @@ module layer_update (
           end
           PH_DONE: begin
             phase <= more_hypotheses ? PH_START : PH_IDLE;
+          end
+          PH_C1: begin
+            if (c1_event) begin
+              phase <= PH_IDLE;
+            end
           end
           default: begin
             phase <= PH_IDLE;
@@ -1559,7 +1584,7 @@ module layer_update (
         step_first <= 1'b0;
       end
     end
-    if (x00_valid && !x00_c1) begin
+    if (start_event) begin
       capacity <= {3'd0, d0_log};
     end
     if (phase == PH_START && div_finish) begin

@@ -24,7 +24,8 @@ module reciprocal (
   logic        power_of_two;
   logic [3:0]  shift;
 
-  logic [18:0] rem_digit [3];
+  logic [20:0] first_digit;
+  logic [20:0] second_digit;
   logic [3:0]  bits;
   logic [19:0] next_partial;
   logic [20:0] exact_power;
@@ -37,33 +38,31 @@ module reciprocal (
     .gated_clk   (gclk)
   );
 
-  // Two radix-4 digits
-  assign rem_digit[0] = remainder;
-  for (genvar i = 0; i < 2; i++) begin : g_digit
+  // One radix-4 digit: the digit in [20:19], the new remainder below
+  function automatic logic [20:0] digit(input logic [18:0] rem, input logic [18:0] d,
+                                        input logic [20:0] d3);
     logic [21:0] scaled;
     logic [21:0] less1;
     logic [21:0] less2;
     logic [21:0] less3;
-    assign scaled = {1'b0, rem_digit[i], 2'b00};
-    assign less1 = scaled - {3'b000, divisor};
-    assign less2 = scaled - {2'b00, divisor, 1'b0};
-    assign less3 = scaled - {1'b0, divisor3};
-    always_comb begin
-      if (!less3[21]) begin
-        bits[3-2*i -: 2] = 2'd3;
-        rem_digit[i+1] = less3[18:0];
-      end else if (!less2[21]) begin
-        bits[3-2*i -: 2] = 2'd2;
-        rem_digit[i+1] = less2[18:0];
-      end else if (!less1[21]) begin
-        bits[3-2*i -: 2] = 2'd1;
-        rem_digit[i+1] = less1[18:0];
-      end else begin
-        bits[3-2*i -: 2] = 2'd0;
-        rem_digit[i+1] = scaled[18:0];
-      end
+    scaled = {1'b0, rem, 2'b00};
+    less1 = scaled - {3'b000, d};
+    less2 = scaled - {2'b00, d, 1'b0};
+    less3 = scaled - {1'b0, d3};
+    if (!less3[21]) begin
+      digit = {2'd3, less3[18:0]};
+    end else if (!less2[21]) begin
+      digit = {2'd2, less2[18:0]};
+    end else if (!less1[21]) begin
+      digit = {2'd1, less1[18:0]};
+    end else begin
+      digit = {2'd0, scaled[18:0]};
     end
-  end
+  endfunction
+
+  assign first_digit = digit(remainder, divisor, divisor3);
+  assign second_digit = digit(first_digit[18:0], divisor, divisor3);
+  assign bits = {first_digit[20:19], second_digit[20:19]};
 
   // Keep only the bits still needed
   always_comb begin
@@ -101,7 +100,7 @@ module reciprocal (
       power_of_two <= (d_in == 19'h40000);
       shift <= shift_in;
     end else if (busy) begin
-      remainder <= rem_digit[2];
+      remainder <= second_digit[18:0];
       partial <= next_partial;
       remaining <= remaining - 5'd4;
     end

@@ -11,6 +11,7 @@ module table_scaler (
   input  logic               in_negate,
   input  logic [3:0]         in_tag,
   input  logic [15:0]        rho,
+  input  logic               sh_load,
   input  logic signed [7:0]  sh,
   output logic               out_valid,
   output logic [19:0]        out_value,
@@ -20,6 +21,7 @@ module table_scaler (
   localparam logic signed [19:0] MAX20 = 20'sh7FFFF;
   localparam logic signed [19:0] MIN20 = -20'sh80000;
 
+  logic        gclk_shift;
   logic        gclk_mul;
   logic        gclk_sum;
   logic        gclk_ctrl;
@@ -42,7 +44,10 @@ module table_scaler (
 
   logic signed [7:0]  sh_clamped;
   logic signed [7:0]  overflow_bit;
+  logic [49:0] rounding_next;
+  logic [48:0] at_or_above_next;
   logic [6:0]  right_amount;
+  logic        always_overflow;
   logic signed [69:0] extended;
   logic signed [69:0] shifted;
   logic [48:0] differs;
@@ -50,6 +55,14 @@ module table_scaler (
   logic        overflow;
   logic signed [19:0] lower_bound;
   logic signed [19:0] scaled;
+
+  clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (sh_load),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_shift)
+  );
 
   clock_gate u_gate_mul (
     .clk         (clk),
@@ -75,8 +88,23 @@ module table_scaler (
     .gated_clk   (gclk_ctrl)
   );
 
-  // Shifts beyond -20 or 48 change no result
+  // Shift constants of the search, taken once after sh is loaded. Shifts beyond -20 or 48
+  // change no result. A bit at or above 19 + sh that differs from the sign saturates.
   assign sh_clamped = (sh < -8'sd20) ? -8'sd20 : (sh > 8'sd48) ? 8'sd48 : sh;
+  assign overflow_bit = sh_clamped + 8'sd19;
+  for (genvar i = 0; i < 50; i++) begin : g_round
+    assign rounding_next[i] = (sh_clamped > $signed(8'(i)));
+  end
+  for (genvar i = 0; i < 49; i++) begin : g_limit
+    assign at_or_above_next[i] = ($signed(8'(i)) >= overflow_bit);
+  end
+
+  always_ff @(posedge gclk_shift) begin
+    rounding <= rounding_next;
+    at_or_above <= at_or_above_next;
+    right_amount <= 7'(sh_clamped + 8'sd20);
+    always_overflow <= (overflow_bit < 0);
+  end
 
   // Stage 1: two 16x16 products
   always_ff @(posedge gclk_mul) begin
@@ -89,9 +117,6 @@ module table_scaler (
   // Stage 2: P, or 2^sh - 1 - P for a mirrored imaginary part
   assign high_term = {prod_high[32], prod_high, 16'd0};
   assign low_term = {18'd0, prod_low};
-  for (genvar i = 0; i < 50; i++) begin : g_round
-    assign rounding[i] = (sh_clamped > $signed(8'(i)));
-  end
   assign sum_next = mul_negate ? (~high_term) + (~low_term) + rounding + 50'd2 : high_term + low_term;
 
   always_ff @(posedge gclk_sum) begin
@@ -101,17 +126,11 @@ module table_scaler (
   end
 
   // Stage 3: shift and saturate
-  assign right_amount = 7'(sh_clamped + 8'sd20);
   assign extended = {sum, 20'd0};
   assign shifted = extended >>> right_amount;
 
-  // The result leaves 20 bits when a bit at or above 19 + sh differs from the sign
-  assign overflow_bit = sh_clamped + 8'sd19;
   assign differs = sum[48:0] ^ {49{sum[49]}};
-  for (genvar i = 0; i < 49; i++) begin : g_limit
-    assign at_or_above[i] = ($signed(8'(i)) >= overflow_bit);
-  end
-  assign overflow = (overflow_bit < 0) ? (sum != 50'd0) : |(differs & at_or_above);
+  assign overflow = always_overflow ? (sum != 50'd0) : |(differs & at_or_above);
   assign lower_bound = sum_negate ? MIN20 + 20'sd1 : MIN20;
 
   always_comb begin
