@@ -39,7 +39,7 @@ module beam_scorer #(
   output logic         tbl_done
 );
 
-  localparam int LANE_W = $clog2(LANES + 1);
+  localparam int LANE_W = $clog2(LANES);
   localparam int SETUP_W = $clog2(LANES + 8 + 1);
 
   localparam logic [1:0] FLUSH_HOLD = 2'd1;
@@ -120,7 +120,6 @@ module beam_scorer #(
 
   state_t      state;
   logic        table_mode;
-  logic [4:0]  pass;
   logic [7:0]  pass_base;
   logic [5:0]  batch_base;
   logic [SETUP_W-1:0] setup_count;
@@ -581,7 +580,6 @@ module beam_scorer #(
     if (!srst_n) begin
       state <= S_IDLE;
       table_mode <= 1'b0;
-      pass <= 5'd0;
       pass_base <= 8'd0;
       batch_base <= 6'd0;
       setup_count <= '0;
@@ -618,7 +616,6 @@ module beam_scorer #(
           if (search_start) begin
             state <= S_SETUP;
             table_mode <= 1'b0;
-            pass <= 5'd0;
             pass_base <= 8'd0;
             setup_count <= '0;
           end
@@ -724,7 +721,6 @@ module beam_scorer #(
               end else begin
                 state <= S_SETUP;
                 setup_count <= '0;
-                pass <= pass + 5'd1;
                 pass_base <= pass_base + 8'(LANES);
               end
             end
@@ -807,7 +803,7 @@ module beam_scorer #(
   logic [1:0]  slot_step_q [8];
   logic [5:0]  slot_cophase_index_q [8];
   logic        slot_cophase_last_q [8];
-  logic [4:0]  slot_pass_q [8];
+  logic [7:0]  slot_base_q [8];
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -841,7 +837,7 @@ module beam_scorer #(
     slot_step_q[0] <= cophase_step;
     slot_cophase_index_q[0] <= cophase;
     slot_cophase_last_q[0] <= cophase_last_step;
-    slot_pass_q[0] <= pass;
+    slot_base_q[0] <= pass_base;
     for (int k = 1; k < 5; k++) begin
       slot_mirror_q[k] <= slot_mirror_q[k-1];
       slot_phase_q[k] <= slot_phase_q[k-1];
@@ -855,7 +851,7 @@ module beam_scorer #(
       slot_step_q[k] <= slot_step_q[k-1];
       slot_cophase_index_q[k] <= slot_cophase_index_q[k-1];
       slot_cophase_last_q[k] <= slot_cophase_last_q[k-1];
-      slot_pass_q[k] <= slot_pass_q[k-1];
+      slot_base_q[k] <= slot_base_q[k-1];
     end
   end
 
@@ -1063,7 +1059,7 @@ module beam_scorer #(
 
   logic       result_valid;
   logic [5:0] result_cophase;
-  logic [4:0] result_pass;
+  logic [7:0] result_base;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -1075,7 +1071,7 @@ module beam_scorer #(
 
   always_ff @(posedge clk) begin
     result_cophase <= slot_cophase_index_q[7];
-    result_pass <= slot_pass_q[7];
+    result_base <= slot_base_q[7];
   end
 
   // Lanes
@@ -1133,7 +1129,7 @@ module beam_scorer #(
     .n2_two         (n2_two),
     .result_valid   (result_valid),
     .result_cophase (result_cophase),
-    .result_pass    (result_pass),
+    .result_base    (result_base),
     .lane_sums      (lane_sums),
     .reduce_start   (reduce_start),
     .win_valid      (win_valid),

@@ -17,7 +17,7 @@ module cophase_selector #(
 
   input  logic                 result_valid,
   input  logic [5:0]           result_cophase,
-  input  logic [4:0]           result_pass,
+  input  logic [7:0]           result_base,
   input  logic [LANES*112-1:0] lane_sums,
 
   input  logic                 reduce_start,
@@ -38,7 +38,7 @@ module cophase_selector #(
   logic        gclk_capture;
   logic        capture_valid;
   logic [5:0]  capture_cophase;
-  logic [4:0]  capture_pass;
+  logic [7:0]  capture_base;
 
   clock_gate u_gate_capture (
     .clk         (clk),
@@ -58,7 +58,7 @@ module cophase_selector #(
 
   always_ff @(posedge gclk_capture) begin
     capture_cophase <= result_cophase;
-    capture_pass <= result_pass;
+    capture_base <= result_base;
   end
 
   // Slices
@@ -77,7 +77,8 @@ module cophase_selector #(
     logic signed [27:0] in_pm;
     logic signed [27:0] in_re;
     logic signed [27:0] in_im;
-    logic signed [28:0] magnitude_diff;
+    logic signed [28:0] q_sum;
+    logic signed [28:0] q_diff;
     logic [1:0]         n_re;
     logic [1:0]         n_im;
     logic [1:0]         n_best;
@@ -108,15 +109,16 @@ module cophase_selector #(
     assign in_re = lane_sums[112*lane + 56 +: 28];
     assign in_im = lane_sums[112*lane + 84 +: 28];
 
-    // n = 0..3 score Q.re, -Q.im, -Q.re, Q.im; the larger of |Q.re| and |Q.im| wins, ties to small n
+    // n = 0..3 score Q.re, -Q.im, -Q.re, Q.im; the larger of |Q.re| and |Q.im| wins, ties to small n.
+    // |Q.re| > |Q.im| exactly when Q.re + Q.im and Q.re - Q.im are nonzero and of one sign.
     always_comb begin
-      magnitude_diff = (in_re[27] ? ~29'(in_re) : 29'(in_re)) + (in_im[27] ? 29'(in_im) : ~29'(in_im))
-                       + 29'(in_re[27]) + 29'(~in_im[27]);
+      q_sum = 29'(in_re) + 29'(in_im);
+      q_diff = 29'(in_re) - 29'(in_im);
       n_re = in_re[27] ? 2'd2 : 2'd0;
       n_im = (!in_im[27] && (in_im != 28'sd0)) ? 2'd3 : 2'd1;
-      if (magnitude_diff == 29'sd0) begin
+      if (q_sum == 29'sd0 || q_diff == 29'sd0) begin
         n_best = (n_re < n_im) ? n_re : n_im;
-      end else if (magnitude_diff[28]) begin
+      end else if (q_sum[28] != q_diff[28]) begin
         n_best = n_im;
       end else begin
         n_best = n_re;
@@ -138,7 +140,7 @@ module cophase_selector #(
       score = 30'(pp) + (t_negate ? ~(30'(t_value) <<< 1) : (30'(t_value) <<< 1)) + 30'(t_negate);
       margin = 31'(pp) + (t_negate ? ~(31'(t_value) <<< 1) : (31'(t_value) <<< 1)) + 31'(t_negate)
                + ~31'(best_score[lane]);
-      beta = 9'(capture_pass) * 9'(LANES) + 9'(lane);
+      beta = {1'b0, capture_base} + 9'(lane);
       active = beta < {1'b0, beam_count};
       update = capture_valid && active && (!best_valid[lane] || !margin[30]);
     end
