@@ -77,6 +77,7 @@ module beam_scorer #(
 
   // Configuration of the search
 
+  state_t      state;
   logic        gclk_config;
   logic        ng_four;
   logic [1:0]  n1_log;
@@ -92,9 +93,14 @@ module beam_scorer #(
   logic        two_phases;
   logic        group_two;
 
+  // A start while a search runs is ignored.
+  logic start_accept;
+
+  assign start_accept = search_start && (state == S_IDLE);
+
   clock_gate u_gate_config (
     .clk         (clk),
-    .enable      (search_start),
+    .enable      (start_accept),
     .test_enable (scan_en),
     .force_open  (~srst_n),
     .gated_clk   (gclk_config)
@@ -118,7 +124,6 @@ module beam_scorer #(
 
   // Controller state
 
-  state_t      state;
   logic        table_mode;
   logic [7:0]  pass_base;
   logic [5:0]  batch_base;
@@ -613,7 +618,7 @@ module beam_scorer #(
 
       case (state)
         S_IDLE: begin
-          if (search_start) begin
+          if (start_accept) begin
             state <= S_SETUP;
             table_mode <= 1'b0;
             pass_base <= 8'd0;
@@ -860,14 +865,13 @@ module beam_scorer #(
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       sc_rd_valid <= 1'b0;
+      sc_rd_row <= 5'd0;
+      sc_rd_group <= 3'd0;
     end else begin
       sc_rd_valid <= issue_read;
+      sc_rd_row <= slot_row;
+      sc_rd_group <= slot_group;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    sc_rd_row <= slot_row;
-    sc_rd_group <= slot_group;
   end
 
   // Normalization, clamp(G >>> gsh) per component
@@ -1124,7 +1128,7 @@ module beam_scorer #(
     .clk            (clk),
     .srst_n         (srst_n),
     .scan_en        (scan_en),
-    .search_start   (search_start),
+    .search_start   (start_accept),
     .beam_count     (beam_count),
     .n2_two         (n2_two),
     .result_valid   (result_valid),
