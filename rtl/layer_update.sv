@@ -1135,7 +1135,8 @@ module layer_update (
         4'd3: b_ready[1] <= 1'b1;
         4'd5: b_ready[2] <= 1'b1;
         G_XJJ: xjj_ready <= 1'b1;
-        default: xjj_ready <= xjj_ready;
+        default: begin
+        end
       endcase
     end
   end
@@ -1150,7 +1151,8 @@ module layer_update (
         4'd4: b_re[2] <= scaled_value;
         4'd5: b_im[2] <= scaled_value;
         G_XJJ: xjj <= scaled_value;
-        default: xjj <= xjj;
+        default: begin
+        end
       endcase
     end
   end
@@ -1286,7 +1288,8 @@ module layer_update (
           T_U1I: u_im[1] <= sat20_shift14(lane_im[n]);
           T_U2R: u_re[2] <= sat20_shift14(lane_re[n]);
           T_U2I: u_im[2] <= sat20_shift14(lane_im[n]);
-          default: u_re[2] <= u_re[2];
+          default: begin
+          end
         endcase
       end
     end
