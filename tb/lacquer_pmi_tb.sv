@@ -644,11 +644,10 @@ module lacquer_pmi_tb;
   int next_beat = 0;
   int gap_percent = 0;
   bit stream_busy = 1'b0;
-
-  // estimate driver, one process; inputs change a tenth of a period after the clk edge
   int stream_first = 0;
   int stream_last = 0;
 
+  // Beats change a tenth of a period after the clk edge, as the APB inputs do after pclk.
   initial begin
     int stall;
     forever begin
