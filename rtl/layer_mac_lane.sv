@@ -62,6 +62,35 @@ module layer_mac_lane (
   logic [2:0]  carry_re;
   logic [2:0]  carry_im;
 
+  // Six terms through three carry-save levels, then a carry-select adder, so the stage holds
+  // two 23-bit carry chains side by side and the caller still has time to saturate.
+  function automatic logic [91:0] compress(input logic [45:0] x, input logic [45:0] y, input logic [45:0] z);
+    logic [45:0] bit_sum;
+    logic [45:0] carry;
+    bit_sum = x ^ y ^ z;
+    carry = {(x[44:0] & y[44:0]) | (x[44:0] & z[44:0]) | (y[44:0] & z[44:0]), 1'b0};
+    compress = {carry, bit_sum};
+  endfunction
+
+  function automatic logic [45:0] sum6(input logic [45:0] t0, input logic [45:0] t1, input logic [45:0] t2,
+                                       input logic [45:0] t3, input logic [45:0] t4, input logic [45:0] t5);
+    logic [91:0] level1_a;
+    logic [91:0] level1_b;
+    logic [91:0] level2;
+    logic [91:0] level3;
+    logic [23:0] low;
+    logic [22:0] high_plain;
+    logic [22:0] high_carry;
+    level1_a = compress(t0, t1, t2);
+    level1_b = compress(t3, t4, t5);
+    level2 = compress(level1_a[45:0], level1_a[91:46], level1_b[45:0]);
+    level3 = compress(level2[45:0], level2[91:46], level1_b[91:46]);
+    low = {1'b0, level3[22:0]} + {1'b0, level3[68:46]};
+    high_plain = level3[45:23] + level3[91:69];
+    high_carry = level3[45:23] + level3[91:69] + 23'd1;
+    sum6 = {low[23] ? high_carry : high_plain, low[22:0]};
+  endfunction
+
   clock_gate u_gate_prod (
     .clk         (clk),
     .enable      (issue),
@@ -128,8 +157,10 @@ module layer_mac_lane (
   assign base_re = sum_first ? preload_re : acc_re;
   assign base_im = sum_first ? preload_im : acc_im;
 
-  assign acc_re_next = base_re + (term1_high & mask1_re) + (term1_low & mask1_re) + (term2_high & mask2_re) + (term2_low & mask2_re) + 46'(carry_re);
-  assign acc_im_next = base_im + (term1_high & mask1_im) + (term1_low & mask1_im) + (term2_high & mask2_im) + (term2_low & mask2_im) + 46'(carry_im);
+  assign acc_re_next = sum6(base_re, term1_high & mask1_re, term1_low & mask1_re, term2_high & mask2_re,
+                            term2_low & mask2_re, 46'(carry_re));
+  assign acc_im_next = sum6(base_im, term1_high & mask1_im, term1_low & mask1_im, term2_high & mask2_im,
+                            term2_low & mask2_im, 46'(carry_im));
 
   always_ff @(posedge gclk_acc) begin
     acc_re <= acc_re_next;

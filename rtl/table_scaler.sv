@@ -88,6 +88,30 @@ module table_scaler (
     .gated_clk   (gclk_ctrl)
   );
 
+  // Two carry-save levels and a carry-select adder keep the carry chains at 25 bits
+  function automatic logic [99:0] compress(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
+    logic [49:0] bit_sum;
+    logic [49:0] carry;
+    bit_sum = x ^ y ^ z;
+    carry = {(x[48:0] & y[48:0]) | (x[48:0] & z[48:0]) | (y[48:0] & z[48:0]), 1'b0};
+    compress = {carry, bit_sum};
+  endfunction
+
+  function automatic logic [49:0] sum4(input logic [49:0] t0, input logic [49:0] t1, input logic [49:0] t2,
+                                       input logic [49:0] t3);
+    logic [99:0] level1;
+    logic [99:0] level2;
+    logic [25:0] low;
+    logic [24:0] high_plain;
+    logic [24:0] high_carry;
+    level1 = compress(t0, t1, t2);
+    level2 = compress(level1[49:0], level1[99:50], t3);
+    low = {1'b0, level2[24:0]} + {1'b0, level2[74:50]};
+    high_plain = level2[49:25] + level2[99:75];
+    high_carry = level2[49:25] + level2[99:75] + 25'd1;
+    sum4 = {low[25] ? high_carry : high_plain, low[24:0]};
+  endfunction
+
   // Shift constants of the search, taken once after sh is loaded. Shifts beyond -20 or 48
   // change no result. A bit at or above 19 + sh that differs from the sign saturates.
   assign sh_clamped = (sh < -8'sd20) ? -8'sd20 : (sh > 8'sd48) ? 8'sd48 : sh;
@@ -117,7 +141,8 @@ module table_scaler (
   // Stage 2: P, or 2^sh - 1 - P for a mirrored imaginary part
   assign high_term = {prod_high[32], prod_high, 16'd0};
   assign low_term = {18'd0, prod_low};
-  assign sum_next = mul_negate ? (~high_term) + (~low_term) + rounding + 50'd2 : high_term + low_term;
+  assign sum_next = sum4(high_term ^ {50{mul_negate}}, low_term ^ {50{mul_negate}},
+                        mul_negate ? rounding : 50'd0, {48'd0, mul_negate, 1'b0});
 
   always_ff @(posedge gclk_sum) begin
     sum <= sum_next;
