@@ -38,6 +38,17 @@ module reciprocal (
     .gated_clk   (gclk)
   );
 
+  // x - y split at bit 11, so two digits in a cycle see four 11-bit carry chains, not two 22-bit
+  function automatic logic [21:0] difference(input logic [21:0] x, input logic [21:0] y);
+    logic [11:0] low;
+    logic [10:0] high_plain;
+    logic [10:0] high_borrow;
+    low = {1'b0, x[10:0]} - {1'b0, y[10:0]};
+    high_plain = x[21:11] - y[21:11];
+    high_borrow = x[21:11] - y[21:11] - 11'd1;
+    difference = {low[11] ? high_borrow : high_plain, low[10:0]};
+  endfunction
+
   // One radix-4 digit: the digit in [20:19], the new remainder below
   function automatic logic [20:0] digit(input logic [18:0] rem, input logic [18:0] d,
                                         input logic [20:0] d3);
@@ -46,9 +57,9 @@ module reciprocal (
     logic [21:0] less2;
     logic [21:0] less3;
     scaled = {1'b0, rem, 2'b00};
-    less1 = scaled - {3'b000, d};
-    less2 = scaled - {2'b00, d, 1'b0};
-    less3 = scaled - {1'b0, d3};
+    less1 = difference(scaled, {3'b000, d});
+    less2 = difference(scaled, {2'b00, d, 1'b0});
+    less3 = difference(scaled, {1'b0, d3});
     if (!less3[21]) begin
       digit = {2'd3, less3[18:0]};
     end else if (!less2[21]) begin
