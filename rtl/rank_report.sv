@@ -117,9 +117,10 @@ module rank_report (
     .gated_clk   (gclk_pend)
   );
 
+  // The gates open when a word is waiting; rpt_ready only steers the load mux in front of the flops
   clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (out_from_skid | out_from_pend),
+    .enable      (skid_valid | pend_valid),
     .test_enable (scan_en),
     .force_open  (~srst_n),
     .gated_clk   (gclk_out)
@@ -127,7 +128,7 @@ module rank_report (
 
   clock_gate u_gate_skid (
     .clk         (clk),
-    .enable      (out_from_pend),
+    .enable      (pend_valid),
     .test_enable (scan_en),
     .force_open  (~srst_n),
     .gated_clk   (gclk_skid)
@@ -212,12 +213,19 @@ module rank_report (
   assign taken = out_valid && rpt_ready;
 
   always_ff @(posedge gclk_out) begin
-    out_data <= out_from_skid ? skid_data : pend_w0;
-    out_last <= out_from_skid;
+    if (out_from_skid) begin
+      out_data <= skid_data;
+      out_last <= 1'b1;
+    end else if (out_from_pend) begin
+      out_data <= pend_w0;
+      out_last <= 1'b0;
+    end
   end
 
   always_ff @(posedge gclk_skid) begin
-    skid_data <= pend_w1;
+    if (out_from_pend) begin
+      skid_data <= pend_w1;
+    end
   end
 
   always_ff @(posedge gclk_ctrl) begin
