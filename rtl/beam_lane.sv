@@ -1,9 +1,7 @@
-// One beam lane: turns the shared twiddle products into rot(x, kappa) for its beam and adds them up.
-// Each read of four entries lands in two running sums, entries 0 and 1 in the first and 2 and 3 in
-// the second. When the scorer closes a target it sends a flush operation, which moves the sums into
-// the block-form words: the pair words hold E+O, E-O, A+B and A-B of every panel pair, and the four
-// accumulator words hold the diagonal terms in layer 1 and A00 to A11 in a table pass. During
-// co-phasing the same two sums take Pe+Po, Pe-Po and Q of one co-phase from the pair words.
+// One beam lane: finishes rot(x, kappa) for its beam from the shared twiddle products and adds up.
+// Entries 0 and 1 of a read go to one running sum and entries 2 and 3 to the other, and a flush moves
+// both into the lane's block-form words (E+O, E-O, A+B, A-B of each panel pair, the diagonal sums, or
+// A00 to A11 in a table pass). Co-phasing reuses the two sums for Pe+Po, Pe-Po and Q.
 
 module beam_lane (
   input  logic         clk,
@@ -353,6 +351,8 @@ module beam_lane (
   assign sums = {sum_high_im, sum_high_re, sum_low_im, sum_low_re};
 
   // Flush of a closed target
+  // The flush reads the sums in the cycle after the target's last add, the same cycle in which the
+  // next target's first add loads them.
 
   logic [1:0]         flush_kind;
   logic [1:0]         flush_source;

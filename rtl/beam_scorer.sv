@@ -1,11 +1,8 @@
 // Beam scorer: layer 1 over all beams, then the candidate table, on the read set of the Gram banks.
-// A pass sets up one beam (or beam pair) per lane, then issues one slot a cycle: a read of a row and
-// column group, a bubble, or a co-phasing step. Reads come back two cycles later, are normalized and
-// turned into twiddle products, which the read-bus registers broadcast to every lane. Reads are
-// ordered by target (a block pair in layer 1, an accumulator in a table pass), and the slot after a
-// target's last read carries the flush operation that moves the lane sums into the target's words.
-// Layer 1 ends with the compare tree of the co-phasing selector; each table batch ends with a
-// readout of the lanes' four accumulators, from which we assemble the table entries.
+// Each pass sets up one beam or beam pair per lane and then issues one slot a cycle (a read, a bubble
+// or a co-phasing step); reads come back normalized and turned into twiddle products on the read bus.
+// Reads are grouped by target, and the slot after a target's last read carries the flush that moves
+// the lane sums into that target's words.
 
 module beam_scorer #(
   parameter int LANES = 8
@@ -682,6 +679,8 @@ module beam_scorer #(
           end
         end
 
+        // All but the last flush operation ride on bubbles, since the lane sums must hold until the
+        // last one; the last rides on whatever slot comes next.
         S_FLUSH: begin
           flush_index <= flush_index + 2'd1;
           if ({1'b0, flush_index} == close_count - 3'd2) begin

@@ -1,8 +1,7 @@
 // Co-phasing selector: one slice per lane and the compare tree of layer 1.
-// A slice takes Pe+Po, Pe-Po and Q of one inter-panel co-phase p from its lane, picks the best of the
-// four polarization co-phases n and keeps its lane's best column. Within a lane the keys only grow, so
-// a slice replaces its best on a strictly larger score. After the last pass the compare tree visits
-// the lanes in order, breaks ties by the smaller key and forms T00, T11 and T01 of the winner.
+// A slice takes Pe+Po, Pe-Po and Q of one co-phase p, picks the best n and keeps its lane's best
+// column, replacing it only on a larger score since a lane's keys grow. After the last pass the tree
+// visits the lanes in order, breaks ties by the smaller key and forms T00, T11 and T01.
 
 module cophase_selector #(
   parameter int LANES = 8

@@ -1,9 +1,7 @@
 // Twiddle products of one normalized Gram entry, shared by every lane.
-// For each entry we form x * w_r exactly for the residues r that a lane can ask for, and send the
-// floor of each component (x * w_r >>> 9) with a flag that says whether the dropped bits were nonzero.
-// A lane then finishes rot(x, 8q + r) by turning the product by j^q, which needs only a swap, an
-// inversion and a carry-in. Phase A carries r = 0, 2, 4, 6 and phase B carries r = 7, 1, 3, 5, so a
-// configuration with N1 = 8 takes each read twice. A mirrored read takes conj(x).
+// We form x * w_r exactly for every residue r a lane may need and send floor(x * w_r >>> 9) per
+// component with a flag for nonzero dropped bits, so a lane finishes rot(x, 8q + r) with a swap, an
+// inversion and a carry-in. Phase A carries r = 0, 2, 4, 6 and phase B r = 7, 1, 3, 5.
 
 module twiddle_products (
   input  logic         clk,
