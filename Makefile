@@ -1,0 +1,45 @@
+# lacquer_pmi build
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# Implementation
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command
+# line. Clock gates and scan flops stay usable, and DFFHQx4 is barred
+# because it has no scan twin.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow \
+	NUM_CORES=8 \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*"
+
+.PHONY: synth floorplan place cts route final check-floorplan timing-place clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Placed timing in each mode
+timing-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_STAGE=3_place TIMING_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_STAGE=3_place TIMING_MODE=shift
+
+clean-flow:
+	rm -rf build/flow/logs build/flow/objects build/flow/reports build/flow/results

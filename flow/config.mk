@@ -1,0 +1,60 @@
+# OpenROAD-flow-scripts settings for lacquer_pmi on ASAP7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = lacquer_pmi
+export DESIGN_NICKNAME = lacquer_pmi
+export PLATFORM        = asap7
+
+# Design sources
+ifeq ($(origin VERILOG_FILES), undefined)
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+endif
+export SDC_FILE      = $(PROJECT_DIR)/constraints/flow.sdc
+export LACQUER_SDC   = $(SDC_FILE)
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Libraries and corners
+# LVT comes first, so flops, tie cells and clock buffers are LVT.
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE         :=
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+
+# Floorplan
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Clock tree
+# Port budgets count from the clock tree's mean arrival, so the SDC is read
+# again once the tree exists and timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

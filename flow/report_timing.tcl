@@ -1,0 +1,24 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+# Timing of one stage's database in one mode, with placement parasitics
+# Run through the flow's make run, with TIMING_STAGE (e.g. 3_place) and
+# TIMING_MODE (func or shift).
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
+source $::env(LAYER_PARASITICS_FILE)
+if {[string match 4_* $::env(TIMING_STAGE)] || [string match 5_* $::env(TIMING_STAGE)]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(PROJECT_DIR)/constraints/$::env(TIMING_MODE).sdc
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/timing_$::env(TIMING_MODE)_$::env(TIMING_STAGE).txt
+foreach corner {slow fast} {
+    puts "Corner $corner"
+    report_worst_slack -max -corner $corner
+    report_tns -corner $corner
+    report_worst_slack -min -corner $corner
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $report
+report_checks -path_delay min -corner fast -group_path_count 3 >> $report
+puts "Paths in $report"
