@@ -43,3 +43,33 @@ timing-place:
 
 clean-flow:
 	rm -rf build/flow/logs build/flow/objects build/flow/reports build/flow/results
+
+# Reference model and cases
+.PHONY: model-test cases cases-check bench mutants early ci signoff
+
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# Sign-off groups that need only the sources
+bench:
+	signoff run signoff/lacquer_pmi.toml --only lock,design,bench,goals --out build/signoff/bench
+
+mutants:
+	signoff run signoff/lacquer_pmi.toml --only lock,design,bench,goals,coverage,mutants --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: place
+	signoff run signoff/lacquer_pmi.toml --early build/flow/results/asap7/lacquer_pmi/base/3_place.odb --out build/signoff/early
+
+# The checks of every landing
+ci: model-test cases-check mutants early check-floorplan
+
+# Every check, on the finished layout
+signoff: final
+	signoff run signoff/lacquer_pmi.toml

@@ -1,7 +1,7 @@
 // Lacquer-PMI top: reset synchronizers, crossings, unit root clock gates and the units
 
 module lacquer_pmi #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
