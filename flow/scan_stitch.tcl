@@ -159,7 +159,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $test_mode
     [$gate findITerm Y] connect $output
-    set pin [lindex [[[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set pin [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
     $gate setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
     $gate setPlacementStatus PLACED
 

@@ -301,19 +301,25 @@ for {set chain 0} {$chain < 17} {incr chain} {
     while {!$ended} {
         set loads [loads_of $net]
         set next ""
+        set gate ""
         foreach iterm $loads {
             set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {[regexp {^SDFH} [[$inst getMaster] getName]] && $pin eq "SI"} {
+            if {[regexp {^SDFH} $master] && $pin eq "SI"} {
                 set next $inst
-            } elseif {[regexp {^AND2} [[$inst getMaster] getName]]} {
-                set other [expr {$pin eq "A" ? "B" : "A"}]
-                set gated [expr {[port_behind [[$inst findITerm $other] getNet]] eq "test_mode"}]
-                set outputs [scan_out_of [[$inst findITerm Y] getNet]]
-                check $gated "chain $chain ends in [$inst getName], which is not gated by test_mode"
-                check {$outputs eq [list "scan_out\[$chain\]"]} "chain $chain ends on $outputs, not scan_out\[$chain\]"
-                set ended 1
+            } elseif {[regexp {^AND2} $master] && [llength [scan_out_of [[$inst findITerm Y] getNet]]]} {
+                set gate $iterm
             }
+        }
+        if {$next eq "" && $gate ne ""} {
+            set inst [$gate getInst]
+            set other [expr {[[$gate getMTerm] getName] eq "A" ? "B" : "A"}]
+            set gated [expr {[port_behind [[$inst findITerm $other] getNet]] eq "test_mode"}]
+            set outputs [scan_out_of [[$inst findITerm Y] getNet]]
+            check $gated "chain $chain ends in [$inst getName], which is not gated by test_mode"
+            check {$outputs eq [list "scan_out\[$chain\]"]} "chain $chain ends on $outputs, not scan_out\[$chain\]"
+            set ended 1
         }
         if {$ended} break
         if {$next eq ""} {
