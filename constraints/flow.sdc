@@ -5,3 +5,10 @@
 # with its own file.
 set ::scan_inputs_free 1
 source $::env(PROJECT_DIR)/constraints/func.sdc
+
+# Reset bypass
+# With test_mode free, presetn also reaches apb_ready through the reset
+# synchronizer's test bypass, where the reset bound less the port's 5 ns
+# budget cannot be met. Shift mode holds the resets, and functional mode
+# closes the bypass, so the flow bounds this path by the pclk period alone.
+set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_ready]

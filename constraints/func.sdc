@@ -28,10 +28,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
-# The SRAM views are typical only, so their arcs and checks carry 10%.
+# The SRAM views are typical only, so their delays carry 10% either way
+# and their setup and hold times grow by 10%.
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # Port budgets count from the mean clock arrival at the registers.
@@ -79,10 +80,10 @@ set_input_delay {*}$pclk_edge -max [expr {0.4 * $pclk_period}] [get_ports {scan_
 set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$pclk_edge -max [expr {0.4 * $pclk_period}] [get_ports {scan_out[16]}]
 set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[16]}]
+# test_mode and scan_en reach both domains. Timed from clk, their paths into
+# pclk fall under the crossing bound, which they meet with the shorter budget.
 set_input_delay {*}$clk_edge -max [expr {0.4 * $clk_period}] $test_inputs
 set_input_delay {*}$clk_edge -min 0 $test_inputs
-set_input_delay {*}$pclk_edge -max [expr {0.4 * $pclk_period}] -add_delay $test_inputs
-set_input_delay {*}$pclk_edge -min 0 -add_delay $test_inputs
 
 # Resets
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]

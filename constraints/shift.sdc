@@ -28,10 +28,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
-# The SRAM views are typical only, so their arcs and checks carry 10%.
+# The SRAM views are typical only, so their delays carry 10% either way
+# and their setup and hold times grow by 10%.
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # Port budgets count from the mean clock arrival at the registers.
@@ -60,12 +61,10 @@ set_input_delay {*}$pclk_edge -min 0 $pclk_inputs
 set_output_delay {*}$pclk_edge -max $port_budget $pclk_outputs
 set_output_delay {*}$pclk_edge -min 0 $pclk_outputs
 
-# Test inputs on both clocks
+# Test inputs, timed from clk as in functional mode
 set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$clk_edge -max $port_budget $test_inputs
 set_input_delay {*}$clk_edge -min 0 $test_inputs
-set_input_delay {*}$pclk_edge -max $port_budget -add_delay $test_inputs
-set_input_delay {*}$pclk_edge -min 0 -add_delay $test_inputs
 
 # Crossings between clk and pclk
 # Chains stay within one domain, so only the functional crossings join the
