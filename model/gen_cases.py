@@ -315,6 +315,82 @@ def case_framing():
     return [segment(config, rho_word(2.0, amplitude, config.s), subbands)]
 
 
+def tie_elements(config, second):
+    """Element 0 of panel 0 in both polarizations, all other ports silent.
+
+    Q is then g'(0, N) for every beam and co-phase, so a `second` sample (re, im) with
+    |re| = |im| ties two values of n exactly, and (0, 0) leaves Q = 0.
+    """
+    silent = [(0, 0)] * 4
+    element = [list(silent) for _ in range(config.ports)]
+    element[0] = [(1024, 0)] + silent[1:]
+    element[config.block_ports] = [second] + silent[1:]
+    return [element] * config.s
+
+
+def weak_polarization_channel(config, rng, l, gain):
+    """Layer 1 and its opposite polarization co-phase, with the odd polarization scaled by gain."""
+    channel = codeword_channel(config, rng, l, 0, rng.randrange(2), random_cophase(config, rng),
+                               [((0, 0), 0), ((0, 0), 1)], [0, -2], -24)
+    for row in channel.h:
+        for a in range(config.ports):
+            if config.polarization(a):
+                row[a] *= gain
+    return channel
+
+
+def rank2_low_snr_channel(config, rng):
+    l, m = random_grid_beam(config, rng)
+    k = rng.choice(pm.rank_offsets(config, 2))
+    return codeword_channel(config, rng, l, m, rng.randrange(2), random_cophase(config, rng),
+                            [((0, 0), 0), (k, 1)], [0, rng.uniform(-8, -3)], -25)
+
+
+# Seeds of rank-2 subbands whose layer-2 winner has a q sum just above a multiple of 2^12, so a
+# carry lost in a lane sum moves its score, and a layer-2 score below 1024 so the capacity shows it.
+LOW_SNR_SEEDS = (5067, 5142, 5220, 5313, 5385)
+
+
+def case_corners():
+    amplitude = 5000
+    segments = []
+
+    # exact |Q.re| = |Q.im| ties and Q = 0, won by beam 0
+    ties = pm.Config(ng=2, n1=2, n2=1, s=2, rank_limit=2)
+    seconds = ((1024, 1024), (1024, -1024), (-1024, -1024), (-1024, 1024), (0, 0))
+    subbands = [subband_beats(tie_elements(ties, second)) for second in seconds]
+    segments.append(segment(ties, rho_word(2.0, 1024, ties.s), subbands))
+
+    # (2, 8, 1): layer 2 takes candidate 10, col(-3, 0), in ranks 3 and 4
+    for seed, limit, members, gains in (
+            (4000, 3, [((0, 0), 0), ((5, 0), 0), ((5, 0), 1)], [0, -1, -5]),
+            (4005, 4, [((0, 0), 0), ((5, 0), 0), ((5, 0), 1), ((0, 0), 1)], [0, -1, -5, -6])):
+        rng = random.Random(seed)
+        wide = pm.Config(ng=2, n1=8, n2=1, s=2, rank_limit=limit)
+        l = rng.randrange(4 * wide.n1)
+        channel = codeword_channel(wide, rng, l, 0, rng.randrange(2), random_cophase(wide, rng),
+                                   members, gains, -24)
+        beats = subband_beats(channel.elements(amplitude, -35, wide.s))
+        segments.append(segment(wide, rho_word(8.0, amplitude, wide.s), [beats]))
+
+    # Ng = 4 with the layer-1 beam in lane 1 and a weak odd polarization, so Pe - Po is large
+    for seed, (n1, l) in ((3000, (2, 1)), (3002, (4, 13))):
+        rng = random.Random(seed)
+        four = pm.Config(ng=4, n1=n1, n2=1, s=2, rank_limit=2)
+        channel = weak_polarization_channel(four, rng, l, 0.4)
+        beats = subband_beats(channel.elements(amplitude, -35, four.s))
+        segments.append(segment(four, rho_word(8.0, amplitude, four.s), [beats]))
+
+    # rank 2 at low SNR, where one unit of a layer-2 score changes the capacity
+    small = pm.Config(ng=2, n1=2, n2=1, s=1, rank_limit=2)
+    for seed in LOW_SNR_SEEDS:
+        rng = random.Random(seed)
+        channel = rank2_low_snr_channel(small, rng)
+        beats = subband_beats(channel.elements(4000, -30, small.s))
+        segments.append(segment(small, rho_word(rng.uniform(1, 4), 4000, small.s), [beats]))
+    return segments
+
+
 CASES = {
     "workload": case_workload,
     "partial": case_partial,
@@ -323,6 +399,7 @@ CASES = {
     "rank1": case_rank1,
     "codebook": case_codebook,
     "framing": case_framing,
+    "corners": case_corners,
 }
 
 

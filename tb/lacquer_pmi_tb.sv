@@ -1162,6 +1162,7 @@ module lacquer_pmi_tb;
   task automatic test_codebook();
     int rank1;
     int codebook;
+    int corners;
     int ones;
     load_case("rank1", rank1);
     load_case("codebook", codebook);
@@ -1179,6 +1180,10 @@ module lacquer_pmi_tb;
     ready_mode = READY_MOSTLY;
     run_case(rank1, 1'b1, 1'b0);
     run_case(codebook, 1'b1, 1'b0);
+
+    // exact co-phase ties, candidate 10 at N1 = 8, lane 1 at Ng = 4 and low-SNR rank 2
+    load_case("corners", corners);
+    run_case(corners, 1'b1, 1'b0);
     check_counters(1'b1);
   endtask
 
