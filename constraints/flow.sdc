@@ -6,6 +6,12 @@
 set ::scan_inputs_free 1
 source $::env(PROJECT_DIR)/constraints/func.sdc
 
+# Test mode
+# test_mode changes only between test sessions, with the clocks stopped, so
+# its own transitions are left untimed. Both inputs of every gate and mux
+# that it selects stay timed.
+set_false_path -from [get_ports test_mode]
+
 # Reset bypass
 # With test_mode free, presetn also reaches apb_ready through the reset
 # synchronizer's test bypass, where the reset bound less the port's 5 ns

@@ -36,6 +36,12 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE         :=
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
 
+# Reports
+# The stock metrics reports take minutes a stage at this size, and OpenSTA's
+# report_checks -from never ends where an input gates a clock, as scan_en
+# does through the clock gates.
+export SKIP_REPORT_METRICS = 1
+
 # Floorplan
 export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
