@@ -509,7 +509,11 @@ Power grid. M1 and M2 rails, M5, M6 and M7 straps (M7 at most a fifth of its tra
 (horizontal) and M9 (vertical) straps that carry only power. Signals use M2 to M7. The static drop is
 held to 2.4% at the full-load workload's power, which is 3% at 1.25 times that power. The supply
 comes from bumps at 50 um pitch, alternating VDD and VSS along one row on the strip's centerline, the
-worst case that the modem floorplan allows.
+worst case that the modem floorplan allows. The row's position along the strip is not known before
+the modem's bump map is, and it decides how far the strip's ends are from a bump of each rail. With
+each rail's bumps 100 um apart, shifting the row by 25 um can leave a rail with one bump fewer and
+both ends 90 um from its nearest bump. Sign-off therefore feeds the grid at the row position, and
+rail order, that gives the largest drop over the positions that the pitch allows.
 
 Clock tree. clk enters on the west edge, and a trunk on M5 and M6 takes it to the middle of the
 strip, where the tree starts. Clock nets use double width and spacing. The RAM clock pins join the
