@@ -236,7 +236,8 @@ def main():
     image = os.path.join(args.work, "scan_shift.vvp")
     run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", "tests/scan_shift_tb.v", netlist, wrappers]
         + model_files + RAM_MODELS, args.timeout, "iverilog")
-    simulation = run(["vvp", "-n", image, f"+cycles={cycles}", f"+burst={BURST}", f"+seed={args.seed}"], args.timeout, "vvp")
+    simulation = run(["vvp", "-n", image, f"+cycles={cycles}", f"+burst={BURST}", f"+seed={args.seed}"],
+                     args.timeout, "vvp")
     with open(os.path.join(args.work, "scan_shift.log"), "w") as log:
         log.write(simulation.stdout + simulation.stderr)
 
