@@ -27,8 +27,7 @@ proc microns {value} {
 
 # Regions, west to east
 # The west band and the bank row have fixed widths. What is left goes to
-# the accumulator and to the layer update and report region in the plan's
-# proportion of 65 to 90.
+# the accumulator and to the layer update and report region, 65 to 90.
 set west_band 15.0
 set channel 18.0
 set pair_gap 1.0

@@ -13,12 +13,12 @@ read_sdc $::env(PROJECT_DIR)/constraints/$::env(TIMING_MODE).sdc
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/timing_$::env(TIMING_MODE)_$::env(TIMING_STAGE).txt
-foreach corner {slow fast} {
-    puts "Corner $corner"
-    report_worst_slack -max -corner $corner
-    report_tns -corner $corner
-    report_worst_slack -min -corner $corner
-}
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $report
-report_checks -path_delay min -corner fast -group_path_count 3 >> $report
+# Setup binds at the slow corner and hold at either, so the worst of both
+# corners is reported, and the paths name their corner.
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 >> $report
 puts "Paths in $report"

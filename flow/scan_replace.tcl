@@ -27,3 +27,39 @@ foreach flop [scan_replacement_flops $block] {
     incr replaced
 }
 puts "Scan: replaced $replaced flops"
+
+# Scan enable tree
+# scan_en reaches every scan flop and clock gate. Left as one net, it
+# stalls the placer's timing repair, which rebuilds the net's Steiner tree
+# at each step. We split it into buffers of 32 loads
+# each, grouped by module so that the placer can put each buffer beside its
+# loads, and keep them out of the placer's buffer removal.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set fanout 32
+set level 0
+set buffers {}
+while {[llength [$scan_en getITerms]] > $fanout} {
+    incr level
+    set loads {}
+    foreach iterm [$scan_en getITerms] {
+        lappend loads [list [[$iterm getInst] getName] $iterm]
+    }
+    set loads [lsort -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+        set group [expr {$first / $fanout}]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_$group"]
+        set net [odb::dbNet_create $block "scan_en_tree_${level}_$group"]
+        foreach entry [lrange $loads $first [expr {$first + $fanout - 1}]] {
+            set iterm [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $scan_en
+        [$buffer findITerm Y] connect $net
+        lappend buffers $buffer
+    }
+}
+foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+}
+puts "Scan: scan_en tree of $level levels"
