@@ -86,7 +86,6 @@ module gram_accumulator (
   logic s4_valid;
   logic s5_valid;
   logic s6_valid;
-  logic s7_valid;
   tag_t s1_tag;
   tag_t s2_tag;
   tag_t s3_tag;
@@ -94,7 +93,6 @@ module gram_accumulator (
   tag_t s5_tag;
   tag_t s6_tag;
   tag_t s7_tag;
-  tag_t s8_tag;
   logic done_pending;
 
   // Port register
@@ -187,7 +185,7 @@ module gram_accumulator (
   assign kill = engine_abort && e_active;
   assign activate = writer_pending && !e_active && set_free && !need_low && !abort;
 
-  // A pair issued now reads G two cycles later, in the cycle that the pair now in stage 6 writes,
+  // A pair issued now reads G in the next cycle, in the cycle that the pair now in stage 6 writes,
   // so a read to that bank waits a cycle. Six cycles from read to write keep the reads of one row
   // clear of the writes.
   assign needs_read = (e_element != 4'd0);
@@ -341,15 +339,32 @@ module gram_accumulator (
     end
   end
 
-  // Stage 1: port beat of the column
+  // Stage 1: operands and pre-adds
+  // conj(x).y per antenna takes three products: p1 = Ia.Ib, p2 = Qa.Qb and p3 = (Ia - Qa)(Ib + Qb),
+  // with re = p1 + p2 and im = p3 - p1 + p2. The row operand x is taken from the diagonal pair and
+  // kept as radix-4 Booth digits, each {neg, two, one}.
+  logic signed [15:0] b_i [4];
+  logic signed [15:0] b_q [4];
+  logic signed [16:0] b_sum [4];
+  logic [2:0] digit_i [4][8];
+  logic [2:0] digit_q [4][8];
+  logic [2:0] digit_diff [4][9];
+  logic gclk_operand_b;
+  logic gclk_operand_a;
 
-  logic [127:0] beat_b;
-  logic gclk_beat;
+  clock_gate u_gate_operand_b (.clk(clk), .enable(issue), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_operand_b));
+  clock_gate u_gate_operand_a (.clk(clk), .enable(issue && (e_row == e_col)), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_operand_a));
 
-  clock_gate u_gate_beat (.clk(clk), .enable(issue), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_beat));
-
-  always_ff @(posedge gclk_beat) begin
-    beat_b <= port_beat;
+  always_ff @(posedge gclk_operand_b) begin
+    for (int i = 0; i < 4; i++) begin
+      logic signed [15:0] sample_i;
+      logic signed [15:0] sample_q;
+      sample_i = port_beat[32*i +: 16];
+      sample_q = port_beat[32*i+16 +: 16];
+      b_i[i] <= sample_i;
+      b_q[i] <= sample_q;
+      b_sum[i] <= 17'(sample_i) + 17'(sample_q);
+    end
     s1_tag.row <= e_row;
     s1_tag.col <= e_col;
     s1_tag.first <= !needs_read;
@@ -357,105 +372,178 @@ module gram_accumulator (
     s1_tag.final_pair <= subband_end;
   end
 
-  // Stage 2: pre-adds
-  // conj(x).y per antenna takes three products: k1 = Ib(Ia - Qa), k2 = Ia(Qb - Ib), k3 = Qa(Ib + Qb),
-  // with re = k1 + k3 and im = k1 + k2. The row operand x is taken from the diagonal pair.
-  logic signed [15:0] b_i [4];
-  logic signed [16:0] b_diff [4];
-  logic signed [16:0] b_sum [4];
-  logic signed [15:0] a_i [4];
-  logic signed [15:0] a_q [4];
-  logic signed [16:0] a_diff [4];
-  logic gclk_operand_b;
-  logic gclk_operand_a;
-
-  clock_gate u_gate_operand_b (.clk(clk), .enable(s1_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_operand_b));
-  clock_gate u_gate_operand_a (.clk(clk), .enable(s1_valid && s1_tag.diagonal), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_operand_a));
-
-  always_ff @(posedge gclk_operand_b) begin
+  always_ff @(posedge gclk_operand_a) begin
     for (int i = 0; i < 4; i++) begin
-      logic signed [15:0] sample_i;
-      logic signed [15:0] sample_q;
-      sample_i = beat_b[32*i +: 16];
-      sample_q = beat_b[32*i+16 +: 16];
-      b_i[i] <= sample_i;
-      b_diff[i] <= 17'(sample_q) - 17'(sample_i);
-      b_sum[i] <= 17'(sample_i) + 17'(sample_q);
+      logic [15:0] sample_i;
+      logic [15:0] sample_q;
+      logic [16:0] difference;
+      logic [16:0] multiplier_i;
+      logic [16:0] multiplier_q;
+      logic [18:0] multiplier_diff;
+      sample_i = port_beat[32*i +: 16];
+      sample_q = port_beat[32*i+16 +: 16];
+      difference = {sample_i[15], sample_i} - {sample_q[15], sample_q};
+      multiplier_i = {sample_i, 1'b0};
+      multiplier_q = {sample_q, 1'b0};
+      multiplier_diff = {difference[16], difference, 1'b0};
+      for (int j = 0; j < 8; j++) begin
+        digit_i[i][j] <= booth_digit(multiplier_i[2*j +: 3]);
+        digit_q[i][j] <= booth_digit(multiplier_q[2*j +: 3]);
+      end
+      for (int j = 0; j < 9; j++) begin
+        digit_diff[i][j] <= booth_digit(multiplier_diff[2*j +: 3]);
+      end
     end
+  end
+
+  assign acc_rd_row = s1_tag.row;
+  assign acc_rd_col = s1_tag.col;
+
+  // Stage 2: partial products of each antenna pair, compressed to sum and carry
+  // Every row is taken modulo 2^35 with its sign bit inverted, so no row is sign-extended. The
+  // constants that this leaves, and the last digits' negation bits of p3, are added in stage 3.
+  logic [34:0] p1_sum [2];
+  logic [34:0] p1_carry [2];
+  logic [34:0] p2_sum [2];
+  logic [34:0] p2_carry [2];
+  logic [34:0] p3_sum [2];
+  logic [34:0] p3_carry [2];
+  logic [2:0] p3_last_neg;
+  logic gclk_product;
+
+  clock_gate u_gate_product (.clk(clk), .enable(s1_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_product));
+
+  always_ff @(posedge gclk_product) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [34:0] rows [20];
+      logic [69:0] reduced;
+
+      rows = '{default: '0};
+      for (int k = 0; k < 2; k++) begin
+        for (int j = 0; j < 8; j++) begin
+          rows[2*j+k] = booth_row(digit_i[2*pair+k][j], 18'(b_i[2*pair+k]), 17, 2*j);
+          if (j > 0) begin
+            rows[2*j+k][2*j-2] = digit_i[2*pair+k][j-1][2];
+          end
+        end
+        rows[16+k][14] = digit_i[2*pair+k][7][2];
+      end
+      reduced = reduce_rows(rows, 18);
+      p1_sum[pair] <= reduced[34:0];
+      p1_carry[pair] <= reduced[69:35];
+
+      rows = '{default: '0};
+      for (int k = 0; k < 2; k++) begin
+        for (int j = 0; j < 8; j++) begin
+          rows[2*j+k] = booth_row(digit_q[2*pair+k][j], 18'(b_q[2*pair+k]), 17, 2*j);
+          if (j > 0) begin
+            rows[2*j+k][2*j-2] = digit_q[2*pair+k][j-1][2];
+          end
+        end
+        rows[16+k][14] = digit_q[2*pair+k][7][2];
+      end
+      reduced = reduce_rows(rows, 18);
+      p2_sum[pair] <= reduced[34:0];
+      p2_carry[pair] <= reduced[69:35];
+
+      rows = '{default: '0};
+      for (int k = 0; k < 2; k++) begin
+        for (int j = 0; j < 9; j++) begin
+          rows[2*j+k] = booth_row(digit_diff[2*pair+k][j], 18'(b_sum[2*pair+k]), 18, 2*j);
+          if (j > 0) begin
+            rows[2*j+k][2*j-2] = digit_diff[2*pair+k][j-1][2];
+          end
+        end
+      end
+      reduced = reduce_rows(rows, 18);
+      p3_sum[pair] <= reduced[34:0];
+      p3_carry[pair] <= reduced[69:35];
+    end
+    p3_last_neg <= 3'(digit_diff[0][8][2]) + 3'(digit_diff[1][8][2]) + 3'(digit_diff[2][8][2]) + 3'(digit_diff[3][8][2]);
     s2_tag <= s1_tag;
   end
 
-  always_ff @(posedge gclk_operand_a) begin
-    for (int i = 0; i < 4; i++) begin
-      logic signed [15:0] sample_i;
-      logic signed [15:0] sample_q;
-      sample_i = beat_b[32*i +: 16];
-      sample_q = beat_b[32*i+16 +: 16];
-      a_i[i] <= sample_i;
-      a_q[i] <= sample_q;
-      a_diff[i] <= 17'(sample_i) - 17'(sample_q);
-    end
-  end
+  // Stage 3: dot product as sum and carry
+  // Negating a sum and carry pair costs an inversion of both and 2. Only the carry out of the low
+  // seven bits is kept, since they are shifted out.
+  localparam logic [34:0] P1_OFFSET = 35'(-4 * booth_offset(17, 8));
+  localparam logic [34:0] P3_OFFSET = 35'(-4 * booth_offset(18, 9));
+  localparam logic [34:0] RE_OFFSET = 35'(2 * P1_OFFSET);
+  localparam logic [34:0] IM_OFFSET = 35'(P3_OFFSET + 35'd2);
 
-  assign acc_rd_row = s2_tag.row;
-  assign acc_rd_col = s2_tag.col;
+  logic [27:0] re_sum;
+  logic [27:0] re_carry;
+  logic re_low_carry;
+  logic [27:0] im_sum;
+  logic [27:0] im_carry;
+  logic im_low_carry;
+  logic gclk_partial;
 
-  // Stage 3: products, each split at bit 8 of its 16-bit factor
-  logic signed [24:0] k1_high [4];
-  logic signed [24:0] k1_low [4];
-  logic signed [24:0] k2_high [4];
-  logic signed [24:0] k2_low [4];
-  logic signed [24:0] k3_high [4];
-  logic signed [24:0] k3_low [4];
-  logic gclk_product;
+  clock_gate u_gate_partial (.clk(clk), .enable(s2_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_partial));
 
-  clock_gate u_gate_product (.clk(clk), .enable(s2_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_product));
+  always_ff @(posedge gclk_partial) begin
+    logic [34:0] rows [20];
+    logic [69:0] p1;
+    logic [69:0] p2;
+    logic [69:0] p3;
+    logic [69:0] reduced;
+    logic [7:0] low;
 
-  always_ff @(posedge gclk_product) begin
-    for (int i = 0; i < 4; i++) begin
-      k1_high[i] <= a_diff[i] * $signed(b_i[i][15:8]);
-      k1_low[i] <= a_diff[i] * $signed({1'b0, b_i[i][7:0]});
-      k2_high[i] <= b_diff[i] * $signed(a_i[i][15:8]);
-      k2_low[i] <= b_diff[i] * $signed({1'b0, a_i[i][7:0]});
-      k3_high[i] <= b_sum[i] * $signed(a_q[i][15:8]);
-      k3_low[i] <= b_sum[i] * $signed({1'b0, a_q[i][7:0]});
-    end
+    rows = '{default: '0};
+    rows[0] = p1_sum[0];
+    rows[1] = p1_carry[0];
+    rows[2] = p1_sum[1];
+    rows[3] = p1_carry[1];
+    p1 = reduce_rows(rows, 4);
+    rows[0] = p2_sum[0];
+    rows[1] = p2_carry[0];
+    rows[2] = p2_sum[1];
+    rows[3] = p2_carry[1];
+    p2 = reduce_rows(rows, 4);
+    rows[0] = p3_sum[0];
+    rows[1] = p3_carry[0];
+    rows[2] = p3_sum[1];
+    rows[3] = p3_carry[1];
+    p3 = reduce_rows(rows, 4);
+
+    rows[0] = p1[34:0];
+    rows[1] = p1[69:35];
+    rows[2] = p2[34:0];
+    rows[3] = p2[69:35];
+    rows[4] = RE_OFFSET;
+    reduced = reduce_rows(rows, 5);
+    low = {1'b0, reduced[6:0]} + {1'b0, reduced[41:35]};
+    re_sum <= reduced[34:7];
+    re_carry <= reduced[69:42];
+    re_low_carry <= low[7];
+
+    rows[0] = p3[34:0];
+    rows[1] = p3[69:35];
+    rows[2] = p2[34:0];
+    rows[3] = p2[69:35];
+    rows[4] = ~p1[34:0];
+    rows[5] = ~p1[69:35];
+    rows[6] = IM_OFFSET;
+    rows[7] = 35'(p3_last_neg) << 16;
+    reduced = reduce_rows(rows, 8);
+    low = {1'b0, reduced[6:0]} + {1'b0, reduced[41:35]};
+    im_sum <= reduced[34:7];
+    im_carry <= reduced[69:42];
+    im_low_carry <= low[7];
     s3_tag <= s2_tag;
   end
 
-  // Stage 4: sums of the high and low parts over the antennas
-  logic signed [27:0] re_high;
-  logic signed [28:0] re_low;
-  logic signed [27:0] im_high;
-  logic signed [28:0] im_low;
-  logic gclk_partial;
-
-  clock_gate u_gate_partial (.clk(clk), .enable(s3_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_partial));
-
-  always_ff @(posedge gclk_partial) begin
-    re_high <= 28'(k1_high[0]) + 28'(k3_high[0]) + 28'(k1_high[1]) + 28'(k3_high[1]) + 28'(k1_high[2]) + 28'(k3_high[2]) + 28'(k1_high[3]) + 28'(k3_high[3]);
-    re_low <= 29'(k1_low[0]) + 29'(k3_low[0]) + 29'(k1_low[1]) + 29'(k3_low[1]) + 29'(k1_low[2]) + 29'(k3_low[2]) + 29'(k1_low[3]) + 29'(k3_low[3]);
-    im_high <= 28'(k1_high[0]) + 28'(k2_high[0]) + 28'(k1_high[1]) + 28'(k2_high[1]) + 28'(k1_high[2]) + 28'(k2_high[2]) + 28'(k1_high[3]) + 28'(k2_high[3]);
-    im_low <= 29'(k1_low[0]) + 29'(k2_low[0]) + 29'(k1_low[1]) + 29'(k2_low[1]) + 29'(k1_low[2]) + 29'(k2_low[2]) + 29'(k1_low[3]) + 29'(k2_low[3]);
-    s4_tag <= s3_tag;
-  end
-
-  // Stage 5: dot product, shifted right by 7
-  logic signed [34:0] dot_re_full;
-  logic signed [34:0] dot_im_full;
+  // Stage 4: dot product, shifted right by 7
   logic signed [27:0] dot_re;
   logic signed [27:0] dot_im;
   logic gclk_dot;
 
-  assign dot_re_full = (35'(re_high) <<< 8) + 35'(re_low);
-  assign dot_im_full = (35'(im_high) <<< 8) + 35'(im_low);
-
-  clock_gate u_gate_dot (.clk(clk), .enable(s4_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_dot));
+  clock_gate u_gate_dot (.clk(clk), .enable(s3_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_dot));
 
   always_ff @(posedge gclk_dot) begin
-    dot_re <= dot_re_full[34:7];
-    dot_im <= dot_im_full[34:7];
-    s5_tag <= s4_tag;
+    dot_re <= re_sum + re_carry + 28'(re_low_carry);
+    dot_im <= im_sum + im_carry + 28'(im_low_carry);
+    s4_tag <= s3_tag;
   end
 
   // Read data of G
@@ -464,13 +552,13 @@ module gram_accumulator (
   logic [63:0] old_entry;
   logic gclk_old;
 
-  clock_gate u_gate_old (.clk(clk), .enable(s4_valid && !s4_tag.first), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_old));
+  clock_gate u_gate_old (.clk(clk), .enable(s3_valid && !s3_tag.first), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_old));
 
   always_ff @(posedge gclk_old) begin
     old_entry <= acc_rd_data;
   end
 
-  // Stage 6: low half of the add to G
+  // Stage 5: low half of the add to G
   // The first element writes the product alone, and its old entry is not looked at.
   logic [31:0] old_re;
   logic [31:0] old_im;
@@ -482,10 +570,10 @@ module gram_accumulator (
   logic [11:0] dot_im_high;
   logic gclk_low;
 
-  assign old_re = s5_tag.first ? 32'd0 : old_entry[31:0];
-  assign old_im = s5_tag.first ? 32'd0 : old_entry[63:32];
+  assign old_re = s4_tag.first ? 32'd0 : old_entry[31:0];
+  assign old_im = s4_tag.first ? 32'd0 : old_entry[63:32];
 
-  clock_gate u_gate_low (.clk(clk), .enable(s5_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_low));
+  clock_gate u_gate_low (.clk(clk), .enable(s4_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_low));
 
   always_ff @(posedge gclk_low) begin
     low_re <= {1'b0, old_re[15:0]} + {1'b0, dot_re[15:0]};
@@ -494,25 +582,25 @@ module gram_accumulator (
     old_im_high <= old_im[31:16];
     dot_re_high <= dot_re[27:16];
     dot_im_high <= dot_im[27:16];
-    s6_tag <= s5_tag;
+    s5_tag <= s4_tag;
   end
 
-  // Stage 7: high half of the add
+  // Stage 6: high half of the add
   logic signed [32:0] sum_re;
   logic signed [32:0] sum_im;
   logic gclk_sum;
 
-  clock_gate u_gate_sum (.clk(clk), .enable(s6_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_sum));
+  clock_gate u_gate_sum (.clk(clk), .enable(s5_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_sum));
 
   always_ff @(posedge gclk_sum) begin
     sum_re[15:0] <= low_re[15:0];
     sum_im[15:0] <= low_im[15:0];
     sum_re[32:16] <= 17'($signed(old_re_high)) + 17'($signed(dot_re_high)) + 17'(low_re[16]);
     sum_im[32:16] <= 17'($signed(old_im_high)) + 17'($signed(dot_im_high)) + 17'(low_im[16]);
-    s7_tag <= s6_tag;
+    s6_tag <= s5_tag;
   end
 
-  // Stage 8: saturation and write
+  // Stage 7: saturation and write
   logic overflow_re;
   logic overflow_im;
   logic [31:0] new_re;
@@ -524,42 +612,40 @@ module gram_accumulator (
   assign new_re = overflow_re ? {sum_re[32], {31{!sum_re[32]}}} : sum_re[31:0];
   assign new_im = overflow_im ? {sum_im[32], {31{!sum_im[32]}}} : sum_im[31:0];
 
-  clock_gate u_gate_write (.clk(clk), .enable(s7_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_write));
+  clock_gate u_gate_write (.clk(clk), .enable(s6_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_write));
 
   always_ff @(posedge gclk_write) begin
     acc_wr_data <= {new_im, new_re};
-    s8_tag <= s7_tag;
+    s7_tag <= s6_tag;
   end
 
-  assign acc_wr_row = s8_tag.row;
-  assign acc_wr_col = s8_tag.col;
+  assign acc_wr_row = s7_tag.row;
+  assign acc_wr_col = s7_tag.col;
 
   // Pipeline valid bits
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
       acc_rd_valid <= 1'b0;
+      s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
       s6_valid <= 1'b0;
-      s7_valid <= 1'b0;
       acc_wr_valid <= 1'b0;
       done_pending <= 1'b0;
       sub_done <= 1'b0;
     end else begin
       s1_valid <= issue;
+      acc_rd_valid <= issue && needs_read;
       s2_valid <= s1_valid && !kill;
-      acc_rd_valid <= s1_valid && !s1_tag.first && !kill;
       s3_valid <= s2_valid && !kill;
       s4_valid <= s3_valid && !kill;
       s5_valid <= s4_valid && !kill;
       s6_valid <= s5_valid && !kill;
-      s7_valid <= s6_valid && !kill;
-      acc_wr_valid <= s7_valid && !kill;
-      done_pending <= acc_wr_valid && s8_tag.final_pair;
+      acc_wr_valid <= s6_valid && !kill;
+      done_pending <= acc_wr_valid && s7_tag.final_pair;
       sub_done <= done_pending;
     end
   end
@@ -571,14 +657,14 @@ module gram_accumulator (
   logic diagonal_update;
   logic gclk_status;
 
-  assign diagonal_update = acc_wr_valid && s8_tag.diagonal && !acc_wr_data[31] && (acc_wr_data[30:0] > diagonal_max);
+  assign diagonal_update = acc_wr_valid && s7_tag.diagonal && !acc_wr_data[31] && (acc_wr_data[30:0] > diagonal_max);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       overflow <= 1'b0;
     end else if (activate) begin
       overflow <= 1'b0;
-    end else if (s7_valid && (overflow_re || overflow_im)) begin
+    end else if (s6_valid && (overflow_re || overflow_im)) begin
       overflow <= 1'b1;
     end
   end
@@ -598,6 +684,71 @@ module gram_accumulator (
 
   assign sub_overflow = overflow;
 
+  // Radix-4 Booth digit of {y[2j+1], y[2j], y[2j-1]} as {neg, two, one}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
+    return {bits[2], two, one};
+  endfunction
+
+  // Partial-product row of width bits at weight 2^shift, sign bit inverted
+  // A negative digit gives the inverted row, and its 1 is added at bit shift by the caller.
+  function automatic logic [34:0] booth_row(input logic [2:0] digit, input logic [17:0] multiplicand, input int width, input int shift);
+    logic [18:0] operand;
+    logic [17:0] row;
+    operand = {multiplicand, 1'b0};
+    row = '0;
+    for (int k = 0; k < 18; k++) begin
+      if (k < width) begin
+        row[k] = ((digit[0] && operand[k+1]) || (digit[1] && operand[k])) ^ digit[2];
+      end
+    end
+    row[width-1] = !row[width-1];
+    return 35'(row) << shift;
+  endfunction
+
+  // Sum of the sign-bit weights of the rows of one product
+  function automatic longint booth_offset(input int width, input int digits);
+    longint offset;
+    offset = 0;
+    for (int j = 0; j < digits; j++) begin
+      offset = offset + (longint'(1) << (width - 1 + 2 * j));
+    end
+    return offset;
+  endfunction
+
+  // Carry-save reduction of the first count rows to a sum and a carry row
+  function automatic logic [69:0] reduce_rows(input logic [34:0] rows [20], input int count);
+    logic [34:0] level [20];
+    logic [34:0] next [20];
+    int n;
+    int groups;
+    level = rows;
+    n = count;
+    for (int step = 0; step < 8; step++) begin
+      if (n > 2) begin
+        groups = n / 3;
+        next = '{default: '0};
+        for (int g = 0; g < 6; g++) begin
+          if (g < groups) begin
+            next[2*g] = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+            next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2]) | (level[3*g+1] & level[3*g+2])) << 1;
+          end
+        end
+        for (int r = 0; r < 2; r++) begin
+          if (r < n - 3 * groups) begin
+            next[2*groups+r] = level[3*groups+r];
+          end
+        end
+        level = next;
+        n = n - groups;
+      end
+    end
+    return {level[1], level[0]};
+  endfunction
+
   // gsh = max(0, bitlength(D) - 15)
   function automatic logic [4:0] normalization_shift(input logic [30:0] value);
     logic [4:0] length;
@@ -616,7 +767,7 @@ module gram_accumulator (
     if (!srst_n) begin
       acc_busy <= 1'b0;
     end else begin
-      acc_busy <= take || in_valid || !port_first || w_discard || writer_pending || e_active || need_low || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid || s7_valid || acc_wr_valid || done_pending || sub_done;
+      acc_busy <= take || in_valid || !port_first || w_discard || writer_pending || e_active || need_low || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid || acc_wr_valid || done_pending || sub_done;
     end
   end
 

@@ -81,12 +81,13 @@ module gram_banks (
   ram_256x64 u_bank_b3 (.clk(clk), .ce(ram_ce[7]), .we(ram_we[7]), .addr(ram_addr[7]), .wdata(acc_wr_data), .rdata(ram_rdata[7]));
 
   // Read tracking
+  // The read selects are kept one-hot, so that the read registers load from plain AND-OR trees.
 
   logic       acc_pending;
   logic       sc_pending;
-  logic [2:0] acc_source;
-  logic       sc_set;
-  logic [1:0] sc_rotation;
+  logic [7:0] acc_source;
+  logic [1:0] sc_set;
+  logic [3:0] sc_bank [4];
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -98,31 +99,62 @@ module gram_banks (
     end
   end
 
-  always_ff @(posedge clk) begin
-    acc_source <= {write_set, acc_rd_bank};
-    sc_set <= ~write_set;
-    sc_rotation <= sc_rd_row[1:0];
+  logic gclk_acc_select;
+  logic gclk_sc_select;
+
+  clock_gate u_gate_acc_select (.clk(clk), .enable(acc_rd_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_acc_select));
+  clock_gate u_gate_sc_select (.clk(clk), .enable(sc_rd_valid), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_sc_select));
+
+  always_ff @(posedge gclk_acc_select) begin
+    acc_source <= 8'd1 << {write_set, acc_rd_bank};
+  end
+
+  always_ff @(posedge gclk_sc_select) begin
+    sc_set <= write_set ? 2'b01 : 2'b10;
+    for (int i = 0; i < 4; i++) begin
+      sc_bank[i] <= 4'd1 << (sc_rd_row[1:0] + i[1:0]);
+    end
   end
 
   // Read registers
 
   // The macro drives X after a cycle without a read, so each read register loads only in the
   // cycle after a read of its own.
+  logic [63:0] acc_read;
+  logic [63:0] read_set [4];
+  logic [63:0] sc_read [4];
   logic gclk_acc_read;
   logic gclk_sc_read;
+
+  always_comb begin
+    acc_read = '0;
+    for (int k = 0; k < 8; k++) begin
+      acc_read = acc_read | (ram_rdata[k] & {64{acc_source[k]}});
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      read_set[k] = (ram_rdata[k] & {64{sc_set[0]}}) | (ram_rdata[4+k] & {64{sc_set[1]}});
+    end
+    for (int i = 0; i < 4; i++) begin
+      sc_read[i] = '0;
+      for (int k = 0; k < 4; k++) begin
+        sc_read[i] = sc_read[i] | (read_set[k] & {64{sc_bank[i][k]}});
+      end
+    end
+  end
 
   clock_gate u_gate_acc_read (.clk(clk), .enable(acc_pending), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_acc_read));
   clock_gate u_gate_sc_read (.clk(clk), .enable(sc_pending), .test_enable(scan_en), .force_open(~srst_n), .gated_clk(gclk_sc_read));
 
   always_ff @(posedge gclk_acc_read) begin
-    acc_rd_data <= ram_rdata[acc_source];
+    acc_rd_data <= acc_read;
   end
 
   always_ff @(posedge gclk_sc_read) begin
     for (int i = 0; i < 4; i++) begin
-      logic [1:0] bank;
-      bank = sc_rotation + i[1:0];
-      sc_rd_data[64*i +: 64] <= ram_rdata[{sc_set, bank}];
+      sc_rd_data[64*i +: 64] <= sc_read[i];
     end
   end
 
