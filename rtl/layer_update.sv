@@ -190,6 +190,15 @@ module layer_update (
   logic [2:0]         third_sum;
   logic [2:0]         log2_ports;
   logic               sh_load;
+  logic               gclk_search;
+
+  clock_gate u_gate_search (
+    .clk         (clk),
+    .enable      (search_start),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_search)
+  );
 
   clock_gate u_gate_cfg (
     .clk         (clk),
@@ -212,14 +221,12 @@ module layer_update (
     end
   end
 
-  always_ff @(posedge gclk_cfg) begin
-    if (search_start) begin
-      cfg_n1 <= search_config[7:4];
-      cfg_n2 <= search_config[9:8];
-      cfg_limit <= search_config[26:24];
-      scale_sh <= $signed({2'b00, search_rho[21:16]}) + $signed({5'd0, log2_ports}) - $signed({3'd0, search_gsh}) - 8'sd6;
-      rho1 <= search_rho[15:0];
-    end
+  always_ff @(posedge gclk_search) begin
+    cfg_n1 <= search_config[7:4];
+    cfg_n2 <= search_config[9:8];
+    cfg_limit <= search_config[26:24];
+    scale_sh <= $signed({2'b00, search_rho[21:16]}) + $signed({5'd0, log2_ports}) - $signed({3'd0, search_gsh}) - 8'sd6;
+    rho1 <= search_rho[15:0];
   end
 
   // rho_m div 3, one quotient bit a cycle while layer 1 runs
@@ -323,10 +330,10 @@ module layer_update (
   end
 
   always_ff @(posedge gclk_ram) begin
+    ram_wdata <= tbl_data;
     if (tbl_valid) begin
       ram_we <= 1'b1;
       ram_addr <= tbl_index[7:1];
-      ram_wdata <= tbl_data;
     end else begin
       ram_we <= 1'b0;
       ram_addr <= read_index[7:1];
@@ -601,12 +608,11 @@ module layer_update (
   logic               gclk_vec;
   logic signed [19:0] b_re [3];
   logic signed [19:0] b_im [3];
-  logic signed [19:0] xjj;
+  logic signed [20:0] xjj_biased;
   logic [2:0]         b_ready;
   logic               xjj_ready;
 
   // Inverse, fold terms and candidate u
-  logic               gclk_minv;
   logic               gclk_work;
   logic signed [21:0] m00;
   logic signed [21:0] m11;
@@ -622,9 +628,21 @@ module layer_update (
   logic [1:0]         negate_pending;
   logic signed [19:0] u_re [3];
   logic signed [19:0] u_im [3];
+  logic signed [21:0] v0_re;
+  logic signed [21:0] v0_im;
+  logic signed [21:0] v1_re;
+  logic signed [21:0] v1_im;
+  logic signed [19:0] u0_re;
+  logic signed [19:0] u0_im;
+  logic signed [19:0] u1_re;
+  logic signed [19:0] u1_im;
+  logic signed [19:0] u2_re;
+  logic signed [19:0] u2_im;
 
   // Score and winner
   logic               gclk_best;
+  logic               gclk_score;
+  logic               gclk_winner;
   logic [18:0]        s_reg;
   logic               s_valid;
   logic [18:0]        best_s;
@@ -674,10 +692,10 @@ module layer_update (
   // Start of a hypothesis: d0 from the scaled T00, its capacity and reciprocal
 
   logic               gclk_d0;
+  logic               gclk_x00;
   logic               x00_valid;
   logic               x00_c1;
-  logic signed [19:0] x00;
-  logic signed [20:0] d0_sum;
+  logic signed [20:0] x00_biased;
   logic [18:0]        d0;
   logic [22:0]        d0_norm;
   logic [11:0]        d0_log;
@@ -700,15 +718,21 @@ module layer_update (
     end
   end
 
-  always_ff @(posedge gclk_d0) begin
-    if (scaled_valid) begin
-      x00 <= scaled_value;
-      x00_c1 <= (scaled_tag == G_C1);
-    end
+  clock_gate u_gate_x00 (
+    .clk         (clk),
+    .enable      (scaled_valid),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_x00)
+  );
+
+  // Kept as 64 + x(0,0), so d0 needs no adder ahead of the reciprocal
+  always_ff @(posedge gclk_x00) begin
+    x00_biased <= 21'(signed'(scaled_value)) + 21'sd64;
+    x00_c1 <= (scaled_tag == G_C1);
   end
 
-  assign d0_sum = 21'(x00) + 21'sd64;
-  assign d0 = (d0_sum < 21'sd64) ? 19'd64 : (d0_sum > 21'sd524287) ? 19'h7FFFF : d0_sum[18:0];
+  assign d0 = (x00_biased < 21'sd64) ? 19'd64 : (x00_biased > 21'sd524287) ? 19'h7FFFF : x00_biased[18:0];
   assign d0_norm = normalize(d0);
   assign d0_log = {d0_norm[22:19], d0_norm[17:10]};
   assign c1_event = x00_valid && x00_c1 && ((phase == PH_START) || (phase == PH_C1));
@@ -938,14 +962,22 @@ module layer_update (
   end
 
   // The next step's operations are looked up a cycle ahead, so a step's operand selects come from flops
-  always_ff @(posedge gclk_prog) begin
-    if (prog_start || prog_issue) begin
-      prog_id <= id_next;
-      prog_step <= step_next;
-      op_end <= step_word[34];
-      op_lane[0] <= step_word[33:17];
-      op_lane[1] <= step_word[16:0];
-    end
+  logic gclk_step;
+
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (prog_start | prog_issue),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_step)
+  );
+
+  always_ff @(posedge gclk_step) begin
+    prog_id <= id_next;
+    prog_step <= step_next;
+    op_end <= step_word[34];
+    op_lane[0] <= step_word[33:17];
+    op_lane[1] <= step_word[16:0];
   end
 
   // -------------------------------------------------------------------------
@@ -1076,7 +1108,7 @@ module layer_update (
           lane_preload_re[n] = {{12{m01_re[21]}}, m01_re, 12'd0};
           lane_preload_im[n] = {{12{m01_im[21]}}, m01_im, 12'd0};
         end
-        T_S: lane_preload_re[n] = {(34'(xjj) + 34'sd64), 12'hFFF};
+        T_S: lane_preload_re[n] = {34'(xjj_biased), 12'hFFF};
         default: lane_preload_re[n] = '0;
       endcase
     end
@@ -1141,99 +1173,254 @@ module layer_update (
     end
   end
 
-  always_ff @(posedge gclk_vec) begin
-    if (scaled_valid) begin
-      case (scaled_tag)
-        4'd0: b_re[0] <= scaled_value;
-        4'd1: b_im[0] <= scaled_value;
-        4'd2: b_re[1] <= scaled_value;
-        4'd3: b_im[1] <= scaled_value;
-        4'd4: b_re[2] <= scaled_value;
-        4'd5: b_im[2] <= scaled_value;
-        G_XJJ: xjj <= scaled_value;
-        default: begin
-        end
-      endcase
+  // Slot t holds the scaled value of tag t: b0, b1, b2 as real and imaginary parts
+  logic signed [19:0] slot [6];
+
+  for (genvar t = 0; t < 6; t++) begin : g_slot
+    logic               gclk_slot;
+    logic signed [19:0] value;
+
+    clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (scaled_valid && (scaled_tag == 4'(t))),
+      .test_enable (scan_en),
+      .force_open  (~srst_n),
+      .gated_clk   (gclk_slot)
+    );
+
+    always_ff @(posedge gclk_slot) begin
+      value <= scaled_value;
     end
+
+    assign slot[t] = value;
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_b
+    assign b_re[i] = slot[2*i];
+    assign b_im[i] = slot[2*i+1];
+  end
+
+  // x(j,j) is kept as 64 + x(j,j), so the score's preload has no adder in the lane's sum stage
+  logic gclk_xjj;
+
+  clock_gate u_gate_xjj (
+    .clk         (clk),
+    .enable      (scaled_valid && (scaled_tag == G_XJJ)),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_xjj)
+  );
+
+  always_ff @(posedge gclk_xjj) begin
+    xjj_biased <= 21'(signed'(scaled_value)) + 21'sd64;
   end
 
   // -------------------------------------------------------------------------
   // Inverse: reciprocal on the diagonal, fold results, -v in the new column
 
-  logic [1:0] new_index;
-  logic       post_m00;
-  logic       post_m11;
-  logic       post_m01;
-  logic [45:0] m00_sum;
-  logic [45:0] m11_sum;
-  logic [45:0] m01_sum_re;
-  logic [45:0] m01_sum_im;
+  logic [1:0]         new_index;
+  logic signed [21:0] lane_sat22_re [2];
+  logic signed [21:0] lane_sat22_im [2];
+  logic signed [19:0] lane_sat20_re [2];
+  logic signed [19:0] lane_sat20_im [2];
+  logic [1:0]         hit_m00;
+  logic [1:0]         hit_m11;
+  logic [1:0]         hit_m01;
+  logic [1:0]         hit_v0;
+  logic [1:0]         hit_v1;
+  logic [1:0]         hit_u0;
+  logic [1:0]         hit_u1_re;
+  logic [1:0]         hit_u1_im;
+  logic [1:0]         hit_u2_re;
+  logic [1:0]         hit_u2_im;
+  logic               div_m00;
+  logic               div_m11;
+  logic               div_m22;
+  logic               negate_m01;
+  logic               negate_m02;
+  logic               gclk_m00;
+  logic               gclk_m11;
+  logic               gclk_m22;
+  logic               gclk_m01;
+  logic               gclk_m02;
+  logic               gclk_m12;
+  logic               gclk_v0;
+  logic               gclk_v1;
+  logic               gclk_u0;
+  logic               gclk_u1_re;
+  logic               gclk_u1_im;
+  logic               gclk_u2_re;
+  logic               gclk_u2_im;
 
   assign new_index = chosen_count - 2'd1;
 
-  // Both lanes may finish a target in one cycle; each target comes from one lane
-  always_comb begin
-    post_m00 = 1'b0;
-    post_m11 = 1'b0;
-    post_m01 = 1'b0;
-    m00_sum = lane_re[0];
-    m11_sum = lane_re[0];
-    m01_sum_re = lane_re[1];
-    m01_sum_im = lane_im[1];
-    for (int n = 0; n < 2; n++) begin
-      if (post[n] && lane_target[n] == T_M00) begin
-        post_m00 = 1'b1;
-        m00_sum = lane_re[n];
-      end
-      if (post[n] && lane_target[n] == T_M11) begin
-        post_m11 = 1'b1;
-        m11_sum = lane_re[n];
-      end
-      if (post[n] && lane_target[n] == T_M01) begin
-        post_m01 = 1'b1;
-        m01_sum_re = lane_re[n];
-        m01_sum_im = lane_im[n];
-      end
+  // Saturated lane results; both lanes may finish in one cycle, each target from one lane
+  for (genvar n = 0; n < 2; n++) begin : g_result
+    assign lane_sat22_re[n] = sat22_shift12(lane_re[n]);
+    assign lane_sat22_im[n] = sat22_shift12(lane_im[n]);
+    assign lane_sat20_re[n] = sat20_shift14(lane_re[n]);
+    assign lane_sat20_im[n] = sat20_shift14(lane_im[n]);
+    assign hit_m00[n] = post[n] && (lane_target[n] == T_M00);
+    assign hit_m11[n] = post[n] && (lane_target[n] == T_M11);
+    assign hit_m01[n] = post[n] && (lane_target[n] == T_M01);
+    assign hit_v0[n] = post[n] && (lane_target[n] == T_V0);
+    assign hit_v1[n] = post[n] && (lane_target[n] == T_V1);
+    assign hit_u0[n] = post[n] && (lane_target[n] == T_U0);
+    assign hit_u1_re[n] = post[n] && ((lane_target[n] == T_U1) || (lane_target[n] == T_U1R));
+    assign hit_u1_im[n] = post[n] && ((lane_target[n] == T_U1) || (lane_target[n] == T_U1I));
+    assign hit_u2_re[n] = post[n] && ((lane_target[n] == T_U2) || (lane_target[n] == T_U2R));
+    assign hit_u2_im[n] = post[n] && ((lane_target[n] == T_U2) || (lane_target[n] == T_U2I));
+  end
+
+  assign div_m00 = div_finish && (new_index == 2'd0);
+  assign div_m11 = div_finish && (new_index == 2'd1);
+  assign div_m22 = div_finish && (new_index == 2'd2);
+  assign negate_m01 = negate_pending[0] && (new_index == 2'd1);
+  assign negate_m02 = negate_pending[0] && (new_index == 2'd2);
+
+  // One gate for each register of the inverse and the work values
+  clock_gate u_gate_m00 (
+    .clk         (clk),
+    .enable      (div_m00 | (|hit_m00)),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_m00)
+  );
+
+  clock_gate u_gate_m11 (
+    .clk         (clk),
+    .enable      (div_m11 | (|hit_m11)),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_m11)
+  );
+
+  clock_gate u_gate_m22 (
+    .clk         (clk),
+    .enable      (div_m22),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_m22)
+  );
+
+  clock_gate u_gate_m01 (
+    .clk         (clk),
+    .enable      (negate_m01 | (|hit_m01)),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_m01)
+  );
+
+  clock_gate u_gate_m02 (
+    .clk         (clk),
+    .enable      (negate_m02),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_m02)
+  );
+
+  clock_gate u_gate_m12 (
+    .clk         (clk),
+    .enable      (negate_pending[1]),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_m12)
+  );
+
+  clock_gate u_gate_v0 (
+    .clk         (clk),
+    .enable      (|hit_v0),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_v0)
+  );
+
+  clock_gate u_gate_v1 (
+    .clk         (clk),
+    .enable      (|hit_v1),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_v1)
+  );
+
+  clock_gate u_gate_u0 (
+    .clk         (clk),
+    .enable      (|hit_u0),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_u0)
+  );
+
+  clock_gate u_gate_u1_re (
+    .clk         (clk),
+    .enable      (|hit_u1_re),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_u1_re)
+  );
+
+  clock_gate u_gate_u1_im (
+    .clk         (clk),
+    .enable      (|hit_u1_im),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_u1_im)
+  );
+
+  clock_gate u_gate_u2_re (
+    .clk         (clk),
+    .enable      (|hit_u2_re),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_u2_re)
+  );
+
+  clock_gate u_gate_u2_im (
+    .clk         (clk),
+    .enable      (|hit_u2_im),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_u2_im)
+  );
+
+  always_ff @(posedge gclk_m00) begin
+    if (div_m00) begin
+      m00 <= 22'(div_quotient);
+    end else begin
+      m00 <= hit_m00[1] ? lane_sat22_re[1] : lane_sat22_re[0];
     end
   end
 
-  clock_gate u_gate_minv (
-    .clk         (clk),
-    .enable      (div_finish | post_m00 | post_m11 | post_m01 | (|negate_pending)),
-    .test_enable (scan_en),
-    .force_open  (~srst_n),
-    .gated_clk   (gclk_minv)
-  );
-
-  always_ff @(posedge gclk_minv) begin
-    if (div_finish && new_index == 2'd0) begin
-      m00 <= 22'(div_quotient);
-    end else if (post_m00) begin
-      m00 <= sat22_shift12(m00_sum);
-    end
-    if (div_finish && new_index == 2'd1) begin
+  always_ff @(posedge gclk_m11) begin
+    if (div_m11) begin
       m11 <= 22'(div_quotient);
-    end else if (post_m11) begin
-      m11 <= sat22_shift12(m11_sum);
+    end else begin
+      m11 <= hit_m11[1] ? lane_sat22_re[1] : lane_sat22_re[0];
     end
-    if (div_finish && new_index == 2'd2) begin
-      m22 <= 22'(div_quotient);
-    end
-    if (negate_pending[0] && new_index == 2'd1) begin
+  end
+
+  always_ff @(posedge gclk_m22) begin
+    m22 <= 22'(div_quotient);
+  end
+
+  always_ff @(posedge gclk_m01) begin
+    if (negate_m01) begin
       m01_re <= negate22(v_re[0]);
       m01_im <= negate22(v_im[0]);
-    end else if (post_m01) begin
-      m01_re <= sat22_shift12(m01_sum_re);
-      m01_im <= sat22_shift12(m01_sum_im);
+    end else begin
+      m01_re <= hit_m01[1] ? lane_sat22_re[1] : lane_sat22_re[0];
+      m01_im <= hit_m01[1] ? lane_sat22_im[1] : lane_sat22_im[0];
     end
-    if (negate_pending[0] && new_index == 2'd2) begin
-      m02_re <= negate22(v_re[0]);
-      m02_im <= negate22(v_im[0]);
-    end
-    if (negate_pending[1]) begin
-      m12_re <= negate22(v_re[1]);
-      m12_im <= negate22(v_im[1]);
-    end
+  end
+
+  always_ff @(posedge gclk_m02) begin
+    m02_re <= negate22(v_re[0]);
+    m02_im <= negate22(v_im[0]);
+  end
+
+  always_ff @(posedge gclk_m12) begin
+    m12_re <= negate22(v_re[1]);
+    m12_im <= negate22(v_im[1]);
   end
 
   // -------------------------------------------------------------------------
@@ -1255,45 +1442,46 @@ module layer_update (
     if (!srst_n) begin
       negate_pending <= 2'b00;
     end else begin
-      negate_pending[0] <= (post[0] && lane_target[0] == T_V0) || (post[1] && lane_target[1] == T_V0);
-      negate_pending[1] <= (post[0] && lane_target[0] == T_V1) || (post[1] && lane_target[1] == T_V1);
+      negate_pending[0] <= |hit_v0;
+      negate_pending[1] <= |hit_v1;
     end
   end
 
-  always_ff @(posedge gclk_work) begin
-    for (int n = 0; n < 2; n++) begin
-      if (post[n]) begin
-        case (lane_target[n])
-          T_V0: begin
-            v_re[0] <= sat22_shift12(lane_re[n]);
-            v_im[0] <= sat22_shift12(lane_im[n]);
-          end
-          T_V1: begin
-            v_re[1] <= sat22_shift12(lane_re[n]);
-            v_im[1] <= sat22_shift12(lane_im[n]);
-          end
-          T_U0: begin
-            u_re[0] <= sat20_shift14(lane_re[n]);
-            u_im[0] <= sat20_shift14(lane_im[n]);
-          end
-          T_U1: begin
-            u_re[1] <= sat20_shift14(lane_re[n]);
-            u_im[1] <= sat20_shift14(lane_im[n]);
-          end
-          T_U2: begin
-            u_re[2] <= sat20_shift14(lane_re[n]);
-            u_im[2] <= sat20_shift14(lane_im[n]);
-          end
-          T_U1R: u_re[1] <= sat20_shift14(lane_re[n]);
-          T_U1I: u_im[1] <= sat20_shift14(lane_im[n]);
-          T_U2R: u_re[2] <= sat20_shift14(lane_re[n]);
-          T_U2I: u_im[2] <= sat20_shift14(lane_im[n]);
-          default: begin
-          end
-        endcase
-      end
-    end
+  always_ff @(posedge gclk_v0) begin
+    v0_re <= hit_v0[1] ? lane_sat22_re[1] : lane_sat22_re[0];
+    v0_im <= hit_v0[1] ? lane_sat22_im[1] : lane_sat22_im[0];
   end
+
+  always_ff @(posedge gclk_v1) begin
+    v1_re <= hit_v1[1] ? lane_sat22_re[1] : lane_sat22_re[0];
+    v1_im <= hit_v1[1] ? lane_sat22_im[1] : lane_sat22_im[0];
+  end
+
+  always_ff @(posedge gclk_u0) begin
+    u0_re <= hit_u0[1] ? lane_sat20_re[1] : lane_sat20_re[0];
+    u0_im <= hit_u0[1] ? lane_sat20_im[1] : lane_sat20_im[0];
+  end
+
+  always_ff @(posedge gclk_u1_re) begin
+    u1_re <= hit_u1_re[1] ? lane_sat20_re[1] : lane_sat20_re[0];
+  end
+
+  always_ff @(posedge gclk_u1_im) begin
+    u1_im <= hit_u1_im[1] ? lane_sat20_im[1] : lane_sat20_im[0];
+  end
+
+  always_ff @(posedge gclk_u2_re) begin
+    u2_re <= hit_u2_re[1] ? lane_sat20_re[1] : lane_sat20_re[0];
+  end
+
+  always_ff @(posedge gclk_u2_im) begin
+    u2_im <= hit_u2_im[1] ? lane_sat20_im[1] : lane_sat20_im[0];
+  end
+
+  assign v_re = '{v0_re, v1_re};
+  assign v_im = '{v0_im, v1_im};
+  assign u_re = '{u0_re, u1_re, u2_re};
+  assign u_im = '{u0_im, u1_im, u2_im};
 
   // -------------------------------------------------------------------------
   // Score s = clamp(64 + x(j,j) - q): the lane holds 4096 * (64 + x(j,j)) + 4095 - sum
@@ -1348,10 +1536,16 @@ module layer_update (
     end
   end
 
-  always_ff @(posedge gclk_best) begin
-    if (post_s) begin
-      s_reg <= s_next;
-    end
+  clock_gate u_gate_score (
+    .clk         (clk),
+    .enable      (post_s),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_score)
+  );
+
+  always_ff @(posedge gclk_score) begin
+    s_reg <= s_next;
   end
 
   assign better = scored_first || (s_reg > best_s);
@@ -1363,16 +1557,22 @@ module layer_update (
   assign more_layers = ({1'b0, chosen_count} + 3'd1) < rank;
   assign more_hypotheses = rank < cfg_limit;
 
-  always_ff @(posedge gclk_best) begin
-    if (s_valid && better) begin
-      best_s <= s_reg;
-      best_j <= scored_j;
-      best_norm <= s_norm;
-      best_u_re[0] <= u_re[0];
-      best_u_im[0] <= u_im[0];
-      best_u_re[1] <= u_re[1];
-      best_u_im[1] <= u_im[1];
-    end
+  clock_gate u_gate_winner (
+    .clk         (clk),
+    .enable      (s_valid && better),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_winner)
+  );
+
+  always_ff @(posedge gclk_winner) begin
+    best_s <= s_reg;
+    best_j <= scored_j;
+    best_norm <= s_norm;
+    best_u_re[0] <= u_re[0];
+    best_u_im[0] <= u_im[0];
+    best_u_re[1] <= u_re[1];
+    best_u_im[1] <= u_im[1];
   end
 
   // Divider loads: a hypothesis' d0, or the step winner when another layer follows
@@ -1599,6 +1799,7 @@ module layer_update (
   // Outputs
 
   logic hyp_load;
+  logic gclk_hyp;
   logic done_next;
 
   assign hyp_load = c1_event || (phase == PH_DONE);
@@ -1625,18 +1826,29 @@ module layer_update (
     end
   end
 
-  always_ff @(posedge gclk_out) begin
+  clock_gate u_gate_hyp (
+    .clk         (clk),
+    .enable      (hyp_load),
+    .test_enable (scan_en),
+    .force_open  (~srst_n),
+    .gated_clk   (gclk_hyp)
+  );
+
+  always_ff @(posedge gclk_hyp) begin
     if (c1_event) begin
       hyp_rank <= 3'd1;
       hyp_capacity <= {3'd0, d0_log};
       hyp_cols <= 12'd0;
       hyp_mask <= 8'd0;
-    end else if (phase == PH_DONE) begin
+    end else begin
       hyp_rank <= rank;
       hyp_capacity <= capacity;
       hyp_cols <= {col3, col2, col1};
       hyp_mask <= mask;
     end
+  end
+
+  always_ff @(posedge gclk_out) begin
     if (post_s && scored_first) begin
       latency_cycles <= lat_count + 8'd1;
     end

@@ -1,6 +1,6 @@
-// Scales one table component to x = sat20(T * rho_nu >>> sh) in two stages and the caller's register.
+// Scales one table component to x = sat20(T * rho_nu >>> sh) in three stages and the caller's register.
 // A mirrored entry's imaginary part comes out as sat(-x): we form ceil(-P / 2^sh) as
-// floor((2^sh - 1 - P) / 2^sh) in the adder, so no second carry chain is needed.
+// floor((2^sh - 1 - P) / 2^sh), with -P from the Booth digits and 2^sh - 1 as one more row.
 
 module table_scaler (
   input  logic               clk,
@@ -29,16 +29,16 @@ module table_scaler (
   logic        mul_valid;
   logic        mul_negate;
   logic [3:0]  mul_tag;
-  logic signed [32:0] prod_high;
-  logic [31:0] prod_low;
+  logic [49:0] prod_sum;
+  logic [49:0] prod_carry;
+  logic [49:0] mul_sum;
+  logic [49:0] mul_carry;
 
   logic        sum_valid;
   logic        sum_negate;
   logic [3:0]  sum_tag;
   logic signed [49:0] sum;
 
-  logic signed [49:0] high_term;
-  logic signed [49:0] low_term;
   logic [49:0] rounding;
   logic [49:0] sum_next;
 
@@ -88,7 +88,6 @@ module table_scaler (
     .gated_clk   (gclk_ctrl)
   );
 
-  // Two carry-save levels and a carry-select adder keep the carry chains at 25 bits
   function automatic logic [99:0] compress(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
     logic [49:0] bit_sum;
     logic [49:0] carry;
@@ -97,19 +96,62 @@ module table_scaler (
     compress = {carry, bit_sum};
   endfunction
 
-  function automatic logic [49:0] sum4(input logic [49:0] t0, input logic [49:0] t1, input logic [49:0] t2,
-                                       input logic [49:0] t3);
-    logic [99:0] level1;
-    logic [99:0] level2;
+  // T * rho, or extra - T * rho with negate, as a carry-save pair modulo 2^50. rho is unsigned,
+  // so it takes nine radix-4 Booth digits. Negation flips the sign of every digit. Each digit row
+  // keeps 33 bits with its sign bit inverted, and the row of increments also holds the constant
+  // that undoes the inversions. The eleven rows go through five carry-save levels.
+  function automatic logic [99:0] booth(input logic [31:0] t, input logic [15:0] r, input logic negate,
+                                        input logic [49:0] extra);
+    logic [18:0] digits;
+    logic [49:0] rows [11];
+    logic [32:0] magnitude;
+    logic [32:0] partial;
+    logic        one;
+    logic        two;
+    logic        minus;
+    logic [99:0] level1_a;
+    logic [99:0] level1_b;
+    logic [99:0] level1_c;
+    logic [99:0] level2_a;
+    logic [99:0] level2_b;
+    logic [99:0] level3_a;
+    logic [99:0] level3_b;
+    logic [99:0] level4;
+    digits = {2'b00, r, 1'b0};
+    rows[9] = '0;
+    rows[10] = extra;
+    for (int i = 0; i < 9; i++) begin
+      rows[9] = rows[9] - (50'd1 << (32 + 2 * i));
+    end
+    for (int i = 0; i < 9; i++) begin
+      one = digits[2*i+1] ^ digits[2*i];
+      two = (digits[2*i+2] & ~digits[2*i+1] & ~digits[2*i]) | (~digits[2*i+2] & digits[2*i+1] & digits[2*i]);
+      minus = digits[2*i+2] ^ negate;
+      magnitude = ({t[31], t} & {33{one}}) | ({t, 1'b0} & {33{two}});
+      partial = magnitude ^ {33{minus}};
+      rows[i] = 50'({~partial[32], partial[31:0]}) << (2 * i);
+      rows[9][2*i] = minus;
+    end
+    level1_a = compress(rows[0], rows[1], rows[2]);
+    level1_b = compress(rows[3], rows[4], rows[5]);
+    level1_c = compress(rows[6], rows[7], rows[8]);
+    level2_a = compress(level1_a[49:0], level1_a[99:50], level1_b[49:0]);
+    level2_b = compress(level1_b[99:50], level1_c[49:0], level1_c[99:50]);
+    level3_a = compress(level2_a[49:0], level2_a[99:50], level2_b[49:0]);
+    level3_b = compress(level2_b[99:50], rows[9], rows[10]);
+    level4 = compress(level3_a[49:0], level3_a[99:50], level3_b[49:0]);
+    booth = compress(level4[49:0], level4[99:50], level3_b[99:50]);
+  endfunction
+
+  // Carry-select adder, so the carry chains are 25 bits
+  function automatic logic [49:0] sum2(input logic [49:0] x, input logic [49:0] y);
     logic [25:0] low;
     logic [24:0] high_plain;
     logic [24:0] high_carry;
-    level1 = compress(t0, t1, t2);
-    level2 = compress(level1[49:0], level1[99:50], t3);
-    low = {1'b0, level2[24:0]} + {1'b0, level2[74:50]};
-    high_plain = level2[49:25] + level2[99:75];
-    high_carry = level2[49:25] + level2[99:75] + 25'd1;
-    sum4 = {low[25] ? high_carry : high_plain, low[24:0]};
+    low = {1'b0, x[24:0]} + {1'b0, y[24:0]};
+    high_plain = x[49:25] + y[49:25];
+    high_carry = x[49:25] + y[49:25] + 25'd1;
+    sum2 = {low[25] ? high_carry : high_plain, low[24:0]};
   endfunction
 
   // Shift constants of the search, taken once after sh is loaded. Shifts beyond -20 or 48
@@ -130,19 +172,18 @@ module table_scaler (
     always_overflow <= (overflow_bit < 0);
   end
 
-  // Stage 1: two 16x16 products
+  // Stage 1: P, or 2^sh - 1 - P for a mirrored imaginary part, in carry-save form
+  assign {prod_carry, prod_sum} = booth(in_value, rho, in_negate, in_negate ? rounding : 50'd0);
+
   always_ff @(posedge gclk_mul) begin
-    prod_high <= $signed(in_value[31:16]) * $signed({1'b0, rho});
-    prod_low <= in_value[15:0] * rho;
+    mul_sum <= prod_sum;
+    mul_carry <= prod_carry;
     mul_negate <= in_negate;
     mul_tag <= in_tag;
   end
 
-  // Stage 2: P, or 2^sh - 1 - P for a mirrored imaginary part
-  assign high_term = {prod_high[32], prod_high, 16'd0};
-  assign low_term = {18'd0, prod_low};
-  assign sum_next = sum4(high_term ^ {50{mul_negate}}, low_term ^ {50{mul_negate}},
-                        mul_negate ? rounding : 50'd0, {48'd0, mul_negate, 1'b0});
+  // Stage 2: carry-propagate add
+  assign sum_next = sum2(mul_sum, mul_carry);
 
   always_ff @(posedge gclk_sum) begin
     sum <= sum_next;
@@ -152,7 +193,15 @@ module table_scaler (
 
   // Stage 3: shift and saturate
   assign extended = {sum, 20'd0};
-  assign shifted = extended >>> right_amount;
+  // Largest step first, so each later step only carries the bits that reach the result
+  always_comb begin
+    shifted = extended;
+    for (int k = 6; k >= 0; k--) begin
+      if (right_amount[k]) begin
+        shifted = shifted >>> (1 << k);
+      end
+    end
+  end
 
   assign differs = sum[48:0] ^ {49{sum[49]}};
   assign overflow = always_overflow ? (sum != 50'd0) : |(differs & at_or_above);
