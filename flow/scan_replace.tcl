@@ -37,7 +37,7 @@ puts "Scan: replaced $replaced flops"
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set fanout 32
 set level 0
-set buffers {}
+set tree_nets {}
 while {[llength [$scan_en getITerms]] > $fanout} {
     incr level
     set loads {}
@@ -56,10 +56,10 @@ while {[llength [$scan_en getITerms]] > $fanout} {
         }
         [$buffer findITerm A] connect $scan_en
         [$buffer findITerm Y] connect $net
-        lappend buffers $buffer
+        lappend tree_nets $net
     }
 }
-foreach buffer $buffers {
-    $buffer setDoNotTouch 1
+foreach net $tree_nets {
+    $net setDoNotTouch 1
 }
 puts "Scan: scan_en tree of $level levels"

@@ -39,6 +39,13 @@ proc port_name {net} {
     return ""
 }
 
+# Scan enable tree, released for repair
+foreach net [$block getNets] {
+    if {[string match scan_en_tree_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+
 # Flops by clock
 set domains {clk {} pclk {}}
 foreach inst [$block getInsts] {
