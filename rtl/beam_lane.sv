@@ -32,7 +32,6 @@ module beam_lane (
   input  logic         bus_valid,
   input  logic [575:0] bus_slots,
   input  logic         cop_valid,
-  input  logic [1:0]   cop_record,
   input  logic [3:0]   cop_turn,
 
   input  logic         acc_valid,
@@ -113,7 +112,7 @@ module beam_lane (
   logic [4:0] kappa [4];
   logic       entry_active [4];
   logic       entry_double [4];
-  logic [1:0] entry_slot [4];
+  logic [3:0] entry_slot [4];
   logic [1:0] entry_quad [4];
 
   clock_gate u_gate_tag (
@@ -148,7 +147,7 @@ module beam_lane (
     for (int i = 0; i < 4; i++) begin
       entry_active[i] <= (tag_weight[2*i +: 2] != 2'd0) && (kappa[i][0] == tag_phase_b);
       entry_double[i] <= tag_weight[2*i +: 2] == 2'd2;
-      entry_slot[i] <= kappa[i][2:1] + {1'b0, tag_phase_b};
+      entry_slot[i] <= 4'd1 << (kappa[i][2:1] + {1'b0, tag_phase_b});
       entry_quad[i] <= kappa[i][4:3];
     end
   end
@@ -156,8 +155,6 @@ module beam_lane (
   // Term selection, from the bus in a read and from the pair words in co-phasing
 
   logic               gclk_select;
-  logic signed [23:0] pair_re [24];
-  logic signed [23:0] pair_im [24];
   logic [35:0]        product [4];
   logic signed [23:0] value_re [4];
   logic signed [23:0] value_im [4];
@@ -189,36 +186,13 @@ module beam_lane (
     .gated_clk   (gclk_select)
   );
 
-  // record of pairs c and c+3, words E+O, E-O, A+B, A-B
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      for (int k = 0; k < 4; k++) begin
-        case (cop_record)
-          2'd1: begin
-            record_re[r][k] = pair_re[12*r + 4 + k];
-            record_im[r][k] = pair_im[12*r + 4 + k];
-          end
-          2'd2: begin
-            record_re[r][k] = pair_re[12*r + 8 + k];
-            record_im[r][k] = pair_im[12*r + 8 + k];
-          end
-          default: begin
-            record_re[r][k] = pair_re[12*r + k];
-            record_im[r][k] = pair_im[12*r + k];
-          end
-        endcase
-      end
-    end
-  end
-
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      case (entry_slot[i])
-        2'd1: product[i] = bus_slots[144*i + 36 +: 36];
-        2'd2: product[i] = bus_slots[144*i + 72 +: 36];
-        2'd3: product[i] = bus_slots[144*i + 108 +: 36];
-        default: product[i] = bus_slots[144*i +: 36];
-      endcase
+      // one-hot slot select, an AND-OR
+      product[i] = '0;
+      for (int k = 0; k < 4; k++) begin
+        product[i] = product[i] | (bus_slots[144*i + 36*k +: 36] & {36{entry_slot[i][k]}});
+      end
       turn[i] = cop_turn[2*(i%2) +: 2];
       if (cop_valid) begin
         // Re(j^d z) and Im(j^d z) of E+O, E-O in entries 0 and 1, of A+B, A-B in entries 2 and 3
@@ -341,11 +315,15 @@ module beam_lane (
     end
   end
 
+  // In co-phasing, entry 1 carries a doubled 22-bit word, entry 2 a 24-bit word and entry 3 a 22-bit
+  // word, so their terms fit 23, 24 and 22 bits and the select flops above those go unused.
   always_ff @(posedge gclk_sum) begin
-    sum_low_re <= start_low_re + 28'(select_re[0]) + 28'(select_re[1]) + 28'(carry_low_re);
-    sum_low_im <= start_low_im + 28'(select_im[0]) + 28'(select_im[1]) + 28'(carry_low_im);
-    sum_high_re <= start_high_re + 28'(select_re[2]) + 28'(select_re[3]) + 28'(carry_high_re);
-    sum_high_im <= start_high_im + 28'(select_im[2]) + 28'(select_im[3]) + 28'(carry_high_im);
+    sum_low_re <= start_low_re + 28'(select_re[0]) + 28'($signed(select_re[1][22:0])) + 28'(carry_low_re);
+    sum_low_im <= start_low_im + 28'(select_im[0]) + 28'($signed(select_im[1][22:0])) + 28'(carry_low_im);
+    sum_high_re <= start_high_re + 28'($signed(select_re[2][23:0])) + 28'($signed(select_re[3][21:0]))
+                   + 28'(carry_high_re);
+    sum_high_im <= start_high_im + 28'($signed(select_im[2][23:0])) + 28'($signed(select_im[3][21:0]))
+                   + 28'(carry_high_im);
   end
 
   assign sums = {sum_high_im, sum_high_re, sum_low_im, sum_low_re};
@@ -370,6 +348,7 @@ module beam_lane (
   logic               negate_re;
   logic               negate_im;
   logic signed [27:0] base_re;
+  logic               base_select;
   logic signed [27:0] base_im;
   logic signed [27:0] flush_re;
   logic signed [27:0] flush_im;
@@ -399,20 +378,19 @@ module beam_lane (
     negate_re = flush_negate;
     negate_im = flush_negate ^ (flush_mode == MODE_DIAG_ODD);
 
-    case (flush_kind)
-      FLUSH_PAIR: begin
-        base_re = 28'(hold_re[flush_base]);
-        base_im = 28'(hold_im[flush_base]);
-      end
-      FLUSH_ACC: begin
-        base_re = flush_load ? 28'sd0 : acc_re[flush_word[1:0]];
-        base_im = flush_load ? 28'sd0 : acc_im[flush_word[1:0]];
-      end
-      default: begin
-        base_re = 28'sd0;
-        base_im = 28'sd0;
-      end
-    endcase
+    // base by decoded selects, an AND-OR
+    base_re = '0;
+    base_im = '0;
+    for (int h = 0; h < 2; h++) begin
+      base_select = (flush_kind == FLUSH_PAIR) && (flush_base == 1'(h));
+      base_re = base_re | (28'(hold_re[h]) & {28{base_select}});
+      base_im = base_im | (28'(hold_im[h]) & {28{base_select}});
+    end
+    for (int t = 0; t < 4; t++) begin
+      base_select = (flush_kind == FLUSH_ACC) && !flush_load && (flush_word[1:0] == 2'(t));
+      base_re = base_re | (acc_re[t] & {28{base_select}});
+      base_im = base_im | (acc_im[t] & {28{base_select}});
+    end
 
     flush_re = base_re + (negate_re ? ~part_low_re : part_low_re) + (negate_re ? ~part_high_re : part_high_re)
                + {26'd0, negate_re, 1'b0};
@@ -461,28 +439,47 @@ module beam_lane (
   assign hold_re[1] = hold_high_re;
   assign hold_im[1] = hold_high_im;
 
-  // Pair words, one gate each
+  // Pair records
+  // Word k of every panel pair sits in chain k, flushed in at position 0 in pair order, so after a
+  // pass's reads position j holds pair 5 - j (pair 0 alone at Ng = 2). At Ng = 4 each co-phasing step
+  // turns the chains by one, and records 0 and 1 are always read at positions 0 and 3. Positions 1 to
+  // 5 serve Ng = 4 only, where a block has at most four ports, so a sum of two block forms stays below
+  // 2^21 and 22 bits hold it.
 
-  for (genvar w = 0; w < 24; w++) begin : g_pair
-    logic               gclk_pair;
-    logic signed [23:0] word_re;
-    logic signed [23:0] word_im;
+  logic turn_chain;
 
-    clock_gate u_gate_pair (
+  assign turn_chain = cop_valid & ng_four;
+
+  for (genvar k = 0; k < 4; k++) begin : g_chain
+    logic               gclk_chain;
+    logic signed [23:0] head_re;
+    logic signed [23:0] head_im;
+    logic signed [21:0] link_re [1:5];
+    logic signed [21:0] link_im [1:5];
+
+    clock_gate u_gate_chain (
       .clk         (clk),
-      .enable      ((flush_kind == FLUSH_PAIR) && (flush_word == 5'(w))),
+      .enable      (((flush_kind == FLUSH_PAIR) && (flush_word[1:0] == 2'(k))) || turn_chain),
       .test_enable (scan_en),
       .force_open  (~srst_n),
-      .gated_clk   (gclk_pair)
+      .gated_clk   (gclk_chain)
     );
 
-    always_ff @(posedge gclk_pair) begin
-      word_re <= flush_re[23:0];
-      word_im <= flush_im[23:0];
+    always_ff @(posedge gclk_chain) begin
+      head_re <= turn_chain ? 24'(link_re[5]) : flush_re[23:0];
+      head_im <= turn_chain ? 24'(link_im[5]) : flush_im[23:0];
+      link_re[1] <= head_re[21:0];
+      link_im[1] <= head_im[21:0];
+      for (int j = 2; j < 6; j++) begin
+        link_re[j] <= link_re[j-1];
+        link_im[j] <= link_im[j-1];
+      end
     end
 
-    assign pair_re[w] = word_re;
-    assign pair_im[w] = word_im;
+    assign record_re[0][k] = head_re;
+    assign record_im[0][k] = head_im;
+    assign record_re[1][k] = 24'(link_re[3]);
+    assign record_im[1][k] = 24'(link_im[3]);
   end
 
   // Accumulator words

@@ -36,7 +36,6 @@ module beam_scorer #(
   output logic         tbl_done
 );
 
-  localparam int LANE_W = $clog2(LANES);
   localparam int SETUP_W = $clog2(LANES + 8 + 1);
 
   localparam logic [1:0] FLUSH_HOLD = 2'd1;
@@ -478,10 +477,14 @@ module beam_scorer #(
   end
 
   // Co-phasing step: pair records c and c+3, with d = p_h - p_g
+  // Every co-phase ends with a bubble that keeps the lane sums for a second cycle, in which the
+  // selector slices form the score straight from them.
   logic       cophase_last_step;
+  logic       cophase_bubble;
   logic       cophase_last;
 
-  assign cophase_last_step = ng_four ? (cophase_step == 2'd2) : 1'b1;
+  assign cophase_last_step = ng_four ? (cophase_step == 2'd2) : (cophase_step == 2'd0);
+  assign cophase_bubble = ng_four ? (cophase_step == 2'd3) : (cophase_step == 2'd1);
   assign cophase_last = cophase == (ng_four ? 6'd63 : 6'd3);
 
   // Slot issue
@@ -524,7 +527,7 @@ module beam_scorer #(
         issue_op = close_op[flush_index];
       end
       S_COPHASE: begin
-        issue_cophase = 1'b1;
+        issue_cophase = !cophase_bubble;
         issue_first = cophase_step == 2'd0;
       end
       default: begin
@@ -713,7 +716,7 @@ module beam_scorer #(
         end
 
         S_COPHASE: begin
-          if (!cophase_last_step) begin
+          if (!cophase_bubble) begin
             cophase_step <= cophase_step + 2'd1;
           end else begin
             cophase_step <= 2'd0;
@@ -803,11 +806,11 @@ module beam_scorer #(
   logic        slot_first_q [7];
   logic [4:0]  slot_row_q [5];
   logic [2:0]  slot_group_q [5];
-  logic [13:0] slot_op_q [7];
+  logic [1:0]  slot_kind_q [7];
+  logic [11:0] slot_field_q [7];
   logic [1:0]  slot_step_q [8];
   logic [5:0]  slot_cophase_index_q [8];
   logic        slot_cophase_last_q [8];
-  logic [7:0]  slot_base_q [8];
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -816,19 +819,27 @@ module beam_scorer #(
         slot_cophase_q[k] <= 1'b0;
       end
       for (int k = 0; k < 7; k++) begin
-        slot_op_q[k] <= '0;
+        slot_kind_q[k] <= 2'd0;
       end
     end else begin
       slot_read_q[0] <= issue_read;
       slot_cophase_q[0] <= issue_cophase;
-      slot_op_q[0] <= issue_op;
+      slot_kind_q[0] <= issue_op[1:0];
       for (int k = 1; k < 8; k++) begin
         slot_read_q[k] <= slot_read_q[k-1];
         slot_cophase_q[k] <= slot_cophase_q[k-1];
       end
       for (int k = 1; k < 7; k++) begin
-        slot_op_q[k] <= slot_op_q[k-1];
+        slot_kind_q[k] <= slot_kind_q[k-1];
       end
+    end
+  end
+
+  // Only the flush kind is reset, since a lane reads the other fields only under a kind.
+  always_ff @(posedge clk) begin
+    slot_field_q[0] <= issue_op[13:2];
+    for (int k = 1; k < 7; k++) begin
+      slot_field_q[k] <= slot_field_q[k-1];
     end
   end
 
@@ -841,7 +852,6 @@ module beam_scorer #(
     slot_step_q[0] <= cophase_step;
     slot_cophase_index_q[0] <= cophase;
     slot_cophase_last_q[0] <= cophase_last_step;
-    slot_base_q[0] <= pass_base;
     for (int k = 1; k < 5; k++) begin
       slot_mirror_q[k] <= slot_mirror_q[k-1];
       slot_phase_q[k] <= slot_phase_q[k-1];
@@ -855,7 +865,6 @@ module beam_scorer #(
       slot_step_q[k] <= slot_step_q[k-1];
       slot_cophase_index_q[k] <= slot_cophase_index_q[k-1];
       slot_cophase_last_q[k] <= slot_cophase_last_q[k-1];
-      slot_base_q[k] <= slot_base_q[k-1];
     end
   end
 
@@ -1005,9 +1014,11 @@ module beam_scorer #(
   end
 
   // Co-phasing controls, with the bus
+  // The lanes' pair chains turn by one record a step, so record 0 sees pairs 5, 0, 1 and record 1
+  // pairs 2, 3, 4 in an even co-phase, and the two swap in an odd one. The turn of a pair (g, h) is
+  // p_h - p_g.
 
   logic       cop_valid;
-  logic [1:0] cop_record;
   logic [3:0] cop_turn;
   logic       bus_valid;
 
@@ -1028,12 +1039,18 @@ module beam_scorer #(
     p1 = slot_cophase_index_q[5][1:0];
     p2 = slot_cophase_index_q[5][3:2];
     p3 = slot_cophase_index_q[5][5:4];
-    cop_record <= slot_step_q[5];
-    case (slot_step_q[5])
-      2'd0: cop_turn <= {p2 - p1, p1};
-      2'd1: cop_turn <= {p3 - p1, p2};
-      default: cop_turn <= {p3 - p2, p3};
-    endcase
+    if (!ng_four) begin
+      cop_turn <= {2'd0, p1};
+    end else begin
+      case ({p1[0], slot_step_q[5]})
+        3'b000: cop_turn <= {p3, p3 - p2};
+        3'b001: cop_turn <= {p2 - p1, p1};
+        3'b010: cop_turn <= {p3 - p1, p2};
+        3'b100: cop_turn <= {p3 - p2, p3};
+        3'b101: cop_turn <= {p1, p2 - p1};
+        default: cop_turn <= {p2, p3 - p1};
+      endcase
+    end
   end
 
   // Sum and flush controls
@@ -1041,17 +1058,25 @@ module beam_scorer #(
   logic        acc_valid;
   logic        acc_first;
   logic        acc_cophase;
+  logic [1:0]  flush_kind;
+  logic [11:0] flush_field;
   logic [13:0] flush_op;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       acc_valid <= 1'b0;
-      flush_op <= '0;
+      flush_kind <= 2'd0;
     end else begin
       acc_valid <= slot_read_q[6] | slot_cophase_q[6];
-      flush_op <= slot_op_q[6];
+      flush_kind <= slot_kind_q[6];
     end
   end
+
+  always_ff @(posedge clk) begin
+    flush_field <= slot_field_q[6];
+  end
+
+  assign flush_op = {flush_field, flush_kind};
 
   always_ff @(posedge clk) begin
     acc_first <= slot_first_q[6];
@@ -1074,7 +1099,14 @@ module beam_scorer #(
 
   always_ff @(posedge clk) begin
     result_cophase <= slot_cophase_index_q[7];
-    result_base <= slot_base_q[7];
+  end
+
+  // The pass base of the co-phasing results is taken at the fence. The next pass needs its setup and
+  // its reads before another fence, so the last result of this pass is long captured by then.
+  always_ff @(posedge clk) begin
+    if (state == S_FENCE) begin
+      result_base <= pass_base;
+    end
   end
 
   // Lanes
@@ -1108,7 +1140,6 @@ module beam_scorer #(
       .bus_valid       (bus_valid),
       .bus_slots       (bus_slots),
       .cop_valid       (cop_valid),
-      .cop_record      (cop_record),
       .cop_turn        (cop_turn),
       .acc_valid       (acc_valid),
       .acc_first       (acc_first),
@@ -1147,7 +1178,7 @@ module beam_scorer #(
 
   // Table readout: T[2u+s][2v+t] = A00 + (-1)^t A01 + (-1)^s A10 + (-1)^(s+t) A11
 
-  logic [LANE_W-1:0]  readout_lane;
+  logic [LANES-1:0]   readout_select;
   logic [2:0]         readout_step;
   logic [2:0]         readout_u;
   logic [2:0]         readout_v;
@@ -1172,24 +1203,24 @@ module beam_scorer #(
   assign readout_skip = readout_step == 3'd3 && readout_u == readout_v;
   assign readout_emit = readout_busy && readout_step != 3'd0 && !readout_skip;
   assign readout_done = readout_busy && (readout_pair >= pair_count
-                        || (readout_step == 3'd4 && readout_lane == LANE_W'(LANES - 1)));
+                        || (readout_step == 3'd4 && readout_select[LANES-1]));
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      readout_lane <= '0;
+      readout_select <= LANES'(1);
       readout_step <= 3'd0;
       readout_u <= 3'd0;
       readout_v <= 3'd1;
       readout_pair <= 6'd0;
     end else if (!readout_busy) begin
-      readout_lane <= '0;
+      readout_select <= LANES'(1);
       readout_step <= 3'd0;
       readout_u <= batch_u;
       readout_v <= batch_v;
       readout_pair <= batch_base;
     end else if (readout_step == 3'd4) begin
       readout_step <= 3'd0;
-      readout_lane <= readout_lane + 1'b1;
+      readout_select <= readout_select << 1;
       readout_pair <= readout_pair + 6'd1;
       if ({1'b0, readout_v} < block_ports - 4'd1) begin
         readout_v <= readout_v + 3'd1;
@@ -1210,16 +1241,20 @@ module beam_scorer #(
     .gated_clk   (gclk_readout)
   );
 
-  logic [223:0] lane_word_set [LANES];
+  // Lane words by a one-hot select, an AND-OR that maps far smaller than a binary mux
+  logic [223:0] readout_word;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_word_set
-    assign lane_word_set[lane] = lane_words[224*lane +: 224];
+  always_comb begin
+    readout_word = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      readout_word = readout_word | (lane_words[224*lane +: 224] & {224{readout_select[lane]}});
+    end
   end
 
   always_ff @(posedge gclk_readout) begin
     for (int t = 0; t < 4; t++) begin
-      readout_re[t] <= lane_word_set[readout_lane][56*t +: 28];
-      readout_im[t] <= lane_word_set[readout_lane][56*t + 28 +: 28];
+      readout_re[t] <= readout_word[56*t +: 28];
+      readout_im[t] <= readout_word[56*t + 28 +: 28];
     end
   end
 

@@ -30,8 +30,6 @@ module cophase_selector #(
   output logic [63:0]          win_t01
 );
 
-  localparam int INDEX_W = $clog2(LANES);
-
   // Captured sums of the current co-phase
 
   logic        gclk_capture;
@@ -61,63 +59,61 @@ module cophase_selector #(
   end
 
   // Slices
+  // A score has at most 32 diagonal and 992 rotated entries of 46,335 or less, so it stays below 2^26
+  // in magnitude. We keep 26 bits of each lane sum and 27 of the score.
 
   logic               best_valid [LANES];
-  logic signed [29:0] best_score [LANES];
-  logic signed [27:0] best_pp [LANES];
-  logic signed [27:0] best_pm [LANES];
-  logic signed [27:0] best_u [LANES];
+  logic signed [26:0] best_score [LANES];
+  logic signed [25:0] best_pp [LANES];
+  logic signed [25:0] best_pm [LANES];
+  logic signed [25:0] best_u [LANES];
   logic [1:0]         best_n [LANES];
   logic [5:0]         best_cophase [LANES];
   logic [8:0]         best_beta [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slice
-    logic signed [27:0] in_pp;
-    logic signed [27:0] in_pm;
-    logic signed [27:0] in_re;
-    logic signed [27:0] in_im;
-    logic signed [28:0] q_sum;
-    logic signed [28:0] q_diff;
+    logic signed [25:0] in_pp;
+    logic signed [25:0] in_pm;
+    logic signed [25:0] in_re;
+    logic signed [25:0] in_im;
+    logic signed [26:0] q_sum;
+    logic signed [26:0] q_diff;
     logic [1:0]         n_re;
     logic [1:0]         n_im;
     logic [1:0]         n_best;
-    logic signed [27:0] pp;
-    logic signed [27:0] pm;
-    logic signed [27:0] q_re;
-    logic signed [27:0] q_im;
     logic [1:0]         n;
-    logic signed [27:0] t_value;
+    logic signed [25:0] t_value;
     logic               t_negate;
-    logic signed [29:0] score;
-    logic signed [30:0] margin;
+    logic signed [26:0] score;
+    logic signed [27:0] margin;
     logic [8:0]         beta;
     logic               active;
     logic               update;
     logic               gclk_best;
-    logic signed [29:0] keep_score;
-    logic signed [27:0] keep_pp;
-    logic signed [27:0] keep_pm;
-    logic signed [27:0] keep_u;
+    logic signed [26:0] keep_score;
+    logic signed [25:0] keep_pp;
+    logic signed [25:0] keep_pm;
+    logic signed [25:0] keep_u;
     logic [1:0]         keep_n;
     logic [5:0]         keep_cophase;
     logic [8:0]         keep_beta;
     logic               keep_valid;
 
-    assign in_pp = lane_sums[112*lane +: 28];
-    assign in_pm = lane_sums[112*lane + 28 +: 28];
-    assign in_re = lane_sums[112*lane + 56 +: 28];
-    assign in_im = lane_sums[112*lane + 84 +: 28];
+    assign in_pp = lane_sums[112*lane +: 26];
+    assign in_pm = lane_sums[112*lane + 28 +: 26];
+    assign in_re = lane_sums[112*lane + 56 +: 26];
+    assign in_im = lane_sums[112*lane + 84 +: 26];
 
     // n = 0..3 score Q.re, -Q.im, -Q.re, Q.im; the larger of |Q.re| and |Q.im| wins, ties to small n.
     // |Q.re| > |Q.im| exactly when Q.re + Q.im and Q.re - Q.im are nonzero and of one sign.
     always_comb begin
-      q_sum = 29'(in_re) + 29'(in_im);
-      q_diff = 29'(in_re) - 29'(in_im);
-      n_re = in_re[27] ? 2'd2 : 2'd0;
-      n_im = (!in_im[27] && (in_im != 28'sd0)) ? 2'd3 : 2'd1;
-      if (q_sum == 29'sd0 || q_diff == 29'sd0) begin
+      q_sum = 27'(in_re) + 27'(in_im);
+      q_diff = 27'(in_re) - 27'(in_im);
+      n_re = in_re[25] ? 2'd2 : 2'd0;
+      n_im = (!in_im[25] && (in_im != 26'sd0)) ? 2'd3 : 2'd1;
+      if (q_sum == 27'sd0 || q_diff == 27'sd0) begin
         n_best = (n_re < n_im) ? n_re : n_im;
-      end else if (q_sum[28] != q_diff[28]) begin
+      end else if (q_sum[26] != q_diff[26]) begin
         n_best = n_im;
       end else begin
         n_best = n_re;
@@ -125,23 +121,19 @@ module cophase_selector #(
     end
 
     always_ff @(posedge gclk_capture) begin
-      pp <= in_pp;
-      pm <= in_pm;
-      q_re <= in_re;
-      q_im <= in_im;
       n <= n_best;
     end
 
-    // Score of the chosen n and the compare with the lane's best
+    // Score of the chosen n and the compare with the lane's best, from the sums the lane still holds
     always_comb begin
-      t_value = n[0] ? q_im : q_re;
+      t_value = n[0] ? in_im : in_re;
       t_negate = n[0] ^ n[1];
-      score = 30'(pp) + (t_negate ? ~(30'(t_value) <<< 1) : (30'(t_value) <<< 1)) + 30'(t_negate);
-      margin = 31'(pp) + (t_negate ? ~(31'(t_value) <<< 1) : (31'(t_value) <<< 1)) + 31'(t_negate)
-               + ~31'(best_score[lane]);
+      score = 27'(in_pp) + (t_negate ? ~(27'(t_value) <<< 1) : (27'(t_value) <<< 1)) + 27'(t_negate);
+      margin = 28'(in_pp) + (t_negate ? ~(28'(t_value) <<< 1) : (28'(t_value) <<< 1)) + 28'(t_negate)
+               + ~28'(best_score[lane]);
       beta = {1'b0, capture_base} + 9'(lane);
       active = beta < {1'b0, beam_count};
-      update = capture_valid && active && (!best_valid[lane] || !margin[30]);
+      update = capture_valid && active && (!best_valid[lane] || !margin[27]);
     end
 
     clock_gate u_gate_best (
@@ -154,9 +146,9 @@ module cophase_selector #(
 
     always_ff @(posedge gclk_best) begin
       keep_score <= score;
-      keep_pp <= pp;
-      keep_pm <= pm;
-      keep_u <= n[0] ? q_re : q_im;
+      keep_pp <= in_pp;
+      keep_pm <= in_pm;
+      keep_u <= n[0] ? in_re : in_im;
       keep_n <= n;
       keep_cophase <= capture_cophase;
       keep_beta <= beta;
@@ -183,15 +175,15 @@ module cophase_selector #(
   // Compare tree, one lane a cycle
 
   logic                 reducing;
-  logic [INDEX_W-1:0]   reduce_index;
+  logic [LANES-1:0]     reduce_select;
   logic                 candidate_valid;
   logic                 candidate_last;
   logic                 finishing;
   logic                 gclk_candidate;
-  logic signed [29:0]   cand_score;
-  logic signed [27:0]   cand_pp;
-  logic signed [27:0]   cand_pm;
-  logic signed [27:0]   cand_u;
+  logic signed [26:0]   cand_score;
+  logic signed [25:0]   cand_pp;
+  logic signed [25:0]   cand_pm;
+  logic signed [25:0]   cand_u;
   logic [1:0]           cand_n;
   logic [5:0]           cand_cophase;
   logic [8:0]           cand_beta;
@@ -200,20 +192,20 @@ module cophase_selector #(
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       reducing <= 1'b0;
-      reduce_index <= '0;
+      reduce_select <= '0;
       candidate_valid <= 1'b0;
       candidate_last <= 1'b0;
       finishing <= 1'b0;
     end else begin
       candidate_valid <= reducing;
-      candidate_last <= reducing && (reduce_index == INDEX_W'(LANES - 1));
+      candidate_last <= reducing && reduce_select[LANES-1];
       finishing <= candidate_last;
       if (reduce_start) begin
         reducing <= 1'b1;
-        reduce_index <= '0;
+        reduce_select <= LANES'(1);
       end else if (reducing) begin
-        reducing <= reduce_index != INDEX_W'(LANES - 1);
-        reduce_index <= reduce_index + 1'b1;
+        reducing <= !reduce_select[LANES-1];
+        reduce_select <= reduce_select << 1;
       end
     end
   end
@@ -226,22 +218,51 @@ module cophase_selector #(
     .gated_clk   (gclk_candidate)
   );
 
+  // A lane's best by a one-hot select, an AND-OR that maps far smaller than a binary mux
   always_ff @(posedge gclk_candidate) begin
-    cand_present <= best_valid[reduce_index];
-    cand_score <= best_score[reduce_index];
-    cand_pp <= best_pp[reduce_index];
-    cand_pm <= best_pm[reduce_index];
-    cand_u <= best_u[reduce_index];
-    cand_n <= best_n[reduce_index];
-    cand_cophase <= best_cophase[reduce_index];
-    cand_beta <= best_beta[reduce_index];
+    logic               pick;
+    logic               any_present;
+    logic signed [26:0] any_score;
+    logic signed [25:0] any_pp;
+    logic signed [25:0] any_pm;
+    logic signed [25:0] any_u;
+    logic [1:0]         any_n;
+    logic [5:0]         any_cophase;
+    logic [8:0]         any_beta;
+    any_present = 1'b0;
+    any_score = '0;
+    any_pp = '0;
+    any_pm = '0;
+    any_u = '0;
+    any_n = '0;
+    any_cophase = '0;
+    any_beta = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pick = reduce_select[lane];
+      any_present = any_present | (best_valid[lane] & pick);
+      any_score = any_score | (best_score[lane] & {27{pick}});
+      any_pp = any_pp | (best_pp[lane] & {26{pick}});
+      any_pm = any_pm | (best_pm[lane] & {26{pick}});
+      any_u = any_u | (best_u[lane] & {26{pick}});
+      any_n = any_n | (best_n[lane] & {2{pick}});
+      any_cophase = any_cophase | (best_cophase[lane] & {6{pick}});
+      any_beta = any_beta | (best_beta[lane] & {9{pick}});
+    end
+    cand_present <= any_present;
+    cand_score <= any_score;
+    cand_pp <= any_pp;
+    cand_pm <= any_pm;
+    cand_u <= any_u;
+    cand_n <= any_n;
+    cand_cophase <= any_cophase;
+    cand_beta <= any_beta;
   end
 
   logic                 global_valid;
-  logic signed [29:0]   global_score;
-  logic signed [27:0]   global_pp;
-  logic signed [27:0]   global_pm;
-  logic signed [27:0]   global_u;
+  logic signed [26:0]   global_score;
+  logic signed [25:0]   global_pp;
+  logic signed [25:0]   global_pm;
+  logic signed [25:0]   global_u;
   logic [1:0]           global_n;
   logic [5:0]           global_cophase;
   logic [8:0]           global_beta;

@@ -49,56 +49,44 @@ module twiddle_products (
 
   logic signed [15:0] a1;
   logic signed [15:0] b1;
-  logic signed [19:0] a3;
-  logic signed [19:0] a5;
-  logic signed [19:0] a7;
-  logic signed [19:0] a9;
-  logic signed [19:0] a15;
-  logic signed [19:0] b3;
-  logic signed [19:0] b5;
-  logic signed [19:0] b7;
-  logic signed [19:0] b9;
-  logic signed [19:0] b15;
+  logic signed [17:0] a3;
+  logic signed [18:0] a5;
+  logic signed [17:0] b3;
+  logic signed [18:0] b5;
   logic               phase_b1;
   logic               mirror1;
 
   always_ff @(posedge gclk_multiple) begin
     a1 <= $signed(x_re);
     b1 <= $signed(x_im);
-    a3 <= 20'($signed(x_re)) + 20'($signed({x_re, 1'b0}));
-    a5 <= 20'($signed(x_re)) + 20'($signed({x_re, 2'b0}));
-    a7 <= 20'($signed({x_re, 3'b0})) - 20'($signed(x_re));
-    a9 <= 20'($signed({x_re, 3'b0})) + 20'($signed(x_re));
-    a15 <= 20'($signed({x_re, 4'b0})) - 20'($signed(x_re));
-    b3 <= 20'($signed(x_im)) + 20'($signed({x_im, 1'b0}));
-    b5 <= 20'($signed(x_im)) + 20'($signed({x_im, 2'b0}));
-    b7 <= 20'($signed({x_im, 3'b0})) - 20'($signed(x_im));
-    b9 <= 20'($signed({x_im, 3'b0})) + 20'($signed(x_im));
-    b15 <= 20'($signed({x_im, 4'b0})) - 20'($signed(x_im));
+    a3 <= 18'($signed(x_re)) + 18'($signed({x_re, 1'b0}));
+    a5 <= 19'($signed(x_re)) + 19'($signed({x_re, 2'b0}));
+    b3 <= 18'($signed(x_im)) + 18'($signed({x_im, 1'b0}));
+    b5 <= 19'($signed(x_im)) + 19'($signed({x_im, 2'b0}));
     phase_b1 <= phase_b;
     mirror1 <= mirror;
   end
 
   // Twiddle constants, 473 196 362 in phase A and 502 100 426 284 in phase B
+  // 473 = 512 - 40 + 1, 502 = 512 - 10, 196 = 192 + 4, 100 = 96 + 4, 362 = 256 + 96 + 10,
+  // 426 = 256 + 160 + 10 and 284 = 256 + 24 + 4, so a phase only moves shifts and never swaps an adder.
 
-  logic signed [25:0] ka [4];
-  logic signed [25:0] kb [4];
+  logic signed [24:0] ka [4];
+  logic signed [24:0] kb [4];
   logic signed [15:0] a2;
   logic signed [15:0] b2;
   logic               phase_b2;
   logic               mirror2;
 
   always_ff @(posedge gclk_constant) begin
-    ka[0] <= phase_b1 ? ((26'(a1) <<< 9) - (26'(a5) <<< 1)) : ((26'(a15) <<< 5) - 26'(a7));
-    kb[0] <= phase_b1 ? ((26'(b1) <<< 9) - (26'(b5) <<< 1)) : ((26'(b15) <<< 5) - 26'(b7));
-    ka[1] <= (phase_b1 ? (26'(a3) <<< 5) : (26'(a3) <<< 6)) + (26'(a1) <<< 2);
-    kb[1] <= (phase_b1 ? (26'(b3) <<< 5) : (26'(b3) <<< 6)) + (26'(b1) <<< 2);
-    ka[2] <= (26'(a3) <<< 7) + (phase_b1 ? (26'(a5) <<< 1) : (26'(a1) <<< 1))
-             + (phase_b1 ? (26'(a1) <<< 5) : -(26'(a3) <<< 3));
-    kb[2] <= (26'(b3) <<< 7) + (phase_b1 ? (26'(b5) <<< 1) : (26'(b1) <<< 1))
-             + (phase_b1 ? (26'(b1) <<< 5) : -(26'(b3) <<< 3));
-    ka[3] <= (26'(a9) <<< 5) - (26'(a1) <<< 2);
-    kb[3] <= (26'(b9) <<< 5) - (26'(b1) <<< 2);
+    ka[0] <= (25'(a1) <<< 9) - (phase_b1 ? (25'(a5) <<< 1) : (25'(a5) <<< 3)) + (phase_b1 ? 25'sd0 : 25'(a1));
+    kb[0] <= (25'(b1) <<< 9) - (phase_b1 ? (25'(b5) <<< 1) : (25'(b5) <<< 3)) + (phase_b1 ? 25'sd0 : 25'(b1));
+    ka[1] <= (phase_b1 ? (25'(a3) <<< 5) : (25'(a3) <<< 6)) + (25'(a1) <<< 2);
+    kb[1] <= (phase_b1 ? (25'(b3) <<< 5) : (25'(b3) <<< 6)) + (25'(b1) <<< 2);
+    ka[2] <= (25'(a1) <<< 8) + (phase_b1 ? (25'(a5) <<< 5) : (25'(a3) <<< 5)) + (25'(a5) <<< 1);
+    kb[2] <= (25'(b1) <<< 8) + (phase_b1 ? (25'(b5) <<< 5) : (25'(b3) <<< 5)) + (25'(b5) <<< 1);
+    ka[3] <= (25'(a1) <<< 8) + (25'(a3) <<< 3) + (25'(a1) <<< 2);
+    kb[3] <= (25'(b1) <<< 8) + (25'(b3) <<< 3) + (25'(b1) <<< 2);
     a2 <= a1;
     b2 <= mirror1 ? -b1 : b1;
     phase_b2 <= phase_b1;
