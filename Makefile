@@ -45,7 +45,7 @@ clean-flow:
 	rm -rf build/flow/logs build/flow/objects build/flow/reports build/flow/results
 
 # Reference model and cases
-.PHONY: model-test cases cases-check bench mutants early ci signoff
+.PHONY: model-test cases cases-check bench mutants global-place early check-global-place ci signoff
 
 model-test:
 	python3 -m pytest -q model
@@ -63,12 +63,21 @@ bench:
 mutants:
 	signoff run signoff/lacquer_pmi.toml --only lock,design,bench,goals,coverage,mutants --out build/signoff/function
 
-# Constraints and taps on the placed database
-early: place
-	signoff run signoff/lacquer_pmi.toml --early build/flow/results/asap7/lacquer_pmi/base/3_place.odb --out build/signoff/early
+# Global placement alone, with the scan chains stitched
+RESULTS = build/flow/results/asap7/lacquer_pmi/base
+
+global-place:
+	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+
+# Constraints and taps on the globally placed database
+early: global-place
+	signoff run signoff/lacquer_pmi.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+check-global-place: global-place
+	CHECK_PLACED_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The checks of every landing
-ci: model-test cases-check mutants early check-floorplan
+ci: model-test cases-check mutants early check-global-place
 
 # Every check, on the finished layout
 signoff: final

@@ -363,20 +363,24 @@ The sets swap when the accumulator's last write of a subband has retired and the
 its read set. The search releases the set when the candidate table is complete. Until the swap the
 accumulator takes no beat of the next subband beyond its RE buffer, and est_ready is low.
 
-At full load (Ng = 4, (2, 2), P = 32, S = 8, rank 4) with LANES = 8 we plan:
+At full load (Ng = 4, (2, 2), P = 32, S = 8, rank 4) with LANES = 6 the phases take:
 
-====================================================  ===========
-phase                                                 cycles
-====================================================  ===========
-accumulation, 528 dot products for each of 8 elements  about 4,300
-layer 1, 8 passes of 144 reads and 64 co-phase sets    about 2,000 to 3,300
-candidate table, 9 beam pairs in 2 batches of 2 passes about 600
+=====================================================  ===========
+phase                                                  cycles
+=====================================================  ===========
+accumulation, 537 cycles for each of 8 elements        about 4,300
+layer 1, 11 passes of 144 reads and 64 co-phase sets   4,676
+candidate table, 9 beam pairs in 2 batches of 2 passes 736
 layers 2 to 4, 6 steps of at most 15 candidates        about 250
 report                                                 about 10
-====================================================  ===========
+=====================================================  ===========
 
-The accumulation runs beside the search, so a subband takes about 4,300 cycles against the 8,000 of
-the requirement, and the testbench's FIGURE subband_cycles measures it.
+The search of one subband runs beside the accumulation of the next, and a search starts only once the
+previous report has been sent. A full-load subband therefore takes about 5,700 cycles, bound by the
+search, against the 8,000 of the requirement. The testbench's FIGURE subband_cycles measures it at the
+report port (5,686 in the function-checks run). The largest search, at (2, 4, 2) with 128 beams, takes
+5,803 cycles for layer 1 and the table. At S = 14 the accumulation takes about 7,520 cycles and bounds
+the subband.
 
 Layer update latency
 ~~~~~~~~~~~~~~~~~~~~
