@@ -2,7 +2,6 @@
 """Scan shift through every chain of the stitched netlist, in Icarus Verilog."""
 
 import argparse
-import json
 import os
 import re
 import shutil
@@ -26,6 +25,18 @@ CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7")
 
 WRITE_NETLIST = """
 read_db {database}
+
+# A net named like an instance makes the netlist illegal Verilog, so such
+# nets are renamed in this copy.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {{
+    if {{[$block findInst [$net getName]] ne "NULL"}} {{
+        $net rename "[$net getName]_net"
+        incr renamed
+    }}
+}}
+puts "RENAMED $renamed"
 write_verilog {netlist}
 """
 
@@ -47,15 +58,40 @@ def run(command, timeout, what):
     return result
 
 
-def flat_netlist(netlist, top, work, timeout):
-    flat = os.path.join(work, "flat.json")
-    script = (f"read_verilog {netlist}; hierarchy -top {top}; setattr -mod -unset keep_hierarchy *; "
-              f"flatten; opt_clean; write_json {flat}")
-    run(["yosys", "-q", "-p", script], timeout, "yosys")
-    modules = json.load(open(flat))["modules"]
-    if top not in modules:
-        fail(f"no module {top} in {netlist}")
-    return modules[top]
+def net_name(text):
+    return text.strip().lstrip("\\")
+
+
+def flat_netlist(netlist, top):
+    """Ports and cells of a flat netlist as OpenROAD writes it, with one net name for
+    every connected pin. Bus pins (the RAM macros') are left out, and each assign
+    joins its two nets under the name on the right."""
+    text = open(netlist).read()
+    module = re.search(r"^module\s+(\S+)\s*\(", text, re.M)
+    if not module or module.group(1) != top or len(re.findall(r"^module\s", text, re.M)) != 1:
+        fail(f"{netlist} is not a flat netlist of {top}")
+
+    ports = {}
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", text, re.M):
+        bits = [f"{name}[{i}]" for i in range(int(lsb), int(msb) + 1)] if msb else [name]
+        ports[name] = {"direction": direction, "bits": bits}
+
+    aliases = {net_name(left): net_name(right)
+               for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", text, re.M)}
+    cells = {}
+    for kind, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if kind in ("module", "assign"):
+            continue
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^(){}]*)\)", body):
+            if net.strip():
+                connections[pin] = [aliases.get(net_name(net), net_name(net))]
+        cells[net_name(name)] = {"type": kind, "connections": connections}
+    for port in ports.values():
+        port["bits"] = [aliases.get(bit, bit) for bit in port["bits"]]
+    if not cells:
+        fail(f"no cell in {netlist}")
+    return {"ports": ports, "cells": cells}
 
 
 class Chains:
@@ -170,7 +206,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    tools = ["yosys", "iverilog", "vvp"] + (["openroad"] if args.design.endswith(".odb") else [])
+    tools = ["iverilog", "vvp"] + (["openroad"] if args.design.endswith(".odb") else [])
     for tool in tools:
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
@@ -187,10 +223,15 @@ def main():
         with open(script, "w") as out:
             out.write(WRITE_NETLIST.format(database=os.path.abspath(args.design),
                                            netlist=os.path.abspath(netlist)))
-        run(["openroad", "-no_init", "-no_splash", "-exit", script], args.timeout, "openroad")
+        written = run(["openroad", "-no_init", "-no_splash", "-exit", script], args.timeout, "openroad")
+        renamed = re.search(r"^RENAMED (\d+)$", written.stdout, re.M)
+        if not renamed or not os.path.exists(netlist):
+            fail(f"openroad wrote no netlist from {args.design}")
+        if int(renamed.group(1)):
+            print(f"scan_shift: {renamed.group(1)} nets named like an instance renamed in {netlist}")
 
     # Chains
-    top = flat_netlist(netlist, args.top, args.work, args.timeout)
+    top = flat_netlist(netlist, args.top)
     chains = Chains(top)
     if len(chains.scan_in) != CHAINS or len(chains.scan_out) != CHAINS:
         fail(f"the netlist has {len(chains.scan_in)} scan inputs and {len(chains.scan_out)} scan outputs")
