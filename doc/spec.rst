@@ -526,6 +526,7 @@ of the mean.
 
 Scan. Every flop is scanned except the reset synchronizers and the data synchronizers. There are 17
 chains: chains 0 to 15 in the clk domain and chain 16 in the pclk domain, so no chain crosses domains
-and none needs a lockup latch. Chains are balanced to within 10%, ordered by placement, and none ends
-on a synchronizer's first stage. ASAP7 scan flops have only QN, so chains invert between stages.
+and none needs a lockup latch. The clk chains are balanced to within 10% of each other. The pclk
+domain has about 160 flops, so chain 16 is shorter and its shift simply ends early. Chains are ordered
+by placement, and none ends on a synchronizer's first stage. ASAP7 scan flops have only QN, so chains invert between stages.
 scan_out is ANDed with test_mode, so it is constant in functional mode.

@@ -48,7 +48,7 @@ while {[llength [$scan_en getITerms]] > $fanout} {
     for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
         set group [expr {$first / $fanout}]
         set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_$group"]
-        set net [odb::dbNet_create $block "scan_en_tree_${level}_$group"]
+        set net [odb::dbNet_create $block "scan_en_branch_${level}_$group"]
         foreach entry [lrange $loads $first [expr {$first + $fanout - 1}]] {
             set iterm [lindex $entry 1]
             $iterm disconnect

@@ -41,7 +41,7 @@ proc port_name {net} {
 
 # Scan enable tree, released for repair
 foreach net [$block getNets] {
-    if {[string match scan_en_tree_* [$net getName]]} {
+    if {[string match scan_en_branch_* [$net getName]]} {
         $net setDoNotTouch 0
     }
 }

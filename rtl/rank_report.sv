@@ -215,9 +215,18 @@ module rank_report (
   always_ff @(posedge gclk_out) begin
     if (out_from_skid) begin
       out_data <= skid_data;
-      out_last <= 1'b1;
     end else if (out_from_pend) begin
       out_data <= pend_w0;
+    end
+  end
+
+  // rpt_last is a control output, so it is known from reset on
+  always_ff @(posedge gclk_out) begin
+    if (!srst_n) begin
+      out_last <= 1'b0;
+    end else if (out_from_skid) begin
+      out_last <= 1'b1;
+    end else if (out_from_pend) begin
       out_last <= 1'b0;
     end
   end
