@@ -22,7 +22,7 @@ record in runs/.
        6.03, 6.05, 6.07 and 6.07 bit for ranks 1 to 4, so rank 4 is always reported.
      - serious
      - A determinant, inverse and capacity for each rank hypothesis at its own scale ρ/ν.
-     - model test_o1_rank_one; bench test=codebook (case rank1)
+     - model test_o1_single_path_reports_rank_1; bench test=codebook (case rank1)
    * - O2
      - Scoring layer 2 from a fresh pass over G needs 256 reads before any score, against 24
        cycles.
@@ -50,14 +50,14 @@ record in runs/.
      - serious
      - Candidates from the beam group by the i1,3 tables, and i1, i2 rebuilt from the chosen
        columns.
-     - model test_o5_rebuild, test_reports_rebuild_columns; bench test=codebook
+     - model test_o5_rank2_layer2_at_beam_5_2, test_o5_rank3_holding_both_moves_i11_to_5, test_every_report_rebuilds_its_chosen_columns; bench test=codebook
    * - L1
      - Full-scale samples give 2^36 on the diagonal after 8 elements, which wraps a 32-bit field
        and makes G indefinite.
      - serious
-     - Each product is shifted right by 7 before accumulation, the sums saturate, and a flag is
-       reported.
-     - model test_l1_full_scale; bench test=sizes
+     - Each product is shifted right by 7 before accumulation, so 14 elements cannot reach
+       saturation. The sums still saturate, and a flag is reported.
+     - model test_full_scale_s14_does_not_wrap, test_accumulator_saturates_instead_of_wrapping; bench test=sizes
    * - L2
      - est_ready high at edge k−1 with rst_n falling before edge k counts a beat the block drops,
        and a zero-wait APB write after presetn completes while the registers are still in reset.
@@ -70,7 +70,7 @@ record in runs/.
        rpt_valid and the stale word is sent after release.
      - serious
      - Clock gates are forced open in reset, and a reset lasts at least 8 cycles.
-     - bench test=reset_clk; four-state reset simulation
+     - bench test=reset_clk; scripts/reset_xsim.py
    * - L4
      - After one start, rst_n alone clears the seen flop while the synchronizer still shows the
        toggle, so the engine restarts unasked.
@@ -89,34 +89,34 @@ record in runs/.
      - serious
      - One copy of the block forms, the outline from flop-weighted area, and lanes allowed beyond
        the bank row.
-     - trial placement density by region
+     - runs/placement (density by region)
    * - B2
      - A full Sherman-Morrison step on a 4x4 inverse takes 34 cycles with two multipliers.
      - serious
      - Inverse in flops, bordered update of at most 3 x 3 when another layer follows, budget of
        9,000 cells.
-     - bench FIGURE layer_update_cycles; placed timing of layer_update
+     - bench FIGURE layer_update_cycles; runs/placement
    * - B3
      - One bump row gives 15 to 26 mV of static drop against 16.8 mV.
      - serious
      - Grid designed for one row, M7 straps added, M8 and M9 at their densest. The two-row figure
        is reported beside it.
-     - signoff ir with one bump row; own two-row run
+     - signoff ir with one bump row and an own two-row run (not run yet)
    * - B4
      - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
      - moderate
      - Unit budgets raised, and LANES set from the first synthesis count.
-     - cell count by unit at the first synthesis
+     - runs/synthesis
    * - B5
      - A 15 um channel leaves 13 um of rows after halos, below the 14 um at which taps are placed.
      - moderate
      - Channels are 18 um between macro edges.
-     - tap rule in signoff --early; floorplan check
+     - tap rule of signoff --early; scripts/check_floorplan.tcl
    * - B6
      - The stage budget left out 50 ps of skew and about 30 ps of clock derate.
      - moderate
      - Stage budget of 850 ps, one array or carry chain per stage.
-     - placed WNS at SS at or above −56 ps
+     - runs/placement (WNS at SS)
    * - R1
      - The candidate table takes about 520 cycles after layer 1, so layer 2's first score is over
        500 cycles after the winner if only the table is scored.
@@ -130,20 +130,20 @@ record in runs/.
      - serious
      - Each rank hypothesis picks its own layers, from candidates that a codeword mask of its
        rank still allows.
-     - model test_stranded_rank3; bench test=codebook
+     - model test_rank2_choice_does_not_strand_rank3; bench test=codebook
    * - R3
      - rst_n alone after 100 beats of a P = 32, S = 8 subband, with the estimator not reset, makes
        the block take port 4 of element 3 as port 0 of element 0, and every later set is rotated.
      - serious
      - est_last marks the last beat. A subband whose est_last is early or missing is dropped
        through est_last and FRAME_ERROR is set.
-     - bench test=framing, test=reset_clk
+     - bench test=framing, test=reset_clk; model test_framing_drops_through_est_last
    * - R4
      - Moving the bump row 25 um along the strip leaves VSS with three bumps and both ends 90 um
        from the nearest one, so a grid that passes at one position can fail at another.
      - serious
      - Sign-off feeds the grid at the worst row position that the bump pitch allows.
-     - signoff ir with the worst-position sources
+     - signoff ir with the worst-position sources (not run yet)
    * - R5
      - A subband that starts between two register writes runs with a mixture of old and new
        configuration, and S changing from 7 to 8 can be captured as 0 or 15.

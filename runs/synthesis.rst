@@ -1,0 +1,51 @@
+Synthesis and sizing
+====================
+
+All counts are from the flow's hierarchical synthesis (flow/config.mk, ORFS synth with read_slang,
+LVT and SLVT, empty adder map, ABC speed script at 1,111 ps), by unit with flow/unit_cells.py.
+
+First synthesis
+---------------
+
+The first synthesis of the complete RTL at LANES = 8 (a Yosys run of the integrated top with plain
+ABC, before the flow's own run) counted about 162,000 cells, three times the plan's estimate. LANES
+was therefore set to 6, the smallest value the plan accepts, and the flow's run at LANES = 6 gave::
+
+    193500 3.1E+04 lacquer_pmi
+    Outline: core 511.920 x 126.360 um, die 514.080 x 128.520 um (4.000:1), utilization 51.1%
+
+That is 181,089 cells without buffers and ties, over the 150,000 that sign-off allows at synthesis
+(1.5 times the 100,000 of the limits). Each unit was then reworked for area without changing its
+arithmetic: Booth products in carry-save trees in the accumulator and the layer update, one-hot
+selects in the banks and the scorer, pair words in turning chains in the lanes, widths cut to the
+bounds of the specification, and twiddle constants built from 3x and 5x alone.
+
+============================  ========  ===========  ==========  ==========
+unit                          plan      LANES = 6,   after area  area um2
+                                        first        work        after
+============================  ========  ===========  ==========  ==========
+beam_scorer (6 lanes)         25,800    115,981      96,591      12,563
+layer_update                  9,000     34,221       28,707      4,267
+gram_accumulator              11,000    35,372       24,067      4,030
+gram_banks                    3,000     5,095        2,538       5,841
+sequencer and apb_regs        2,000     2,015        2,015       266
+rank_report                   1,500     703          703         108
+whole block                   about     193,500      154,734     27,100
+                              50,000
+============================  ========  ===========  ==========  ==========
+
+The plan's budgets were estimates. ASAP7's cells are small (a full adder maps to three cells, a 26-bit
+two-input adder to about 140), and every arithmetic unit came out at about three times its budget. After the area work the block holds 144,931 cells without
+buffers and ties (154,734 with them), 23,834 flops and 16.7% SLVT cells, within the sign-off bound
+of 150,000 but still about three times the requirement's 50,000. The main cost is the scorer's
+rotation of every Gram entry at four entries a clock. The remaining options all change the
+specification: rotating sums of entries of equal element lag, once per beam, in place of every
+entry, or fewer entries a clock with a longer search.
+
+The corrected unit budgets are the "after area work" column. The outline follows the cell area::
+
+    Outline: cells 20894.5 um2, scan growth 1735.6 um2 (23808 flops), macros 6340.2 um2
+    Outline: core 477.360 x 117.720 um, die 479.520 x 119.880 um (4.000:1), utilization 51.6%
+
+The search at LANES = 6 takes 5,412 cycles at full load after the scorer's area work, against 4,708
+before, and the bench's subband interval rose from 4,982 to 5,686 cycles (limit 8,000).
