@@ -1,4 +1,4 @@
-include = "signoff/lacquer_pmi.limits.toml"
+include = ["signoff/lacquer_pmi.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -22,3 +22,14 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
+
+# Full load gives the activity for power and IR
+[power]
+workload = "test=workload"
+
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops at the floorplan and stitches the chains, with the AND of each chain's output and test_mode, after global placement"
