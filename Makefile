@@ -45,7 +45,7 @@ clean-flow:
 	rm -rf build/flow/logs build/flow/objects build/flow/reports build/flow/results
 
 # Reference model and cases
-.PHONY: model-test cases cases-check bench mutants global-place early check-global-place ci signoff
+.PHONY: model-test cases cases-check bench mutants global-place early check-global-place ci signoff picture
 
 model-test:
 	python3 -m pytest -q model
@@ -82,3 +82,13 @@ ci: model-test cases-check mutants early check-global-place
 # Every check, on the finished layout
 signoff: final
 	signoff run signoff/lacquer_pmi.toml
+
+# Layout picture of a stage's database (default the placed one) for runs/
+PICTURE_STAGE ?= 3_place
+PICTURE ?= runs/$(PICTURE_STAGE).png
+
+picture:
+	mkdir -p build/picture
+	printf 'read_db $(RESULTS)/$(PICTURE_STAGE).odb\nwrite_def build/picture/$(PICTURE_STAGE).def\n' > build/picture/write_def.tcl
+	openroad -no_init -exit build/picture/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/$(PICTURE_STAGE).def -rd png_file=$(PICTURE) -rd width=1200

@@ -33,3 +33,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops at the floorplan and stitches the chains, with the AND of each chain's output and test_mode, after global placement"
+
+# Scan ports in functional mode keep the shift budget, 40% of their clock each way, since the
+# chains' first and last flops are timed in both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

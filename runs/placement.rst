@@ -1,0 +1,67 @@
+Placement
+=========
+
+First run of the whole block through detailed placement, on the RTL after the area work (LANES = 6),
+with 8 threads: synthesis 13 minutes, floorplan 4, global placement 18 (timing-driven, with the scan
+chains stitched at its end), resizing and detailed placement 5.
+
+An earlier attempt stopped in timing-driven global placement. The placer's repair rebuilt the
+Steiner tree of scan_en, one net to all 25,704 scan flops and 331 clock gates, at every step. The
+floorplan's scan script now splits scan_en into a two-level tree of 32 loads a buffer, grouped by
+module, and keeps the tree's nets untouched until the chains are stitched.
+
+Timing
+------
+
+Setup at SS and hold at FF, ideal clocks, placement parasitics, 30 ps and 8 ps of uncertainty and
+5% derate, from flow/report_timing.tcl::
+
+    func   worst slack max -150.4   tns max -40590.9   worst slack min -16.9
+    shift  worst slack max  971.4   tns max      0.0   worst slack min  15.2
+
+Every failing setup endpoint but seven is a result register of the layer update's multiply lanes
+(u, v, the inverse terms m00, m01 and m11, and s), between -150 and -130 ps. The worst path starts at
+the lane's sum_target register, whose decode and fan-out take about 200 ps before the sum, and ends in
+the destination select after saturation::
+
+    61.32   61.32 ^ u_layer_update/g_lane[0].u_lane/sum_target[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    ...    253.02 v u_layer_update/place13254/Y (BUFx5_ASAP7_75t_L)
+    ...    902.29 ^ u_layer_update/g_lane[0].u_lane/_08605_/Y (XOR2x2_ASAP7_75t_L)
+    ...   1202.68 ^ u_layer_update/u0_im[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+         -150.18   slack (VIOLATED)
+
+The other seven are inside a layer lane (-43 ps) and in the co-phasing selector (-28 ps). The
+accumulator, the Gram banks, the beam lanes and the APB side meet the clock. Hold is not repaired
+before the clock tree, so the func hold figure is not a result yet.
+
+This misses the placed target of -56 ps, so the RTL is not frozen. The fix is in the layer update:
+registered one-hot selects for the lane's operands and the result's destination, so that the stage
+keeps only the add and the saturation.
+
+Floorplan and placement
+-----------------------
+
+The outline is 479.5 x 119.9 um. The floorplan check (scripts/check_floorplan.tcl) passes all its
+48,367 items, and the chains are 16 of 1,475 or 1,476 clk flops and one of 161 pclk flops. The scan
+shift simulation (scripts/scan_shift.py) shifts random bits through every chain of the placed
+database and finds each at scan_out after exactly its chain's length. Placement density by region,
+from scripts/density_regions.tcl:
+
+=========================  ==============  ==========  ========  =======
+region                     x (um)          cells um2   free um2  density
+=========================  ==============  ==========  ========  =======
+west band                  1.1 to 16.1     120         1,766     6.8%
+accumulator                16.1 to 122.4   5,287       12,519    42.2%
+Gram banks                 122.4 to 331.2  10,102      18,957    53.3%
+layer update and report    331.2 to 478.4  7,076       16,612    42.6%
+=========================  ==============  ==========  ========  =======
+
+The units fall where the floorplan puts them: the accumulator between 43 and 113 um, the scorer
+between 120 and 379 um under and beside the banks, the layer update between 400 and 472 um.
+Standard cells take 22,585 um2 and macros 6,340 um2 of the 56,195 um2 core (51.5%).
+
+The early sign-off run on this database first failed its sdc check: the functional SDC gives the
+scan ports 40% of their clock, which no port budget of the limits covered in that mode. The project's
+configuration now states that budget for the scan ports in functional mode.
+
+.. image:: 3_place.png

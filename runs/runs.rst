@@ -1,0 +1,16 @@
+Runs
+====
+
+Setup at SS (func) and hold with placement parasitics and ideal clocks unless a record says
+otherwise. Hold before the clock tree is not repaired.
+
+==========================  ===================  ========  =========  ========  ========  =====  ===========
+run                         stage reached        WNS (ps)  TNS (ns)   hold WNS  overflow  DRC    std cells
+                                                                      (ps)                       um2
+==========================  ===================  ========  =========  ========  ========  =====  ===========
+synthesis (LANES = 6)       synthesis            n/a       n/a        n/a       n/a       n/a    24,840
+placement (area work)       global placement     -150.2    -40.9      -17.2     n/a       n/a    23,865
+placement (area work)       detailed placement   -150.4    -40.6      -16.9     n/a       n/a    22,585
+==========================  ===================  ========  =========  ========  ========  =====  ===========
+
+Records: synthesis, placement, function-checks.
