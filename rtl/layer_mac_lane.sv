@@ -1,7 +1,7 @@
 // One multiply-accumulate lane of the layer update: two 22x20 products a cycle, each a radix-4
 // Booth array reduced to carry-save form, added with their signs into a complex accumulator in
-// the next cycle. acc_re_next and acc_im_next are the sums of that second stage, so the caller can
-// saturate a finished result and register it in the same cycle as the accumulator.
+// the next cycle. The second stage also saturates the sum for the caller, per half of its
+// carry-select adder, so a finished result is registered in the same cycle as the accumulator.
 
 module layer_mac_lane (
   input  logic               clk,
@@ -10,7 +10,6 @@ module layer_mac_lane (
   input  logic               issue,
   input  logic               first,
   input  logic               last,
-  input  logic [3:0]         target,
   input  logic signed [21:0] a1,
   input  logic signed [19:0] b1,
   input  logic signed [21:0] a2,
@@ -23,9 +22,11 @@ module layer_mac_lane (
   input  logic [45:0]        preload_im,
   output logic               sum_valid,
   output logic               sum_last,
-  output logic [3:0]         sum_target,
-  output logic [45:0]        acc_re_next,
-  output logic [45:0]        acc_im_next
+  output logic signed [21:0] wide_re,
+  output logic signed [21:0] wide_im,
+  output logic signed [19:0] narrow_re,
+  output logic signed [19:0] narrow_im,
+  output logic [18:0]        score
 );
 
   logic gclk_prod;
@@ -53,6 +54,10 @@ module layer_mac_lane (
   logic [45:0] mask2_im;
   logic [45:0] base_re;
   logic [45:0] base_im;
+  logic [91:0] total_re;
+  logic [91:0] total_im;
+  logic [45:0] acc_re_next;
+  logic [45:0] acc_im_next;
 
   function automatic logic [91:0] compress(input logic [45:0] x, input logic [45:0] y, input logic [45:0] z);
     logic [45:0] bit_sum;
@@ -107,23 +112,15 @@ module layer_mac_lane (
     booth = compress(level4[45:0], level4[91:46], level3_b[91:46]);
   endfunction
 
-  // Five terms through three carry-save levels, then a carry-select adder, so the stage holds
-  // two 23-bit carry chains side by side and the caller still has time to saturate.
-  function automatic logic [45:0] sum5(input logic [45:0] t0, input logic [45:0] t1, input logic [45:0] t2,
-                                       input logic [45:0] t3, input logic [45:0] t4);
+  // Five terms through three carry-save levels. The base enters last, since its preload select
+  // arrives later than the registered products.
+  function automatic logic [91:0] compress5(input logic [45:0] t0, input logic [45:0] t1, input logic [45:0] t2,
+                                            input logic [45:0] t3, input logic [45:0] base);
     logic [91:0] level1;
     logic [91:0] level2;
-    logic [91:0] level3;
-    logic [23:0] low;
-    logic [22:0] high_plain;
-    logic [22:0] high_carry;
     level1 = compress(t0, t1, t2);
     level2 = compress(level1[45:0], level1[91:46], t3);
-    level3 = compress(level2[45:0], level2[91:46], t4);
-    low = {1'b0, level3[22:0]} + {1'b0, level3[68:46]};
-    high_plain = level3[45:23] + level3[91:69];
-    high_carry = level3[45:23] + level3[91:69] + 23'd1;
-    sum5 = {low[23] ? high_carry : high_plain, low[22:0]};
+    compress5 = compress(level2[45:0], level2[91:46], base);
   endfunction
 
   clock_gate u_gate_prod (
@@ -163,7 +160,6 @@ module layer_mac_lane (
     route2_im <= p2_to_im;
     sum_first <= first;
     sum_last <= last;
-    sum_target <= target;
   end
 
   always_ff @(posedge gclk_ctrl) begin
@@ -174,16 +170,72 @@ module layer_mac_lane (
     end
   end
 
-  // Stage 2: both products into the accumulator or its preload
+  // Stage 2: both products into the accumulator or its preload. The caller's preload is zero
+  // unless the operation is a first one, so the base is an AND-OR.
   assign mask1_re = {46{~route1_im}};
   assign mask1_im = {46{route1_im}};
   assign mask2_re = {46{~route2_im}};
   assign mask2_im = {46{route2_im}};
-  assign base_re = sum_first ? preload_re : acc_re;
-  assign base_im = sum_first ? preload_im : acc_im;
+  assign base_re = preload_re | (acc_re & {46{!sum_first}});
+  assign base_im = preload_im | (acc_im & {46{!sum_first}});
 
-  assign acc_re_next = sum5(base_re, p1_sum & mask1_re, p1_carry & mask1_re, p2_sum & mask2_re, p2_carry & mask2_re);
-  assign acc_im_next = sum5(base_im, p1_sum & mask1_im, p1_carry & mask1_im, p2_sum & mask2_im, p2_carry & mask2_im);
+  assign total_re = compress5(p1_sum & mask1_re, p1_carry & mask1_re, p2_sum & mask2_re, p2_carry & mask2_re, base_re);
+  assign total_im = compress5(p1_sum & mask1_im, p1_carry & mask1_im, p2_sum & mask2_im, p2_carry & mask2_im, base_im);
+
+  // Carry-select adders with saturation per upper half
+  for (genvar c = 0; c < 2; c++) begin : g_part
+    logic [91:0] pair;
+    logic [23:0] low;
+    logic [22:0] high [2];
+    logic [1:0]  overflow;
+    logic [22:0] high_sum;
+    logic        over;
+    logic        negative;
+    logic [45:0] value;
+    logic [21:0] wide;
+    logic [19:0] narrow;
+
+    assign pair = (c == 0) ? total_re : total_im;
+    assign low = {1'b0, pair[22:0]} + {1'b0, pair[68:46]};
+    assign high[0] = pair[45:23] + pair[91:69];
+    assign high[1] = pair[45:23] + pair[91:69] + 23'd1;
+
+    // Overflow of both candidates ahead of the select: bits 45:33 not all equal
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign overflow[h] = !((&high[h][22:10]) || !(|high[h][22:10]));
+    end
+
+    assign high_sum = low[23] ? high[1] : high[0];
+    assign over = low[23] ? overflow[1] : overflow[0];
+    assign negative = high_sum[22];
+    assign value = {high_sum, low[22:0]};
+    assign wide = over ? {negative, {21{!negative}}} : value[33:12];
+    assign narrow = over ? {negative, {19{!negative}}} : value[33:14];
+
+    // Score clamp to 64 .. 2^19 - 1, its flags also taken from both candidates
+    if (c == 0) begin : g_re
+      logic [1:0] zero;
+      logic [1:0] big;
+      logic       below;
+      logic       above;
+
+      for (genvar h = 0; h < 2; h++) begin : g_clamp
+        assign zero[h] = !(|high[h]);
+        assign big[h] = !high[h][22] && (|high[h][21:8]);
+      end
+
+      assign below = negative || ((low[23] ? zero[1] : zero[0]) && !(|low[22:18]));
+      assign above = low[23] ? big[1] : big[0];
+      assign acc_re_next = value;
+      assign wide_re = wide;
+      assign narrow_re = narrow;
+      assign score = below ? 19'd64 : above ? 19'h7FFFF : value[30:12];
+    end else begin : g_im
+      assign acc_im_next = value;
+      assign wide_im = wide;
+      assign narrow_im = narrow;
+    end
+  end
 
   always_ff @(posedge gclk_acc) begin
     acc_re <= acc_re_next;

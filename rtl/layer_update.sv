@@ -128,32 +128,6 @@ module layer_update (
 
   localparam logic signed [21:0] MAX22 = 22'sh1FFFFF;
   localparam logic signed [21:0] MIN22 = -22'sh200000;
-  localparam logic signed [19:0] MAX20 = 20'sh7FFFF;
-  localparam logic signed [19:0] MIN20 = -20'sh80000;
-
-  function automatic logic signed [21:0] sat22_shift12(input logic [45:0] value);
-    logic signed [33:0] shifted;
-    shifted = $signed(value[45:12]);
-    if (shifted > 34'(MAX22)) begin
-      sat22_shift12 = MAX22;
-    end else if (shifted < 34'(MIN22)) begin
-      sat22_shift12 = MIN22;
-    end else begin
-      sat22_shift12 = shifted[21:0];
-    end
-  endfunction
-
-  function automatic logic signed [19:0] sat20_shift14(input logic [45:0] value);
-    logic signed [31:0] shifted;
-    shifted = $signed(value[45:14]);
-    if (shifted > 32'(MAX20)) begin
-      sat20_shift14 = MAX20;
-    end else if (shifted < 32'(MIN20)) begin
-      sat20_shift14 = MIN20;
-    end else begin
-      sat20_shift14 = shifted[19:0];
-    end
-  endfunction
 
   // -v saturated to 22 bits
   function automatic logic signed [21:0] negate22(input logic signed [21:0] value);
@@ -683,10 +657,25 @@ module layer_update (
   logic [45:0]        lane_preload_im [2];
   logic               lane_valid [2];
   logic               lane_last [2];
-  logic [3:0]         lane_target [2];
-  logic [45:0]        lane_re [2];
-  logic [45:0]        lane_im [2];
+  logic signed [21:0] lane_sat22_re [2];
+  logic signed [21:0] lane_sat22_im [2];
+  logic signed [19:0] lane_sat20_re [2];
+  logic signed [19:0] lane_sat20_im [2];
+  logic [18:0]        lane_score [2];
   logic               post [2];
+
+  // Result destinations per lane, registered at the last operation's issue
+  logic [1:0]         hit_m00;
+  logic [1:0]         hit_m11;
+  logic [1:0]         hit_m01;
+  logic [1:0]         hit_v0;
+  logic [1:0]         hit_v1;
+  logic [1:0]         hit_u0;
+  logic [1:0]         hit_u1_re;
+  logic [1:0]         hit_u1_im;
+  logic [1:0]         hit_u2_re;
+  logic [1:0]         hit_u2_im;
+  logic [1:0]         hit_s;
 
   // -------------------------------------------------------------------------
   // Start of a hypothesis: d0 from the scaled T00, its capacity and reciprocal
@@ -1097,21 +1086,54 @@ module layer_update (
     assign lane_p1_neg[n] = score ^ ((o.kind == K_CROSS) && o.conj_b);
     assign lane_p2_neg[n] = score ^ ((o.kind == K_RC) ? o.conj_b : (o.kind == K_DOT) ? (a_mirror == o.conj_b) : a_mirror);
 
-    // Preload of a target's first operation, taken in the sum stage
-    always_comb begin
-      lane_preload_re[n] = '0;
-      lane_preload_im[n] = '0;
-      case (lane_target[n])
-        T_M00: lane_preload_re[n] = {{12{m00[21]}}, m00, 12'd0};
-        T_M11: lane_preload_re[n] = {{12{m11[21]}}, m11, 12'd0};
-        T_M01: begin
-          lane_preload_re[n] = {{12{m01_re[21]}}, m01_re, 12'd0};
-          lane_preload_im[n] = {{12{m01_im[21]}}, m01_im, 12'd0};
-        end
-        T_S: lane_preload_re[n] = {34'(xjj_biased), 12'hFFF};
-        default: lane_preload_re[n] = '0;
-      endcase
+    // Preload and destination selects for the sum stage. They are decoded from the operation at
+    // issue and registered, so the sum stage sees one-hot flops and not the target's decode.
+    logic pick_m00;
+    logic pick_m11;
+    logic pick_m01;
+    logic pick_s;
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        pick_m00 <= 1'b0;
+        pick_m11 <= 1'b0;
+        pick_m01 <= 1'b0;
+        pick_s <= 1'b0;
+        hit_m00[n] <= 1'b0;
+        hit_m11[n] <= 1'b0;
+        hit_m01[n] <= 1'b0;
+        hit_v0[n] <= 1'b0;
+        hit_v1[n] <= 1'b0;
+        hit_u0[n] <= 1'b0;
+        hit_u1_re[n] <= 1'b0;
+        hit_u1_im[n] <= 1'b0;
+        hit_u2_re[n] <= 1'b0;
+        hit_u2_im[n] <= 1'b0;
+        hit_s[n] <= 1'b0;
+      end else begin
+        pick_m00 <= lane_issue[n] && o.first && (o.target == T_M00);
+        pick_m11 <= lane_issue[n] && o.first && (o.target == T_M11);
+        pick_m01 <= lane_issue[n] && o.first && (o.target == T_M01);
+        pick_s <= lane_issue[n] && o.first && (o.target == T_S);
+        hit_m00[n] <= lane_issue[n] && o.last && (o.target == T_M00);
+        hit_m11[n] <= lane_issue[n] && o.last && (o.target == T_M11);
+        hit_m01[n] <= lane_issue[n] && o.last && (o.target == T_M01);
+        hit_v0[n] <= lane_issue[n] && o.last && (o.target == T_V0);
+        hit_v1[n] <= lane_issue[n] && o.last && (o.target == T_V1);
+        hit_u0[n] <= lane_issue[n] && o.last && (o.target == T_U0);
+        hit_u1_re[n] <= lane_issue[n] && o.last && ((o.target == T_U1) || (o.target == T_U1R));
+        hit_u1_im[n] <= lane_issue[n] && o.last && ((o.target == T_U1) || (o.target == T_U1I));
+        hit_u2_re[n] <= lane_issue[n] && o.last && ((o.target == T_U2) || (o.target == T_U2R));
+        hit_u2_im[n] <= lane_issue[n] && o.last && ((o.target == T_U2) || (o.target == T_U2I));
+        hit_s[n] <= lane_issue[n] && o.last && score;
+      end
     end
+
+    assign lane_preload_re[n] = ({46{pick_m00}} & {{12{m00[21]}}, m00, 12'd0})
+                              | ({46{pick_m11}} & {{12{m11[21]}}, m11, 12'd0})
+                              | ({46{pick_m01}} & {{12{m01_re[21]}}, m01_re, 12'd0})
+                              | ({46{pick_s}} & {34'(xjj_biased), 12'hFFF});
+    assign lane_preload_im[n] = {46{pick_m01}} & {{12{m01_im[21]}}, m01_im, 12'd0};
 
     layer_mac_lane u_lane (
       .clk         (clk),
@@ -1120,7 +1142,6 @@ module layer_update (
       .issue       (lane_issue[n]),
       .first       (o.first),
       .last        (o.last),
-      .target      (o.target),
       .a1          (lane_a1[n]),
       .b1          (lane_b1[n]),
       .a2          (lane_a2[n]),
@@ -1133,9 +1154,11 @@ module layer_update (
       .preload_im  (lane_preload_im[n]),
       .sum_valid   (lane_valid[n]),
       .sum_last    (lane_last[n]),
-      .sum_target  (lane_target[n]),
-      .acc_re_next (lane_re[n]),
-      .acc_im_next (lane_im[n])
+      .wide_re     (lane_sat22_re[n]),
+      .wide_im     (lane_sat22_im[n]),
+      .narrow_re   (lane_sat20_re[n]),
+      .narrow_im   (lane_sat20_im[n]),
+      .score       (lane_score[n])
     );
 
     assign post[n] = lane_valid[n] && lane_last[n];
@@ -1219,20 +1242,6 @@ module layer_update (
   // Inverse: reciprocal on the diagonal, fold results, -v in the new column
 
   logic [1:0]         new_index;
-  logic signed [21:0] lane_sat22_re [2];
-  logic signed [21:0] lane_sat22_im [2];
-  logic signed [19:0] lane_sat20_re [2];
-  logic signed [19:0] lane_sat20_im [2];
-  logic [1:0]         hit_m00;
-  logic [1:0]         hit_m11;
-  logic [1:0]         hit_m01;
-  logic [1:0]         hit_v0;
-  logic [1:0]         hit_v1;
-  logic [1:0]         hit_u0;
-  logic [1:0]         hit_u1_re;
-  logic [1:0]         hit_u1_im;
-  logic [1:0]         hit_u2_re;
-  logic [1:0]         hit_u2_im;
   logic               div_m00;
   logic               div_m11;
   logic               div_m22;
@@ -1253,24 +1262,6 @@ module layer_update (
   logic               gclk_u2_im;
 
   assign new_index = chosen_count - 2'd1;
-
-  // Saturated lane results; both lanes may finish in one cycle, each target from one lane
-  for (genvar n = 0; n < 2; n++) begin : g_result
-    assign lane_sat22_re[n] = sat22_shift12(lane_re[n]);
-    assign lane_sat22_im[n] = sat22_shift12(lane_im[n]);
-    assign lane_sat20_re[n] = sat20_shift14(lane_re[n]);
-    assign lane_sat20_im[n] = sat20_shift14(lane_im[n]);
-    assign hit_m00[n] = post[n] && (lane_target[n] == T_M00);
-    assign hit_m11[n] = post[n] && (lane_target[n] == T_M11);
-    assign hit_m01[n] = post[n] && (lane_target[n] == T_M01);
-    assign hit_v0[n] = post[n] && (lane_target[n] == T_V0);
-    assign hit_v1[n] = post[n] && (lane_target[n] == T_V1);
-    assign hit_u0[n] = post[n] && (lane_target[n] == T_U0);
-    assign hit_u1_re[n] = post[n] && ((lane_target[n] == T_U1) || (lane_target[n] == T_U1R));
-    assign hit_u1_im[n] = post[n] && ((lane_target[n] == T_U1) || (lane_target[n] == T_U1I));
-    assign hit_u2_re[n] = post[n] && ((lane_target[n] == T_U2) || (lane_target[n] == T_U2R));
-    assign hit_u2_im[n] = post[n] && ((lane_target[n] == T_U2) || (lane_target[n] == T_U2I));
-  end
 
   assign div_m00 = div_finish && (new_index == 2'd0);
   assign div_m11 = div_finish && (new_index == 2'd1);
@@ -1383,6 +1374,7 @@ module layer_update (
     .gated_clk   (gclk_u2_im)
   );
 
+  // Both lanes may finish in one cycle, each target from one lane
   always_ff @(posedge gclk_m00) begin
     if (div_m00) begin
       m00 <= 22'(div_quotient);
@@ -1484,26 +1476,13 @@ module layer_update (
   assign u_im = '{u0_im, u1_im, u2_im};
 
   // -------------------------------------------------------------------------
-  // Score s = clamp(64 + x(j,j) - q): the lane holds 4096 * (64 + x(j,j)) + 4095 - sum
+  // Score s = clamp(64 + x(j,j) - q): the lane sums 4096 * (64 + x(j,j)) + 4095 - q and clamps it
 
   logic        post_s;
-  logic [45:0] s_sum;
-  logic signed [33:0] s_shifted;
   logic [18:0] s_next;
 
-  always_comb begin
-    post_s = 1'b0;
-    s_sum = lane_re[0];
-    for (int n = 0; n < 2; n++) begin
-      if (post[n] && lane_target[n] == T_S) begin
-        post_s = 1'b1;
-        s_sum = lane_re[n];
-      end
-    end
-  end
-
-  assign s_shifted = $signed(s_sum[45:12]);
-  assign s_next = (s_shifted < 34'sd64) ? 19'd64 : (s_shifted > 34'sd524287) ? 19'h7FFFF : s_shifted[18:0];
+  assign post_s = |hit_s;
+  assign s_next = hit_s[1] ? lane_score[1] : lane_score[0];
 
   // -------------------------------------------------------------------------
   // Compare and winner
