@@ -53,6 +53,8 @@ export PDN_TCL            = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 
 # Clock tree
 # Port budgets count from the clock tree's mean arrival, so the SDC is read

@@ -9,3 +9,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Supplies of the clock buffers and repair cells
+global_connect

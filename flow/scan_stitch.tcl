@@ -175,3 +175,8 @@ for {set chain 0} {$chain < 17} {incr chain} {
 }
 close $report
 puts "Scan: stitched [llength [concat {*}$chains]] flops into 17 chains"
+
+# Supplies of the cells added since the power grid
+# Port buffers, the placer's repair buffers and the chains' AND gates were
+# created after the grid's global_connect.
+global_connect

@@ -115,6 +115,17 @@ foreach inst [$block getInsts] {
     }
 }
 check {[llength $macros] == 10} "[llength $macros] macros, not 10"
+foreach inst $macros {
+    set box [$inst getBBox]
+    check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
+        "[$inst getName] lies outside the core"
+    foreach other $macros {
+        if {[$other getId] <= [$inst getId]} continue
+        set box_o [$other getBBox]
+        set apart [expr {[$box xMax] <= [$box_o xMin] || [$box_o xMax] <= [$box xMin] || [$box yMax] <= [$box_o yMin] || [$box_o yMax] <= [$box yMin]}]
+        check {$apart} "[$inst getName] overlaps [$other getName]"
+    }
+}
 set previous ""
 set channels {}
 foreach pair $pairs {
@@ -350,6 +361,26 @@ check {$shortest > 0 && ($longest - $shortest) <= 0.1 * $shortest} \
     "clk chains run from $shortest to $longest flops, not within 10%"
 check {[lindex $lengths 16] > 0} "chain 16 holds no pclk flop"
 puts "Chain lengths: $lengths"
+
+# Supplies
+# Every supply pin is on its net, and each net's grid is in one piece from
+# the M9 pins down.
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        check {$net ne "NULL" && [$net getName] eq $expected} "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+    }
+}
+read_db $placed_file
+read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
+foreach supply {VDD VSS} {
+    check {![catch {check_power_grid -net $supply}]} "$supply grid is not connected in one piece"
+}
 
 # Synchronizers stay out of the chains
 source [file join [file dirname [info script]] .. flow scan.tcl]
