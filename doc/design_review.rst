@@ -89,13 +89,14 @@ record in runs/.
      - serious
      - One copy of the block forms, the outline from flop-weighted area, and lanes allowed beyond
        the bank row.
-     - runs/placement (density by region)
+     - runs/placement: density 43 to 53% by region, lanes under and beside the banks
    * - B2
      - A full Sherman-Morrison step on a 4x4 inverse takes 34 cycles with two multipliers.
      - serious
      - Inverse in flops, bordered update of at most 3 x 3 when another layer follows, budget of
        9,000 cells.
-     - bench FIGURE layer_update_cycles; runs/placement
+     - bench FIGURE layer_update_cycles (21); runs/placement, where the layer update's lane stage
+       was the last to close
    * - B3
      - One bump row gives 15 to 26 mV of static drop against 16.8 mV.
      - serious
@@ -116,7 +117,7 @@ record in runs/.
      - The stage budget left out 50 ps of skew and about 30 ps of clock derate.
      - moderate
      - Stage budget of 850 ps, one array or carry chain per stage.
-     - runs/placement (WNS at SS)
+     - runs/placement: -13.7 ps at SS after the layer update's fix
    * - R1
      - The candidate table takes about 520 cycles after layer 1, so layer 2's first score is over
        500 cycles after the winner if only the table is scored.

@@ -34,34 +34,56 @@ The other seven are inside a layer lane (-43 ps) and in the co-phasing selector 
 accumulator, the Gram banks, the beam lanes and the APB side meet the clock. Hold is not repaired
 before the clock tree, so the func hold figure is not a result yet.
 
-This misses the placed target of -56 ps, so the RTL is not frozen. The fix is in the layer update:
-registered one-hot selects for the lane's operands and the result's destination, so that the stage
-keeps only the add and the saturation.
+This missed the placed target of -56 ps. The fix went into the layer update: the operand and
+destination selects are decoded at issue into registered one-hot selects, and the lane saturates each
+carry-select half itself, so that the stage keeps only the add and the saturation (unplaced, the
+stage's worst arrival fell from 1,165 to 889 ps).
+
+Second run
+----------
+
+The same flow on the fixed layer update, from synthesis::
+
+    func   worst slack max  -13.7   tns max  -81.2   worst slack min -15.6
+    shift  worst slack max  972.0   tns max    0.0   worst slack min  15.3
+
+The worst path is now the layer lane's product stage (op_lane to p2_sum, -13.7 ps), followed by
+op_lane's own next-step input. At global placement a path from scan_in[15] to the first flop of chain
+15, 450 um east of its pin, missed by 36 ps; resizing buffered it. The placed target of -56 ps is met
+with 42 ps to spare. Hold has not been repaired yet, since the clock tree is not built.
+
+The first run's database also showed that ORFS joins cells to the supplies only when the grid is
+built and at the final report: 14,332 supply pins of port buffers, repair buffers and the chains' AND
+gates were on no net. The floorplan check now fails on that, and the flow runs global_connect after
+stitching, resizing, detailed placement and the clock tree.
+
+
 
 Floorplan and placement
 -----------------------
 
-The outline is 479.5 x 119.9 um. The floorplan check (scripts/check_floorplan.tcl) passes all its
-48,367 items, and the chains are 16 of 1,475 or 1,476 clk flops and one of 161 pclk flops. The scan
-shift simulation (scripts/scan_shift.py) shifts random bits through every chain of the placed
-database and finds each at scan_out after exactly its chain's length. Placement density by region,
-from scripts/density_regions.tcl:
+The outline is 479.5 x 119.9 um in both runs. On the second run's database the floorplan check
+(scripts/check_floorplan.tcl) passes, including the supply and macro checks, and the chains are 16 of
+1,476 or 1,477 clk flops and one of 161 pclk flops. The scan shift simulation (scripts/scan_shift.py)
+shifts random bits through every chain and finds each at scan_out after exactly its chain's length.
+Placement density by region, from scripts/density_regions.tcl on the second run:
 
 =========================  ==============  ==========  ========  =======
 region                     x (um)          cells um2   free um2  density
 =========================  ==============  ==========  ========  =======
-west band                  1.1 to 16.1     120         1,766     6.8%
-accumulator                16.1 to 122.4   5,287       12,519    42.2%
-Gram banks                 122.4 to 331.2  10,102      18,957    53.3%
-layer update and report    331.2 to 478.4  7,076       16,612    42.6%
+west band                  1.1 to 16.1     130         1,766     7.4%
+accumulator                16.1 to 122.4   5,387       12,519    43.0%
+Gram banks                 122.4 to 331.2  10,025      18,957    52.9%
+layer update and report    331.2 to 478.4  7,136       16,612    43.0%
 =========================  ==============  ==========  ========  =======
 
-The units fall where the floorplan puts them: the accumulator between 43 and 113 um, the scorer
-between 120 and 379 um under and beside the banks, the layer update between 400 and 472 um.
-Standard cells take 22,585 um2 and macros 6,340 um2 of the 56,195 um2 core (51.5%).
+The units fall where the floorplan puts them: the accumulator between 41 and 113 um, the scorer
+between 118 and 381 um under and beside the banks, the layer update between 397 and 472 um.
+Standard cells take 22,677 um2 and macros 6,340 um2 of the 56,195 um2 core (51.6%).
 
-The early sign-off run on this database first failed its sdc check: the functional SDC gives the
-scan ports 40% of their clock, which no port budget of the limits covered in that mode. The project's
-configuration now states that budget for the scan ports in functional mode.
+The early sign-off run on the first database failed its sdc check: the functional SDC gives the scan
+ports 40% of their clock, which no port budget of the limits covered in that mode. The project's
+configuration now states that budget for the scan ports in functional mode, and the early run passes
+lock, placement (taps), sdc, constrained and exceptions.
 
 .. image:: 3_place.png

@@ -11,6 +11,8 @@ run                         stage reached        WNS (ps)  TNS (ns)   hold WNS  
 synthesis (LANES = 6)       synthesis            n/a       n/a        n/a       n/a       n/a    24,840
 placement (area work)       global placement     -150.2    -40.9      -17.2     n/a       n/a    23,865
 placement (area work)       detailed placement   -150.4    -40.6      -16.9     n/a       n/a    22,585
+placement (layer fix)       global placement     -36.2     -0.09      -15.8     n/a       n/a    n/a
+placement (layer fix)       detailed placement   -13.7     -0.08      -15.6     n/a       n/a    22,677
 ==========================  ===================  ========  =========  ========  ========  =====  ===========
 
 Records: synthesis, placement, function-checks.

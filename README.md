@@ -9,9 +9,9 @@ CSI encoder.
 
 ![Placed layout](runs/3_place.png)
 
-The design is **not signed off**. The flow runs through detailed placement, where setup still
-misses by 150 ps in one stage of the layer update. Clock tree, routing, GDS and the full `signoff`
-run have not been done.
+The design is **not signed off**. The flow runs through detailed placement, where setup at the slow
+corner is within 14 ps of the clock with ideal clocks. Clock tree, routing, GDS and the full
+`signoff` run have not been done, so the RTL is not frozen yet.
 
 ## Targets and results
 
@@ -20,12 +20,13 @@ run have not been done.
 | subband interval at full load | at most 8,000 cycles | 5,686 cycles | bench test=workload, FIGURE subband_cycles |
 | layer update latency | at most 24 cycles | 21 cycles | bench test=workload, LAYER_CYCLES |
 | size | about 50,000 cells | 154,734 cells (144,931 without buffers and ties) | runs/synthesis.rst |
-| outline | 4:1 strip, 52% starting utilization | 479.5 x 119.9 um, 52.0% | runs/placement.rst |
-| setup at SS, func, placed | WNS at or above -56 ps before RTL freeze | -150.4 ps (missed) | runs/placement.rst |
-| setup at SS, shift, placed | met | +971 ps | runs/placement.rst |
+| outline | 4:1 strip, 52% starting utilization | 479.5 x 119.9 um, 52.0% | runs/synthesis.rst |
+| control outputs after reset | never unknown, every reset order | known in 5 orders | scripts/reset_xsim.py on the synthesized netlist |
+| setup at SS, func, placed | WNS at or above -56 ps before RTL freeze | -13.7 ps | runs/placement.rst, second run |
+| setup at SS, shift, placed | met | +972 ps | runs/placement.rst, second run |
 | SLVT share | at most 35% of cells | 16.7% at synthesis | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis | scripts/gating_share.py |
-| scan | 17 chains, one domain each, balanced | 16 x 1,475 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the placed database |
+| scan | 17 chains, one domain each, balanced | 16 x 1,476 or 1,477 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the placed database |
 | coverage | 90% of lines and branches | 97.9% and 96.1% | runs/function-checks.rst |
 | mutants | sign-off bars | 30 of 30 and 17 of 20 | runs/function-checks.rst |
 | static IR drop | at most 2.4% at full load | not measured | |
