@@ -448,6 +448,10 @@ ram_256x64             fakeram_256x64 wrapper
 ram_128x64             fakeram7_128x64 wrapper
 =====================  =========================================================================
 
+LANES is a parameter of the top, from 6 to 12. It is 6, the smallest value, because the block is
+far above its planned size at any value (runs/synthesis). Each lane costs about 9,600 cells and its
+co-phasing slice about 1,300, and with 6 lanes layer 1 takes 11 passes at full load.
+
 Unit boundaries
 ~~~~~~~~~~~~~~~
 
@@ -485,10 +489,13 @@ bus to the lanes the next one.
 Physical plan
 -------------
 
-Outline. The block is a 4:1 strip. At LANES = 8 the plan estimated 12,500 um2 of cells at synthesis
-(flop-weighted, with scan flops) and 6,340 um2 of RAM. At 52% starting utilization that is a core of
-about 36,000 um2, a strip of about 380 x 95 um. The floorplan script computes the outline from the
-synthesized area, and the outline is fixed at RTL freeze.
+Outline. The block is a 4:1 strip, and the floorplan script computes its outline from the
+synthesized netlist. For the RTL of the second placement (runs/placement), synthesis gives 21,142 um2
+of standard cells, and replacing the 23,830 flops by scan flops adds 1,737 um2. With the macros'
+6,340 um2 that is 29,219 um2, which at 52% utilization needs a core of 56,190 um2: 477.4 x 117.7 um
+at 4:1, and a die of 479.5 x 119.9 um with the 1.08 um core margin. The first estimate, about
+380 x 95 um from 12,500 um2 of cells, was too small because every arithmetic unit came out at about
+three times its cell budget (runs/synthesis). The outline is fixed at RTL freeze.
 
 Data flows from west to east.
 
