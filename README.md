@@ -24,7 +24,7 @@ corner is within 14 ps of the clock with ideal clocks. Clock tree, routing, GDS 
 | control outputs after reset | never unknown, every reset order | known in 5 orders | scripts/reset_xsim.py on the synthesized netlist |
 | setup at SS, func, placed | WNS at or above -56 ps before RTL freeze | -13.7 ps | runs/placement.rst, second run |
 | setup at SS, shift, placed | met | +972 ps | runs/placement.rst, second run |
-| SLVT share | at most 35% of cells | 16.7% at synthesis | scripts/vt_share.py |
+| SLVT share | at most 35% of cells | 16.6% at synthesis | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis | scripts/gating_share.py |
 | scan | 17 chains, one domain each, balanced | 16 x 1,476 or 1,477 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the placed database |
 | coverage | 90% of lines and branches | 97.9% and 96.1% | runs/function-checks.rst |
