@@ -42,11 +42,11 @@ All eleven runs together take about 9 s of simulation in Verilator.
 Coverage and mutants
 --------------------
 
-Coverage and mutants are judged by ``signoff`` (run function-checks in runs/). Over all runs the
-bench reaches 97.9% of the RTL's lines and 96.1% of its branches. Of the mutants drawn by the default
-seed, the bench catches 30 of 30 over all modules and 17 of 20 in control logic. Four survivors of
-the first draw got new subbands in the case corners. The three that remain cannot change an output
-in functional mode:
+Coverage and mutants are judged by ``signoff``. In the function checks run after the layer update
+was reworked (lock, design, bench, goals, coverage and mutants), the bench reaches 98.4% of the
+RTL's lines and 96.0% of its branches. Of the mutants drawn by the default seed, it catches 29 of 30
+over all modules and 15 of 20 in control logic. The six survivors cannot change an output in
+functional mode:
 
 =================================  ================================================================
 survivor                           reason
@@ -57,6 +57,17 @@ layer_mac_lane gate not forced     the accumulator registers have no reset and e
 open in reset                      writes them with its first operation before any read
 sequencer enable_delayed stuck     the accumulator's root gate closes only after the unit has
 at 1                               settled idle, so clocking it further changes nothing
+layer_update m12 gate forced       m12 only ever loads −v1. It is read only in the rank-4
+open outside reset and not in      hypothesis after the fold of layer 3, whose first operation
+reset                              writes v1, which m12 copies before any read. Nothing else
+                                   writes v1, so extra loads repeat the value and a missed load in
+                                   reset is overwritten before it is used
+layer_update negate_m02 without    m02 then loads −v0 in every cycle with three columns chosen.
+negate_pending                     Its reads all follow the fold of layer 3, which writes v0 and
+                                   then m02, and v0 is not written again in that hypothesis, so
+                                   every read sees the same value
+layer_update m12 gate not forced   m12 has no reset, and the fold of layer 3 writes it before its
+open in reset                      first read after any reset
 =================================  ================================================================
 
 The first two were also run against a sweep of 10-cycle rst_n pulses at every cycle of a subband's
@@ -65,3 +76,11 @@ accumulator's saturation and its OVERFLOW event cannot be reached by a legal sub
 specification, section Estimate samples and the Gram matrix), so the bench checks that the flag
 stays clear at S = 14 with full-scale samples, and only the model's own test drives G into
 saturation.
+
+The last three were checked in simulation beside the reasoning. With the RTL from a start of zeros,
+a trace of every operand read of m02 and m12 and of every score, winner and report word was the
+same with and without each mutant in all eleven runs and in two sweeps of 10-cycle rst_n pulses:
+one at each cycle of a rank-4 search (case framing at rank limit 4, 368 offsets) and one over the
+end of the table and the layer update of the first workload subband (425 offsets). All those reads
+of m02 and m12 are nonzero. The same sweeps on the mutated netlist from three random starts gave
+the same report words with and without each mutant. These sweeps are not part of the bench either.
