@@ -84,3 +84,13 @@ one at each cycle of a rank-4 search (case framing at rank limit 4, 368 offsets)
 end of the table and the layer update of the first workload subband (425 offsets). All those reads
 of m02 and m12 are nonzero. The same sweeps on the mutated netlist from three random starts gave
 the same report words with and without each mutant. These sweeps are not part of the bench either.
+
+Known weaknesses
+----------------
+
+The layer update's scoring program for a fourth layer (P_SCORE3 in rtl/layer_update.sv) is never
+run. Once a rank-4 hypothesis holds three columns, its codeword mask leaves exactly one candidate,
+which the fold program scores itself, so that program cannot be reached and its lines are the
+largest part of the uncovered code. It stays until the RTL is next changed for a reason of its
+own. The Gram accumulator's saturation logic, above, is the other part of the RTL that no legal
+input reaches.
