@@ -378,7 +378,7 @@ report                                                 about 10
 The search of one subband runs beside the accumulation of the next, and a search starts only once the
 previous report has been sent. A full-load subband therefore takes about 5,700 cycles, bound by the
 search, against the 8,000 of the requirement. The testbench's FIGURE subband_cycles measures it at the
-report port (5,686 in the function-checks run). The largest search, at (2, 4, 2) with 128 beams, takes
+report port (5,686 in the third function-checks run). The largest search, at (2, 4, 2) with 128 beams, takes
 5,803 cycles for layer 1 and the table. At S = 14 the accumulation takes about 7,520 cycles and bounds
 the subband.
 

@@ -31,13 +31,27 @@ lane 1 with a weak polarization, and low-SNR rank-2 subbands whose layer-2 sum c
 The three survivors left are explained in the verification page: none can change an output in
 functional mode.
 
-=========================  ==========  ==========
-figure                     first       second
-=========================  ==========  ==========
-lines                      97.9%       97.9%
-branches                   96.0%       96.1%
-mutants, all               27 of 30    30 of 30
-mutants, control           16 of 20    17 of 20
-bench_subband_cycles       4,982       4,982
-bench_layer_update_cycles  21          21
-=========================  ==========  ==========
+Third run
+---------
+
+After the area work and the layer update's timing fix the mutants are drawn from changed text, and
+three of the new draw survive in the layer update (two on the m12 clock gate, one on the m02 sign)::
+
+    coverage lines 98.448 % (at least 90), 2664 of 2706 covered
+    coverage branches 95.984 % (at least 90), 956 of 996 covered
+    mutants all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    mutants control 75 % (at least 70), 15 of 20 caught (3 others proved equivalent)
+
+None of the six survivors can change an output in functional mode. The verification page gives the
+reason for each and the trace and reset-sweep runs that back the three new ones.
+
+=========================  ==========  ==========  ==========
+figure                     first       second      third
+=========================  ==========  ==========  ==========
+lines                      97.9%       97.9%       98.4%
+branches                   96.0%       96.1%       96.0%
+mutants, all               27 of 30    30 of 30    29 of 30
+mutants, control           16 of 20    17 of 20    15 of 20
+bench_subband_cycles       4,982       4,982       5,686
+bench_layer_update_cycles  21          21          21
+=========================  ==========  ==========  ==========

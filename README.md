@@ -27,8 +27,8 @@ corner is within 14 ps of the clock with ideal clocks. Clock tree, routing, GDS 
 | SLVT share | at most 35% of cells | 16.6% at synthesis | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis | scripts/gating_share.py |
 | scan | 17 chains, one domain each, balanced | 16 x 1,476 or 1,477 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the placed database |
-| coverage | 90% of lines and branches | 97.9% and 96.1% | runs/function-checks.rst |
-| mutants | sign-off bars | 30 of 30 and 17 of 20 | runs/function-checks.rst |
+| coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
+| mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 15 of 20 | runs/function-checks.rst, third run |
 | static IR drop | at most 2.4% at full load | not measured | |
 | idle and partial-load power | at most 15% and 45% of full load | not measured | |
 | setup and hold, every mode and corner, routed | met | not run | |
