@@ -55,7 +55,10 @@ with 42 ps to spare. Hold has not been repaired yet, since the clock tree is not
 The first run's database also showed that ORFS joins cells to the supplies only when the grid is
 built and at the final report: 14,332 supply pins of port buffers, repair buffers and the chains' AND
 gates were on no net. The floorplan check now fails on that, and the flow runs global_connect after
-stitching, resizing, detailed placement and the clock tree.
+stitching, resizing, detailed placement and the clock tree. The check traces each supply grid in one
+piece with check_power_grid on the floorplan database: on the database of global placement, whose
+cells are not yet on their rows, it reports every cell's supply pin off the rails
+(PSM-0039, PSM-0069), while on the legalized database it passes.
 
 
 

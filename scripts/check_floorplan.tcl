@@ -363,8 +363,10 @@ check {[lindex $lengths 16] > 0} "chain 16 holds no pclk flop"
 puts "Chain lengths: $lengths"
 
 # Supplies
-# Every supply pin is on its net, and each net's grid is in one piece from
-# the M9 pins down.
+# Every supply pin of the placed design is on its net, and each net's grid
+# is in one piece from the M9 pins down. The grid is traced on the floorplan
+# database, because cells from global placement sit off their rows until
+# they are legalized.
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
@@ -374,7 +376,7 @@ foreach inst [$block getInsts] {
         check {$net ne "NULL" && [$net getName] eq $expected} "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
     }
 }
-read_db $placed_file
+read_db $floorplan_file
 read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
