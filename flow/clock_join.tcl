@@ -11,15 +11,6 @@ proc lacquer_is_register_clock {iterm} {
     return [string match *DF* [$master getName]]
 }
 
-proc lacquer_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "clock join: net [$net getName] has no driving cell"
-}
-
 # RAM clock buffers
 # Each RAM hangs on its own buffer from the tree of its gated clock
 # (flow/clock_tree.tcl), which stays beside its pin after legalization.
@@ -36,58 +27,6 @@ foreach inst [$block getInsts] {
     incr n_ram
 }
 puts "clock join: RAMs on their own clock buffers: $n_ram"
-
-# Reset synchronizers on the trunk
-# The synchronized resets force every clock gate open and reach every flop
-# through a buffer tree of about 800 ps. Balanced with the flops, their last
-# stage launched at 850 ps into gates clocked at 300 to 600 ps and missed by
-# up to 184 ps. The clk-side synchronizers take their clock from the trunk
-# net nearest them instead; their D inputs are constant or their own first
-# stage, so nothing is captured later than before, and hold on the reset
-# tree is repaired after.
-set trunk_points {}
-foreach name {clk clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_root} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "clock join: trunk net $name is missing"
-    }
-    if {$name eq "clk"} {
-        set box [[$block findBTerm clk] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    } else {
-        lassign [[lacquer_driver $net] getAvgXY] ok x y
-    }
-    lappend trunk_points [list $net $x $y]
-}
-set n_sync 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^u_rst_(clk|pclk_in_clk)/q[12]} $name] ||
-        ![string match DFF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    lassign [$clock_pin getAvgXY] ok px py
-    set best ""
-    set best_d 1e15
-    foreach point $trunk_points {
-        lassign $point net x y
-        set d [expr {abs($x - $px) + abs($y - $py)}]
-        if {$d < $best_d} {
-            set best_d $d
-            set best $net
-        }
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    puts [format "clock join: %s clocked from %s, %.1f um away" $name [$best getName] \
-        [expr {$best_d / double([$block getDbUnitsPerMicron])}]]
-    incr n_sync
-}
-if {$n_sync != 4} {
-    error "clock join: $n_sync clk-side reset synchronizer stages found, 4 expected"
-}
 
 # Trunk held
 set trunk_insts {}

@@ -10,6 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LACQUER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/reset_tap.tcl
+estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/force_tree.tcl
+repair_design_helper
+estimate_parasitics -placement
 report_clock_skew -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 if {[info exists ::env(LACQUER_TREE_ONLY)]} {
