@@ -26,10 +26,18 @@ place:
 cts:
 	$(ORFS) cts
 
-route:
-	$(ORFS) NUM_CORES=12 route
+# Routing runs with jemalloc where the machine has it, and detailed routing
+# needs more than 40 GB (runs/routing.rst).
+JEMALLOC = $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+ROUTE_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
-final:
+route:
+	$(ROUTE_ENV) $(ORFS) NUM_CORES=12 route
+
+# The ECO runs once on each routed database: it keeps the one before it as
+# 5_route_pre_eco.odb.
+final: route
+	test -f $(RESULTS)/5_route_pre_eco.odb -a $(RESULTS)/5_route_pre_eco.odb -nt $(RESULTS)/5_1_grt.odb || $(MAKE) eco
 	$(ORFS) finish
 
 # Floorplan and scan targets on the placed design
@@ -57,14 +65,18 @@ check-clock-tree:
 # Later stages alone, on the databases already built
 # The flow's own targets remake every earlier stage whose inputs are newer,
 # which a change to the flow's SDC makes true back to synthesis.
-.PHONY: resume-cts resume-route resume-final
+.PHONY: resume-cts resume-route resume-final eco
 resume-cts:
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Detailed routing is most of the run and scales with threads, so it takes
 # twelve of the machine's fifteen cores.
 resume-route:
-	$(ORFS) NUM_CORES=12 do-route
+	$(ROUTE_ENV) $(ORFS) NUM_CORES=12 do-route
+
+# Timing ECO on the routed database, before fill and GDS
+eco:
+	$(ROUTE_ENV) $(ORFS) NUM_CORES=12 RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 resume-final:
 	$(ORFS) do-finish do-gds

@@ -1,7 +1,8 @@
 # Timing ECO on the routed database (make eco)
-# Reads 5_route.odb, repairs the violations that the routed, extracted
-# database still shows, routes the changed nets again and writes the result
-# back as 5_route.odb, keeping the routed database as 5_route_pre_eco.odb.
+# Reads 5_route.odb, brings the port registers to the clock mean
+# (flow/port_tap.tcl), repairs the setup and hold violations that the routed, extracted database
+# still shows, routes the changed nets again and writes the result back as
+# 5_route.odb, keeping the routed database as 5_route_pre_eco.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -14,8 +15,15 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics
+# ECO_SPEF_DIR may name sign-off's parasitics folder, whose slow and fast
+# SPEF then stand in for the flow's own extraction.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+    read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+} else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -42,10 +50,24 @@ foreach inst [$block getInsts] {
     dict set before_place [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair
+# Edits
+# The incremental global route starts before the edits, so that it sees
+# every net that they change. The edits are timed on placement estimates,
+# since extracted parasitics do not follow a changed net.
 remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/port_tap.tcl
 repair_design -verbose
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold
+# After the tree the capped repair stopped with misses left on the estimate
+# inputs, so the cap is wider here.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+source $::env(PROJECT_DIR)/flow/si_hold.tcl
 detailed_placement
 check_placement -verbose
 
@@ -81,7 +103,6 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] cells added, moved or resized, [llength $dirty] nets to route again"
 
-global_route -start_incremental
 foreach net $dirty {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -90,7 +111,11 @@ foreach net $dirty {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+set route_args {}
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

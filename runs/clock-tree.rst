@@ -145,6 +145,78 @@ and they now take 900 ps of the cycle. The same move hangs the four synchronizer
 pin's own net, whose slew at those clock pins is 138 ps at SS.
 
 Both come from one conflict: the gates' forced-open enables want the synchronized reset early and
-the flops want it on time. The plan's reset scheme needs a reset register beside each clock gate,
-clocked ahead of it, apart from the reset that reaches the flops. That is an RTL change for the next
-pass; until then the synchronizers stay on the trunk in this database, and the misses are open.
+the flops want it on time. The second pass settles it in the flow, below.
+
+Second pass
+-----------
+
+The second pass started again from the same synthesis (the flow's SDC copied into it, floorplan and
+placement run again), with the chains stitched by clock branch (530 branch changes, 72.1 mm of chain
+wire) and two new steps after the tree builder, before repair:
+
+- flow/reset_tap.tcl clocks the four clk-side synchronizer stages from the free-running net near
+  them whose arrival lies nearest the registers' mean, since the last stage reaches est_ready and
+  rpt_valid through the ports' reset AND and so counts as a port register::
+
+    reset tap: 4 stages from clknet_2_0_0_clk_root_regs to delaynet_220_clk (arrival 696.9 ps at SS, target 692.2, 47.2 um from the stages, 19 nets near)
+
+- flow/force_tree.tcl takes the cells that feed the gates' force-open terms (the module inverters of
+  srst_n, 21 of them for 237 gates) off the placement fanout tree and drives them from a buffer of
+  their own at the reset root, which repair_design then buffers for that small fanout::
+
+    force tree: 21 force-open pins from srst_n on their own buffer force_tree_srst_n
+
+Both were first tried on the first pass's tree database with the sign-off SDC of functional mode and
+placement parasitics, before repair:
+
+=====================================  ==================  ============  =======================
+synchronizers clocked from             worst gate enable   setup WNS     hold WNS, fast corner
+                                       (ps)                (ps)          (ps)
+=====================================  ==================  ============  =======================
+trunk (first pass)                     -17.1               -66.1         -714.0
+net at the mean                        -104.7              -104.7        -86.2
+net at the mean, own force-open tree   -32.6               -66.1         -86.2
+=====================================  ==================  ============  =======================
+
+The first try of the flow stopped with ``[ERROR EST-0104] inconsistent parasitics state`` when the
+force-open buffer was inserted right after the synchronizers moved. The parasitics are now
+estimated again between the two steps.
+
+Repair on the second pass (flow SDC, both corners, placement parasitics):
+
+=========================  ==========================  ==========================
+step                       before                      after
+=========================  ==========================  ==========================
+setup                      115 endpoints               +0.06 ps, 108 cells resized, 2 buffers
+hold, capped at 1.7%       -157.7 ps, 1,648 endpoints  -107.7 ps, -8.3 ns, 2,802 buffers
+SI pins alone              141 pins, -97.8 ps          none under 10 ps, 249 buffers
+=========================  ==========================  ==========================
+
+The hold that is left is on the estimate inputs (est_data into the accumulator's in_data
+registers), whose registers are clocked 50 to 70 ps after the mean. It goes to the ECO stage on the
+routed database. scripts/check_clock_tree.tcl on the repaired tree (4_cts.odb, placement parasitics):
+
+=============================================  ================  ================  ========
+item                                           SS                FF                plan
+=============================================  ================  ================  ========
+clk insertion, min / mean / max (ps)           626 / 692 / 777   392 / 429 / 479
+clk skew over all registers (ps)               150.8             87.7              50
+clk skew on register paths (ps)                +119.8            -67.7             50
+clk port registers against the mean (ps)       +69.0             +40.5             30
+pclk port registers against the mean (ps)      -10.5             -6.7              30
+RAM clock pins against the clk mean (ps)       -10.7 to +53.5    -9.2 to +18.3     50
+=============================================  ================  ================  ========
+
+The worst port registers are the accumulator's est_valid and est_last registers and its in_data
+registers, whose whole gated branch (gclk_port) lands 58 to 69 ps late at SS; 164 of the 214 clk
+port registers are more than 30 ps late. The check also fails on four layer-update flops clocked
+straight from a gate's output and on the last trunk buffer, which legalization moved off the
+trunk's row (1.6 um from the core's middle).
+
+A trial on the repaired tree database (not part of the flow) moved each late leaf net's buffer, or
+a lone late register, up its own gated branch to the net whose arrival should bring it to the mean.
+It moved 20 leaf buffers onto the gate outputs gclk_port and gclk_skid and five registers alone,
+and predicted every register within 7 ps of the mean, but the timer then read the worst port
+register at +84.4 ps and hold at -129.8 ps (from -101.9 ps). The likely cause, not looked into
+further, is the load that the moved buffers add to the gate outputs, which the prediction left out.
+The trial was not kept; balancing the port branches belongs in the tree build of the next pass.

@@ -50,3 +50,35 @@ Repair after global routing was left out of this run. Detailed routing, the GDS 
 run on the routed database have not been done in this pass: the database carries the hold and reset
 misses of the clock tree, and the next pass starts again from synthesis with the chains stitched by
 clock branch.
+
+Second pass: global routing
+---------------------------
+
+The second pass's repaired tree database (12 threads) routed globally with no overflow after six
+rounds, in 22 minutes of which pin access took 14::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1260819        577836           45.83%             0 /  0 /  0
+    M3             1758289        675456           38.42%             0 /  0 /  0
+    M4             1354426        428962           31.67%             0 /  0 /  0
+    M5             1366523        140596           10.29%             0 /  0 /  0
+    M6              936500        228378           24.39%             0 /  0 /  0
+    M7              941545         10533            1.12%             0 /  0 /  0
+    Total          7618102       2061761           27.06%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1472775 um
+    [INFO ANT-0002] Found 0 net violations.
+
+Second pass: detailed routing
+-----------------------------
+
+Detailed routing needs more memory than the machine's 48 GB leave free. The first attempt (12
+threads, with the machine's jemalloc preloaded, pin access 7 minutes) grew from 4.4 GB to 32.5 GB
+by about a fifth of the first round::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:04:11, memory = 18672.39 (MB).
+
+It was stopped before the machine ran out. A test on the same database with the stock allocator and
+without the router's maze log (12 threads, nothing written) grew alike, 19.0 GB at 10% and 33.8 GB
+at 20%, and then held near 41.7 GB for two minutes. A 24 GB swap file was added to the machine and
+the run was started again as the first attempt.

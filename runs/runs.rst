@@ -17,6 +17,8 @@ placement (layer fix)       detailed placement   -13.7     -0.08      -15.6     
 clock tree (first pass)     tree, before repair  -66.1     -2.51      -714.0    n/a       n/a    n/a
 clock tree (first pass)     tree, repaired       +0.2      0.0        -129.2    n/a       n/a    24,084
 global route (first pass)   global routing       n/a       n/a        n/a       0         n/a    n/a
+clock tree (second pass)    tree, repaired       +0.06     0.0        -107.7    n/a       n/a    24,098
+global route (second pass)  global routing       n/a       n/a        n/a       0         n/a    n/a
 ==========================  ===================  ========  =========  ========  ========  =====  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing.

@@ -368,19 +368,9 @@ if {[llength $trunk] > 0} {
 }
 
 # RAM clock pins
-# A RAM's clock pin may sit behind a buffer of its own, but that buffer must
-# hang on a leaf net of the clk tree, one that drives flop clock pins and is
-# driven by a tree buffer.
-proc register_loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-            incr count
-        }
-    }
-    return $count
-}
-
+# Each RAM hangs on a buffer of its own that the tree builder takes as a sink
+# of the RAM's gated clock, so it is balanced with the registers. Its arrival
+# is held to the skew limit against the clk mean at every corner.
 proc source_port {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver [driver_of $net]
@@ -406,51 +396,44 @@ foreach inst [$block getInsts] {
     }
 }
 set joined 0
+set worst_ram 0.0
 set problems {}
 foreach ram $rams {
     set name [$ram getName]
     set net [[clock_iterm $ram] getNet]
-    if {$net eq "NULL"} {
-        lappend problems "$name: clock pin unconnected"
+    set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+    if {$driver eq "" || [[$driver getInst] getName] ne "${name}_clk_buf" || [llength [$net getITerms]] != 2} {
+        lappend problems "$name: not clocked by ${name}_clk_buf alone"
         continue
     }
-    set leaf $net
-    if {[register_loads $leaf] == 0 && [set driver [driver_of $leaf]] ne "" && [is_buffer [$driver getInst]]} {
-        set leaf [[[$driver getInst] findITerm A] getNet]
-    }
-    set driver [expr {$leaf eq "NULL" ? "" : [driver_of $leaf]}]
-    set flops [expr {$leaf eq "NULL" ? 0 : [register_loads $leaf]}]
-    if {$flops == 0 || $driver eq "" || ![is_buffer [$driver getInst]] || [string match clk_trunk_buf_* [[$driver getInst] getName]]} {
-        set what [expr {$driver eq "" ? "no driver" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
-        set offset ""
-        if {[dict exists $arrivals clk slow $name]} {
-            set offset [format ", %+.1f ps off the clk mean at slow" [expr {[dict get $arrivals clk slow $name] - [dict get $means clk slow]}]]
-        }
-        lappend problems "$name: [$net getName] is no leaf of the tree ($flops flops, driven by $what$offset)"
+    if {[source_port [[[$driver getInst] findITerm A] getNet]] ne "clk"} {
+        lappend problems "$name: ${name}_clk_buf is not fed from clk through the tree"
         continue
     }
-    if {[source_port $leaf] ne "clk"} {
-        lappend problems "$name: [$leaf getName] does not come from clk"
-        continue
-    }
-    incr joined
-    set line [format "      %-40s on %s with %d flops" $name [$leaf getName] $flops]
+    set line [format "      %-40s" $name]
+    set within 1
     foreach corner $corners {
-        if {![dict exists $arrivals clk $corner $name]} continue
-        set times {}
-        foreach iterm [$leaf getITerms] {
-            set flop [[$iterm getInst] getName]
-            if {![$iterm isOutputSignal] && [dict exists $arrivals clk $corner $flop] && $flop ne $name} {
-                lappend times [dict get $arrivals clk $corner $flop]
-            }
+        if {![dict exists $arrivals clk $corner $name]} {
+            set within 0
+            append line ", no arrival at $corner"
+            continue
         }
-        if {[llength $times]} {
-            append line [format ", %s %+.1f ps off its flops" $corner [expr {[dict get $arrivals clk $corner $name] - [mean $times]}]]
+        set offset [expr {[dict get $arrivals clk $corner $name] - [dict get $means clk $corner]}]
+        set worst_ram [expr {abs($offset) > abs($worst_ram) ? $offset : $worst_ram}]
+        if {abs($offset) > 50.0} {
+            set within 0
         }
+        append line [format ", %s %+.1f ps off the clk mean" $corner $offset]
     }
     puts $line
+    if {$within} {
+        incr joined
+    } else {
+        lappend problems "$name: more than 50.0 ps off the clk mean"
+    }
 }
-item [expr {[llength $rams] == 10 && $joined == 10}] "RAM clock pins on leaf nets of the clk tree" "$joined of [llength $rams] RAMs" "10 of 10"
+item [expr {[llength $rams] == 10 && $joined == 10}] "RAM clock pins on own buffers, near the clk mean" \
+    [format "%d of %d RAMs, worst %+.1f ps" $joined [llength $rams] $worst_ram] "10 of 10 within 50.0 ps"
 foreach problem [lrange $problems 0 9] {
     puts "      $problem"
 }
