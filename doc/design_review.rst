@@ -72,7 +72,8 @@ record in runs/.
      - Clock gates are forced open in reset, and a reset lasts at least 8 cycles.
      - bench test=reset_clk; scripts/reset_xsim.py on the synthesized and the placed netlist (5
        reset orders); the gates' forced-open enables are timed from the reset synchronizers, which
-       the tree clocks from the trunk (runs/clock-tree)
+       the tree clocks at the registers' mean, through a branch of their own (runs/clock-tree,
+       second pass)
    * - L4
      - After one start, rst_n alone clears the seen flop while the synchronizer still shows the
        toggle, so the engine restarts unasked.

@@ -534,6 +534,16 @@ beside the pin before the tree is built, so the tree reaches every bank and cloc
 of its channel; joining the pins to the finished tree left the east banks 170 um from a leaf of
 their own gated clock. Skew within clk is held to 50 ps and port registers to 30 ps of the mean.
 
+Two parts of the tree are set by hand after the tree builder. The clk-side reset synchronizers take
+their clock from the free-running net whose arrival is nearest the registers' mean, because their
+last stage reaches est_ready and rpt_valid and so counts as a port register. The synchronized reset
+then reaches the gates' forced-open enables late, since the root gates are clocked up to 450 ps
+before the registers. The inverters that feed those enables therefore get their own buffer at the
+reset root, apart from the fanout tree to the flops. Where most registers behind a gate are late
+port registers (the accumulator's capture gate and the report's skid gate), the gate takes its
+clock from a net higher in its branch, provided its enable keeps 40 ps of slack, so that its
+registers land at the mean.
+
 Scan. Every flop is scanned except the reset synchronizers and the data synchronizers. There are 17
 chains: chains 0 to 15 in the clk domain and chain 16 in the pclk domain, so no chain crosses domains
 and none needs a lockup latch. The clk chains are balanced to within 10% of each other. The pclk

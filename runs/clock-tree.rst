@@ -219,4 +219,26 @@ It moved 20 leaf buffers onto the gate outputs gclk_port and gclk_skid and five 
 and predicted every register within 7 ps of the mean, but the timer then read the worst port
 register at +84.4 ps and hold at -129.8 ps (from -101.9 ps). The likely cause, not looked into
 further, is the load that the moved buffers add to the gate outputs, which the prediction left out.
-The trial was not kept; balancing the port branches belongs in the tree build of the next pass.
+The trial was not kept.
+
+The ECO stage's port step (flow/port_tap.tcl) moves the clock gate instead, where most of its
+registers are late port registers, so the branch below the gate keeps the load that the tree builder
+gave it. On the same database with the functional SDC (build-only script) it moved two gates and
+five registers::
+
+    port tap: gate u_gram_accumulator/u_gate_port/u_icg (129 late of 129 registers, mean +60.5 ps) on clknet_1_1__leaf_clk_acc, about -65.6 ps, enable slack 153.7 ps before
+    port tap: gate u_rank_report/u_gate_skid/u_icg (30 late of 30 registers, mean +31.6 ps) on clknet_1_0__leaf_clk_report, about -20.6 ps, enable slack 185.2 ps before
+    port tap: 214 port registers, 164 later than 30.0 ps; 2 gates and 5 registers moved; worst +69.0 ps (u_gram_accumulator/writer_pending$_SDFFE_PN0P_) before, -28.9 ps (u_rst_clk/q2$_DFF_PN0_) after; mean 692.0 ps at SS
+
+======================  ==========  ==========
+functional SDC          before      after
+======================  ==========  ==========
+setup WNS (ps)          +0.06       +0.06
+hold WNS (ps)           -99.3       -30.8
+worst clk port reg.     +69.0       -28.9
+======================  ==========  ==========
+
+The ECO script, run on a copy of the tree database up to its detailed routing (flow SDC), then met
+setup, added 827 hold buffers to reach the 10 ps margin, found no SI pin under it, and left 2,799
+nets to route again. The port step runs in the ECO for this pass; the next pass runs it before the
+repair after the tree.

@@ -82,3 +82,60 @@ It was stopped before the machine ran out. A test on the same database with the 
 without the router's maze log (12 threads, nothing written) grew alike, 19.0 GB at 10% and 33.8 GB
 at 20%, and then held near 41.7 GB for two minutes. A 24 GB swap file was added to the machine and
 the run was started again as the first attempt.
+
+The first round was slow and left many violations. Its progress lines (12 threads)::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:04:04, memory = 18682.32 (MB).
+    Completing 50% with 27256 violations.
+    elapsed time = 00:31:24, memory = 41344.70 (MB).
+    Completing 80% with 73212 violations.
+    elapsed time = 01:20:36, memory = 13850.45 (MB).
+    Completing 90% with 73212 violations.
+    elapsed time = 01:40:16, memory = 32765.09 (MB).
+
+Memory swings between about 13 and 41 GB within the round, and the tenths in which it peaked above
+the free memory took 14 to 18 minutes against 4 to 9 before. Some swap was in use then (2.3 GB), so
+part of the slowdown is likely paging; the rest is the crowded middle of the strip, where the
+violations start. We did not separate the two.
+
+Global routing with less of M2
+------------------------------
+
+Detailed routing spends its time where M2 is crowded, and global routing uses 46% of M2 against 27%
+overall. A trial on the second pass's tree database (build-only script, no pin access, 2 threads)
+set the layer adjustments to 0.5 on M2, 0.4 on M3 and 0.2 on M4 to M7 in place of 0.25 on all:
+
+=====  =====================  =====================
+layer  demand, 0.25 on all    demand, 0.5/0.4/0.2
+=====  =====================  =====================
+M2     577,836 (45.8%)        429,958 (51.4%)
+M3     675,456 (38.4%)        587,164 (43.6%)
+M4     428,962 (31.7%)        518,511 (37.9%)
+M5     140,596 (10.3%)        218,016 (15.8%)
+M6     228,378 (24.4%)        280,758 (26.4%)
+M7     10,533 (1.1%)          19,319 (1.8%)
+=====  =====================  =====================
+
+The percentages are of each layer's resources after the adjustment, so M2's rises while its demand
+falls. It ended with no overflow and 1,468 mm of wire (1,473 mm before), with a quarter less demand
+on M2.
+Whether detailed routing then runs faster has not been measured.
+
+Second pass: end of the first detailed-routing round
+----------------------------------------------------
+
+The first round ended after 1 hour 58 minutes with 109,058 violations and a peak of 46.1 GB::
+
+    [INFO DRT-0199]   Number of violations = 109058.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      324      0   6737      0   7126      0   4773      0    782      0    170      0      3
+    Rect Only            0      0   8498      0   2484      0   1442      0   2517      0     97      0      0
+    Short                0      3   8832    418   4053    101   1898     33    156     16    247      0      1
+    eolKeepOut           0      0  24183      0   4060      0   3756      0    577      0     99      0      6
+    [INFO DRT-0267] cpu time = 22:49:55, elapsed time = 01:58:23, memory = 3364.96 (MB), peak = 46107.51 (MB)
+
+Two thirds of them are on M2 (eolKeepOut, shorts, spacing and rect-only), which is where global
+routing put 46% of its demand. The lighter M2 of the trial above is the first thing to try before
+the next detailed route; running with fewer threads, so that the peak stays within memory, is the
+second.

@@ -106,6 +106,10 @@ def cell_models(netlist, work, timeout):
     """Verilog of every cell in the netlist, from the kit's TT Liberty read at run time."""
     text = open(netlist).read()
     used = set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:L|SL|R))\s", text, re.M))
+    # The RTL's own cells too: the tree sizes its ICGx1 gates up, so a netlist
+    # after the tree no longer holds the cell that the RTL names.
+    for path in json.load(open("design.json"))["files"]:
+        used |= set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:L|SL|R))\s", open(path).read(), re.M))
     flavours = sorted({name.rsplit("_", 1)[1] for name in used})
     libs = [os.path.join(LIB_DIR, "asap7sc7p5t_" + name.format(vt=VT_NAMES[vt])) for vt in flavours for name in TT_LIBS]
     for path in libs:
