@@ -107,9 +107,10 @@ record in runs/.
      - serious
      - Grid designed for one row, M7 straps added, M8 and M9 at their densest. The two-row figure
        is reported beside it.
-     - scripts/ir_two_rows.tcl on the placed database at full-load power: one row 15.0 and
-       16.0 mV (2.15% and 2.28%), two rows 10.6 mV (1.51%); signoff ir on the routed database not
-       run yet
+     - scripts/ir_two_rows.tcl at full-load power: on the placed database one row 2.15% and
+       2.28%, two rows 1.51%; on the tree database (runs/power) one row 2.77% to 2.96% over the
+       eight row positions, worst at x = 0, which signoff/power_sources.toml now holds, and two
+       rows 1.94%. One row misses; signoff ir on a routed database not run yet
    * - B4
      - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
      - moderate

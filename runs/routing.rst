@@ -136,6 +136,22 @@ The first round ended after 1 hour 58 minutes with 109,058 violations and a peak
     [INFO DRT-0267] cpu time = 22:49:55, elapsed time = 01:58:23, memory = 3364.96 (MB), peak = 46107.51 (MB)
 
 Two thirds of them are on M2 (eolKeepOut, shorts, spacing and rect-only), which is where global
-routing put 46% of its demand. The lighter M2 of the trial above is the first thing to try before
+routing put 46% of its demand. The second round then took 28 minutes for its first tenth::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 109058 violations.
+        elapsed time = 00:28:16, memory = 22819.38 (MB).
+
+At that rate the round alone would take over four hours, so the run was stopped there, 2 hours
+35 minutes in, and no routed database exists from this pass. The lighter M2 of the trial above is the first thing to try before
 the next detailed route; running with fewer threads, so that the peak stays within memory, is the
 second.
+
+Next steps for routing
+----------------------
+
+The layout picture after the tree (runs/4_cts.png) shows the cells packed into blocks at the
+placement density of 0.62, against 54% utilization, with empty rows at the west end and along the
+edges. A target density nearer the utilization spreads the cells over the whole core, and the
+lighter M2 setting above moves global demand to M4 and M5. Both are to be judged at placement and
+global routing, and the detailed route then run at a thread count whose peak fits in memory.

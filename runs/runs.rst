@@ -5,20 +5,21 @@ Setup at SS (func) and hold with placement parasitics and ideal clocks unless a 
 otherwise. Hold before the clock tree is not repaired. The clock-tree rows are timed with the flow's
 SDC (test_mode and scan_en free), propagated clocks and placement parasitics at both corners.
 
-==========================  ===================  ========  =========  ========  ========  =====  ===========
-run                         stage reached        WNS (ps)  TNS (ns)   hold WNS  overflow  DRC    std cells
-                                                                      (ps)                       um2
-==========================  ===================  ========  =========  ========  ========  =====  ===========
-synthesis (LANES = 6)       synthesis            n/a       n/a        n/a       n/a       n/a    24,840
-placement (area work)       global placement     -150.2    -40.9      -17.2     n/a       n/a    23,865
-placement (area work)       detailed placement   -150.4    -40.6      -16.9     n/a       n/a    22,585
-placement (layer fix)       global placement     -36.2     -0.09      -15.8     n/a       n/a    n/a
-placement (layer fix)       detailed placement   -13.7     -0.08      -15.6     n/a       n/a    22,677
-clock tree (first pass)     tree, before repair  -66.1     -2.51      -714.0    n/a       n/a    n/a
-clock tree (first pass)     tree, repaired       +0.2      0.0        -129.2    n/a       n/a    24,084
-global route (first pass)   global routing       n/a       n/a        n/a       0         n/a    n/a
-clock tree (second pass)    tree, repaired       +0.06     0.0        -107.7    n/a       n/a    24,098
-global route (second pass)  global routing       n/a       n/a        n/a       0         n/a    n/a
-==========================  ===================  ========  =========  ========  ========  =====  ===========
+==========================  ====================  ========  =========  ========  ========  =======  ===========
+run                         stage reached         WNS (ps)  TNS (ns)   hold WNS  overflow  DRC      std cells
+                                                                       (ps)                         um2
+==========================  ====================  ========  =========  ========  ========  =======  ===========
+synthesis (LANES = 6)       synthesis             n/a       n/a        n/a       n/a       n/a      24,840
+placement (area work)       global placement      -150.2    -40.9      -17.2     n/a       n/a      23,865
+placement (area work)       detailed placement    -150.4    -40.6      -16.9     n/a       n/a      22,585
+placement (layer fix)       global placement      -36.2     -0.09      -15.8     n/a       n/a      n/a
+placement (layer fix)       detailed placement    -13.7     -0.08      -15.6     n/a       n/a      22,677
+clock tree (first pass)     tree, before repair   -66.1     -2.51      -714.0    n/a       n/a      n/a
+clock tree (first pass)     tree, repaired        +0.2      0.0        -129.2    n/a       n/a      24,084
+global route (first pass)   global routing        n/a       n/a        n/a       0         n/a      n/a
+clock tree (second pass)    tree, repaired        +0.06     0.0        -107.7    n/a       n/a      24,098
+global route (second pass)  global routing        n/a       n/a        n/a       0         n/a      n/a
+detail route (second pass)  first round, stopped  n/a       n/a        n/a       n/a       109,058  n/a
+==========================  ====================  ========  =========  ========  ========  =======  ===========
 
-Records: synthesis, placement, function-checks, clock-tree, routing.
+Records: synthesis, placement, function-checks, clock-tree, routing, power.

@@ -1,4 +1,5 @@
-# Static IR drop at full-load power, TT, with the sign-off bump row and with two bump rows
+# Static IR drop at full-load power, TT, with the sign-off bump row, with two bump rows, and with
+# the one row at each position that the bump pitch allows
 
 proc fail {message} {
     puts "ir_two_rows: $message"
@@ -29,6 +30,7 @@ set supply 0.7
 set limit_pct 2.4
 set pitch 50.0
 set pad 16.0
+set positions [setting IR_POSITIONS {0 12.5 25 37.5 50 62.5 75 87.5}]
 
 foreach path [list $database $power_table $sources_file $limits_file] {
     if {![file isfile $path]} {
@@ -117,6 +119,28 @@ foreach row_y [list [expr {$center_y - $pitch / 2.0}] [expr {$center_y + $pitch 
     }
 }
 
+# Row positions
+# Each rail's bumps repeat every 100 um, so first-VDD positions from 0 to
+# 87.5 um cover every placement of the row along the strip, with either rail
+# first. The sign-off row must be the worst of them.
+set cases {one_row two_rows}
+foreach x0 $positions {
+    set case "at_$x0"
+    lappend cases $case
+    set points($case,VDD) {}
+    set points($case,VSS) {}
+    set index 0
+    for {set x $x0} {$x < $width} {set x [expr {$x + $pitch}]} {
+        set net [expr {$index % 2 == 0 ? "VDD" : "VSS"}]
+        foreach strap $straps($net) {
+            if {abs($strap - $x) <= $pad / 2.0} {
+                lappend points($case,$net) [list $strap $center_y]
+            }
+        }
+        incr index
+    }
+}
+
 # Layer resistance
 # The kit states no sheet resistance for M8 and M9. They take M7's, the value
 # that the sign-off IR check also uses, so both figures rest on the same metal.
@@ -192,7 +216,7 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # Analysis, one net and bump set at a time
 # Each source is one M9 node of a strap under a pad, 1.6 um square like the
 # strap is wide. The worst drop is read back from the instance voltages.
-foreach case {one_row two_rows} {
+foreach case $cases {
     foreach net {VDD VSS} {
         set level [expr {$net eq "VDD" ? $supply : 0.0}]
         set vsrc [file join $work $case.$net.vsrc]
@@ -245,12 +269,32 @@ set failed 0
 foreach stream [list stdout $summary] {
     puts $stream "Static IR drop on $database at [format %.2f [expr {($cell_watts + $bank_total) * 1e3}]] mW (full load, TT, $supply V)"
     puts $stream [format "%-9s %-4s %8s %10s %8s  %s" bumps net sources drop_mv drop_pct "worst instance"]
-    foreach case {one_row two_rows} {
+    foreach case $cases {
         foreach net {VDD VSS} {
             lassign $result($case,$net) worst where count
             puts $stream [format "%-9s %-4s %8d %10.2f %8.2f  %s" $case $net $count [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $where]
         }
     }
+}
+set worst_case ""
+set worst_drop -1.0
+foreach case $cases {
+    if {![string match at_* $case]} continue
+    foreach net {VDD VSS} {
+        if {[lindex $result($case,$net) 0] > $worst_drop} {
+            set worst_drop [lindex $result($case,$net) 0]
+            set worst_case "$case $net"
+        }
+    }
+}
+set signoff_drop [tcl::mathfunc::max [lindex $result(one_row,VDD) 0] [lindex $result(one_row,VSS) 0]]
+foreach stream [list stdout $summary] {
+    puts $stream [format "worst row position: %s, %.2f mV (%.2f%%); sign-off row (first bump %s at %s um): %.2f mV" \
+        $worst_case [expr {$worst_drop * 1e3}] [expr {100.0 * $worst_drop / $supply}] $first_net $first_x [expr {$signoff_drop * 1e3}]]
+}
+if {$signoff_drop < $worst_drop - 0.0005} {
+    set failed 1
+    puts "ir_two_rows: the sign-off row is not at the worst position ($worst_case)"
 }
 foreach net {VDD VSS} {
     set pct [expr {100.0 * [lindex $result(two_rows,$net) 0] / $supply}]
@@ -264,4 +308,4 @@ if {$failed} {
     puts "IR TWO ROWS FAIL"
     exit 1
 }
-puts "IR TWO ROWS PASS: the two-row drop is within $limit_pct% on both rails (the one-row figure is judged by sign-off)"
+puts "IR TWO ROWS PASS: the two-row drop is within $limit_pct% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)"

@@ -9,24 +9,28 @@ CSI encoder.
 
 ![Layout after the clock tree](runs/4_cts.png)
 
-The design is **not signed off**. The first full pass of the back end has built the clock tree
-with our own hooks (a trunk from the west pin to the strip's middle, clock gates sized up, a buffer
-for each RAM, double width and spacing above the leaves) and repaired it, and has found why global
-routing did not converge (the upper clock nets held to M5 and M6). Detailed routing, the GDS and the
-full `signoff` run have not been done, and the RTL is not frozen. What is open:
+The design is **not signed off**. The second pass of the back end, from the same synthesis as the
+first, has placed the design with the scan chains stitched by clock branch, built and repaired the
+clock tree with our own hooks and routed it globally with no overflow. Its detailed routing ran out
+of the time this pass had: the first round took two hours and ended with 109,058 violations, and the
+run was stopped in its second round. The GDS, the ECO stage and the full `signoff` run have not been
+done, and the RTL is not frozen. What is open:
 
-- Hold after the tree: shift paths between gated branches fail by up to 129 ps. The chains are now
-  stitched by gated branch and SI pins get their own delay (flow/si_hold.tcl), neither yet run in
-  the flow.
-- Reset and clock gates: the gates' forced-open enables need the synchronized reset early and the
-  flops need it on time. With the synchronizers on the trunk, functional setup misses by 48 ps and
-  the port-register skew check fails. The fix is a reset register beside each gate, in the RTL.
-- Skew: 153 ps within clk at SS, against 50 ps in the plan.
+- Detailed routing: the first round needs up to 46 GB and two hours at 12 threads, and leaves two
+  thirds of its violations on M2. A global route that puts a quarter less demand on M2 ended with no
+  overflow; it and a lower thread count are the next steps (runs/routing.rst).
+- Hold after the tree: -107.7 ps on the estimate inputs, where the capped repair stopped. The ECO
+  stage (flow/eco.tcl, run by make final) moves late port registers' clock gates up their branch
+  and repairs hold; on a copy of the tree database it brought the worst clk port register from +69.0
+  to -28.9 ps and met hold with 827 buffers. It has not run on a routed database yet.
+- Skew: 150.8 ps within clk at SS, against 50 ps in the plan.
+- Static IR drop with one bump row: 2.96% at the worst row position against 2.4%, on the tree
+  database. The worst instance sits in the channel between two banks at the north edge for every
+  row position, so the grid in the bank channels needs strengthening (runs/power.rst). Two rows
+  give 1.94%.
 - The rtl check of `signoff` cannot pair registers of unpacked arrays, which synthesis renumbered,
-  and registers that synthesis merged (signoff/pending). Keeping the arrays as registers in
-  synthesis lowered the unmatched next states from 4,209 to 1,964 but left 2,301 registers without
-  a partner, so the arrays need packed declarations and the duplicate registers need removing, in
-  the RTL.
+  and registers that synthesis merged (signoff/pending). The fix is packed arrays and no duplicate
+  registers in the RTL, which means a new synthesis and a new pass.
 - Size: 154,734 cells, about three times the requirement's 50,000.
 
 This block is one flat level: it has no hardened sub-blocks, so its sign-off timing is already flat
@@ -48,12 +52,13 @@ timing of the whole block.
 | scan | 17 chains, one domain each, balanced | 16 x 1,476 or 1,477 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the placed database |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 15 of 20 | runs/function-checks.rst, third run |
-| static IR drop | at most 2.4% at full load | 2.15% VDD and 2.28% VSS with one bump row, 1.51% with two (placed database, placement parasitics) | scripts/ir_two_rows.tcl |
-| idle and partial-load power | at most 15% and 45% of full load | 2.3% and 21.8% (placed database, no clock tree) | scripts/power_ratios.py |
-| setup and hold after the clock tree, flow SDC, both corners | met | setup +0.2 ps; hold -129 ps, 17.7 ns TNS on shift paths | runs/clock-tree.rst |
-| setup and hold after the clock tree, functional SDC | met | setup -48 ps (reset synchronizer paths); hold -129 ps | runs/clock-tree.rst |
-| global routing | no overflow | 3 overflows after three rounds with clock nets on M2 to M7 | runs/routing.rst |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 153 ps, +70 ps at SS before the synchronizers moved to the trunk | scripts/check_clock_tree.tcl, runs/clock-tree.rst |
+| static IR drop | at most 2.4% at full load | one bump row: 2.96% VDD at its worst position (x = 0), 2.77% to 2.96% over the eight positions; two rows 1.94% (tree database, placement parasitics) | runs/power.rst, scripts/ir_two_rows.tcl |
+| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (tree database, placement parasitics) | runs/power.rst, scripts/power_ratios.py |
+| setup and hold after the clock tree, flow SDC, both corners | met | setup +0.06 ps; hold -107.7 ps, 8.3 ns TNS on the estimate inputs | runs/clock-tree.rst, second pass |
+| setup and hold after the clock tree, functional SDC | met | setup +0.06 ps; hold -99.3 ps | runs/clock-tree.rst, second pass |
+| global routing | no overflow | no overflow, 1,473 mm | runs/routing.rst, second pass |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 150.8 ps; port registers +69.0 ps at SS (-28.9 ps after the ECO's port step on a copy) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, second pass |
+| detailed routing | no violation | first round: 109,058 violations; stopped in the second round | runs/routing.rst, second pass |
 | setup and hold, every mode and corner, routed | met | not run | |
 
 ## Layout of the repository
@@ -96,9 +101,10 @@ The project's own checks cover what `signoff` does not measure:
 | make check-floorplan | outline, macro channels, supplies, scan chains traced in the database |
 | make check-clock-tree | insertion delay, skew, port registers, trunk, RAM clocks, wide rule, utilization |
 | make power-ratios | idle and partial-load power against full load, gate-level activity at TT |
-| make ir-two-rows | static drop with one and with two bump rows |
+| make ir-two-rows | static drop with the sign-off row, two rows and the row at every position the pitch allows; the sign-off row must be the worst |
 | scripts/scan_shift.py | every chain shifts on a database's netlist |
 | scripts/reset_xsim.py | no control output is unknown after reset, in each reset order |
 | scripts/gating_share.py, scripts/vt_share.py | clock-gating share and SLVT share |
 
-flow/eco.tcl, a timing ECO on the routed database, has not been run yet.
+flow/eco.tcl, the ECO stage on the routed database, has run only on a copy of the tree database,
+up to detailed routing.
