@@ -57,8 +57,8 @@ module beam_lane (
   logic [2:0] row_m;
   logic [4:0] col_l;
   logic [2:0] col_m;
-  logic [4:0] row_table [8];
-  logic [4:0] col_table [8];
+  logic [7:0][4:0] row_table;
+  logic [7:0][4:0] col_table;
   logic [2:0] fill_n1;
   logic       fill_n2;
   logic [4:0] row_phase;
@@ -110,10 +110,10 @@ module beam_lane (
   logic [2:0] entry_element [4];
   logic [4:0] entry_phase [4];
   logic [4:0] kappa [4];
-  logic       entry_active [4];
-  logic       entry_double [4];
-  logic [3:0] entry_slot [4];
-  logic [1:0] entry_quad [4];
+  logic [3:0]      entry_active;
+  logic [3:0]      entry_double;
+  logic [3:0][3:0] entry_slot;
+  logic [3:0][1:0] entry_quad;
 
   clock_gate u_gate_tag (
     .clk         (clk),
@@ -260,8 +260,10 @@ module beam_lane (
     end
   end
 
-  logic signed [24:0] select_re [4];
-  logic signed [24:0] select_im [4];
+  typedef logic signed [24:0] select_t;
+
+  select_t [3:0] select_re;
+  select_t [3:0] select_im;
 
   always_ff @(posedge gclk_select) begin
     for (int i = 0; i < 4; i++) begin
@@ -450,12 +452,14 @@ module beam_lane (
 
   assign turn_chain = cop_valid & ng_four;
 
+  typedef logic signed [21:0] link_t;
+
   for (genvar k = 0; k < 4; k++) begin : g_chain
     logic               gclk_chain;
     logic signed [23:0] head_re;
     logic signed [23:0] head_im;
-    logic signed [21:0] link_re [1:5];
-    logic signed [21:0] link_im [1:5];
+    link_t [5:1]        link_re;
+    link_t [5:1]        link_im;
 
     clock_gate u_gate_chain (
       .clk         (clk),

@@ -799,18 +799,18 @@ module beam_scorer #(
 
   // Slot pipeline; stage k is k cycles after the request
 
-  logic        slot_read_q [8];
-  logic        slot_cophase_q [8];
-  logic        slot_mirror_q [5];
-  logic        slot_phase_q [5];
-  logic        slot_first_q [7];
-  logic [4:0]  slot_row_q [5];
-  logic [2:0]  slot_group_q [5];
-  logic [1:0]  slot_kind_q [7];
-  logic [11:0] slot_field_q [7];
-  logic [1:0]  slot_step_q [8];
-  logic [5:0]  slot_cophase_index_q [8];
-  logic        slot_cophase_last_q [8];
+  logic [7:0]        slot_read_q;
+  logic [7:0]        slot_cophase_q;
+  logic [4:0]        slot_mirror_q;
+  logic [4:0]        slot_phase_q;
+  logic [6:0]        slot_first_q;
+  logic [4:0][4:0]   slot_row_q;
+  logic [4:0][2:0]   slot_group_q;
+  logic [6:0][1:0]   slot_kind_q;
+  logic [6:0][11:0]  slot_field_q;
+  logic [7:0][1:0]   slot_step_q;
+  logic [7:0][5:0]   slot_cophase_index_q;
+  logic [7:0]        slot_cophase_last_q;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -885,8 +885,8 @@ module beam_scorer #(
   // Normalization, clamp(G >>> gsh) per component
 
   logic        gclk_norm;
-  logic [15:0] norm_re [4];
-  logic [15:0] norm_im [4];
+  logic [3:0][15:0] norm_re;
+  logic [3:0][15:0] norm_im;
 
   function automatic logic [15:0] normalize(input logic [31:0] value, input logic [4:0] shift);
     logic signed [31:0] shifted;
@@ -1187,8 +1187,10 @@ module beam_scorer #(
   logic               readout_emit;
   logic               readout_skip;
   logic               gclk_readout;
-  logic signed [27:0] readout_re [4];
-  logic signed [27:0] readout_im [4];
+  typedef logic signed [27:0] readout_t;
+
+  readout_t [3:0] readout_re;
+  readout_t [3:0] readout_im;
   logic               entry_s;
   logic               entry_t;
   logic signed [31:0] entry_re;

@@ -343,12 +343,15 @@ module gram_accumulator (
   // conj(x).y per antenna takes three products: p1 = Ia.Ib, p2 = Qa.Qb and p3 = (Ia - Qa)(Ib + Qb),
   // with re = p1 + p2 and im = p3 - p1 + p2. The row operand x is taken from the diagonal pair and
   // kept as radix-4 Booth digits, each {neg, two, one}.
-  logic signed [15:0] b_i [4];
-  logic signed [15:0] b_q [4];
-  logic signed [16:0] b_sum [4];
-  logic [2:0] digit_i [4][8];
-  logic [2:0] digit_q [4][8];
-  logic [2:0] digit_diff [4][9];
+  typedef logic signed [15:0] sample_t;
+  typedef logic signed [16:0] sample_sum_t;
+
+  sample_t [3:0] b_i;
+  sample_t [3:0] b_q;
+  sample_sum_t [3:0] b_sum;
+  logic [3:0][7:0][2:0] digit_i;
+  logic [3:0][7:0][2:0] digit_q;
+  logic [3:0][8:0][2:0] digit_diff;
   logic gclk_operand_b;
   logic gclk_operand_a;
 
@@ -402,12 +405,12 @@ module gram_accumulator (
   // Stage 2: partial products of each antenna pair, compressed to sum and carry
   // Every row is taken modulo 2^35 with its sign bit inverted, so no row is sign-extended. The
   // constants that this leaves, and the last digits' negation bits of p3, are added in stage 3.
-  logic [34:0] p1_sum [2];
-  logic [34:0] p1_carry [2];
-  logic [34:0] p2_sum [2];
-  logic [34:0] p2_carry [2];
-  logic [34:0] p3_sum [2];
-  logic [34:0] p3_carry [2];
+  logic [1:0][34:0] p1_sum;
+  logic [1:0][34:0] p1_carry;
+  logic [1:0][34:0] p2_sum;
+  logic [1:0][34:0] p2_carry;
+  logic [1:0][34:0] p3_sum;
+  logic [1:0][34:0] p3_carry;
   logic [2:0] p3_last_neg;
   logic gclk_product;
 

@@ -87,7 +87,7 @@ module gram_banks (
   logic       sc_pending;
   logic [7:0] acc_source;
   logic [1:0] sc_set;
-  logic [3:0] sc_bank [4];
+  logic [3:0][3:0] sc_bank;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin

@@ -622,14 +622,16 @@ module layer_update (
   logic [18:0]        best_s;
   logic [3:0]         best_j;
   logic [22:0]        best_norm;
-  logic signed [19:0] best_u_re [2];
-  logic signed [19:0] best_u_im [2];
+  typedef logic signed [19:0] u_entry_t;
+
+  u_entry_t [1:0] best_u_re;
+  u_entry_t [1:0] best_u_im;
 
   // Programs
   logic        prog_run;
   logic [2:0]  prog_id;
   logic [3:0]  prog_step;
-  op_t         op_lane [2];
+  op_t [1:0]   op_lane;
   logic        op_end;
   logic        prog_ready;
   logic        prog_issue;

@@ -101,7 +101,7 @@ module sequencer (
   logic [21:0] search_rho_fields;
 
   logic [4:0]  unit_active;
-  logic [1:0]  unit_tail [5];
+  logic [4:0][1:0] unit_tail;
   logic [4:0]  unit_clk_en;
 
   logic [15:0] cycle_count;

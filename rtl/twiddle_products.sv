@@ -71,8 +71,10 @@ module twiddle_products (
   // 473 = 512 - 40 + 1, 502 = 512 - 10, 196 = 192 + 4, 100 = 96 + 4, 362 = 256 + 96 + 10,
   // 426 = 256 + 160 + 10 and 284 = 256 + 24 + 4, so a phase only moves shifts and never swaps an adder.
 
-  logic signed [24:0] ka [4];
-  logic signed [24:0] kb [4];
+  typedef logic signed [24:0] coefficient_t;
+
+  coefficient_t [3:0] ka;
+  coefficient_t [3:0] kb;
   logic signed [15:0] a2;
   logic signed [15:0] b2;
   logic               phase_b2;
