@@ -91,6 +91,9 @@ module apb_regs (
   logic        write_error;
   logic        next_slverr;
   logic [31:0] next_rdata;
+  logic        next_id_read;
+  logic [31:0] read_data;
+  logic        id_read;
 
   logic        write_ctrl;
   logic        write_config;
@@ -157,7 +160,6 @@ module apb_regs (
     write_error = 1'b0;
     case (word_addr)
       ADDR_ID: begin
-        read_value  = ID_VALUE;
         write_error = 1'b1;
       end
       ADDR_CTRL: begin
@@ -208,6 +210,11 @@ module apb_regs (
   assign next_slverr = apb_write ? write_error : read_error;
   assign next_rdata  = (apb_write | read_error) ? 32'd0 : read_value;
 
+  // ID is read through a flop of its own, since bits 22, 27 and 30 come from no other register and
+  // three flops of equal value would be merged into one by synthesis.
+  assign next_id_read = ~apb_write & ~read_error & (word_addr == ADDR_ID);
+  assign apb_rdata    = read_data | (ID_VALUE & {32{id_read}});
+
   // Bus response registers
   clock_gate u_gate_bus (
     .clk         (pclk),
@@ -221,11 +228,13 @@ module apb_regs (
     if (!presetn_sync) begin
       apb_ready_q <= 1'b0;
       apb_slverr  <= 1'b0;
-      apb_rdata   <= 32'd0;
+      read_data   <= 32'd0;
+      id_read     <= 1'b0;
     end else begin
       apb_ready_q <= setup;
       apb_slverr  <= setup & next_slverr;
-      apb_rdata   <= setup ? next_rdata : 32'd0;
+      read_data   <= setup ? next_rdata : 32'd0;
+      id_read     <= setup & next_id_read;
     end
   end
 

@@ -606,11 +606,9 @@ module beam_scorer #(
       batch_u <= 3'd0;
       batch_v <= 3'd1;
       reduce_start <= 1'b0;
-      search_release <= 1'b0;
       tbl_done <= 1'b0;
     end else begin
       reduce_start <= 1'b0;
-      search_release <= 1'b0;
       tbl_done <= 1'b0;
       if (state != S_FLUSH) begin
         pending_op <= '0;
@@ -772,7 +770,6 @@ module beam_scorer #(
         S_DONE: begin
           state <= S_IDLE;
           tbl_done <= 1'b1;
-          search_release <= 1'b1;
         end
 
         default: begin
@@ -796,6 +793,9 @@ module beam_scorer #(
     winner_n <= win_n;
     winner_p <= win_p;
   end
+
+  // The table is complete when the search releases its set, so one flop serves both.
+  assign search_release = tbl_done;
 
   // Slot pipeline; stage k is k cycles after the request
 
@@ -872,15 +872,15 @@ module beam_scorer #(
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      sc_rd_valid <= 1'b0;
       sc_rd_row <= 5'd0;
       sc_rd_group <= 3'd0;
     end else begin
-      sc_rd_valid <= issue_read;
       sc_rd_row <= slot_row;
       sc_rd_group <= slot_group;
     end
   end
+
+  assign sc_rd_valid = slot_read_q[0];
 
   // Normalization, clamp(G >>> gsh) per component
 
@@ -970,13 +970,7 @@ module beam_scorer #(
     .gated_clk   (gclk_tag)
   );
 
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      tag_valid <= 1'b0;
-    end else begin
-      tag_valid <= slot_read_q[4];
-    end
-  end
+  assign tag_valid = slot_read_q[5];
 
   always_ff @(posedge gclk_tag) begin
     logic [4:0] a;
@@ -1022,15 +1016,8 @@ module beam_scorer #(
   logic [3:0] cop_turn;
   logic       bus_valid;
 
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      cop_valid <= 1'b0;
-      bus_valid <= 1'b0;
-    end else begin
-      cop_valid <= slot_cophase_q[5];
-      bus_valid <= slot_read_q[5];
-    end
-  end
+  assign cop_valid = slot_cophase_q[6];
+  assign bus_valid = slot_read_q[6];
 
   always_ff @(posedge clk) begin
     logic [1:0] p1;

@@ -303,8 +303,19 @@ module cophase_selector #(
   end
 
   // Winner register
+  // T00 needs 27 bits, T11 and the cross half of T01 28 and the pm half 26, so we store those and
+  // extend the sign at the ports. Bit 0 of T11 is that of T00 and bit 0 of the cross half is 0.
 
-  logic gclk_win;
+  logic               gclk_win;
+  logic signed [27:0] t11_next;
+  logic signed [27:0] cross_next;
+  logic [26:0]        t00_bits;
+  logic [27:1]        t11_bits;
+  logic [25:0]        pm_bits;
+  logic [27:1]        cross_bits;
+
+  assign t11_next = (28'(global_pp) <<< 1) - 28'(global_score);
+  assign cross_next = global_n[1] ? (28'(global_u) <<< 1) : -(28'(global_u) <<< 1);
 
   clock_gate u_gate_win (
     .clk         (clk),
@@ -319,11 +330,15 @@ module cophase_selector #(
     win_m <= n2_two ? global_beta[2:0] : 3'd0;
     win_n <= global_n;
     win_p <= global_cophase;
-    win_t00 <= 32'(global_score);
-    win_t11 <= (32'(global_pp) <<< 1) - 32'(global_score);
-    win_t01[31:0] <= 32'(global_pm);
-    win_t01[63:32] <= global_n[1] ? (32'(global_u) <<< 1) : -(32'(global_u) <<< 1);
+    t00_bits <= global_score;
+    t11_bits <= t11_next[27:1];
+    pm_bits <= global_pm;
+    cross_bits <= cross_next[27:1];
   end
+
+  assign win_t00 = {{5{t00_bits[26]}}, t00_bits};
+  assign win_t11 = {{4{t11_bits[27]}}, t11_bits, t00_bits[0]};
+  assign win_t01 = {{4{cross_bits[27]}}, cross_bits, 1'b0, {6{pm_bits[25]}}, pm_bits};
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin

@@ -87,6 +87,7 @@ module gram_banks (
   logic       sc_pending;
   logic [7:0] acc_source;
   logic [1:0] sc_set;
+  logic [3:0] sc_bank_first;
   logic [3:0][3:0] sc_bank;
 
   always_ff @(posedge clk) begin
@@ -111,8 +112,13 @@ module gram_banks (
 
   always_ff @(posedge gclk_sc_select) begin
     sc_set <= write_set ? 2'b01 : 2'b10;
+    sc_bank_first <= 4'd1 << sc_rd_row[1:0];
+  end
+
+  // Entry i reads bank (row + i) mod 4, so its select is the first entry's rotated by i.
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      sc_bank[i] <= 4'd1 << (sc_rd_row[1:0] + i[1:0]);
+      sc_bank[i] = 4'({sc_bank_first, sc_bank_first} >> (4 - i));
     end
   end
 

@@ -231,9 +231,10 @@ module layer_update (
   // Layer-1 winner
 
   logic        gclk_win;
-  logic [31:0] t00;
-  logic [31:0] t11;
-  logic [63:0] t01;
+  logic [26:0] t00;
+  logic [27:1] t11;
+  logic [25:0] t01_pm;
+  logic [27:1] t01_cross;
   logic        sigma;
 
   clock_gate u_gate_win (
@@ -244,10 +245,13 @@ module layer_update (
     .gated_clk   (gclk_win)
   );
 
+  // The winner's terms arrive sign-extended, with bit 0 of T11 equal to that of T00 and bit 0 of
+  // the cross half of T01 zero, so only the other bits are stored.
   always_ff @(posedge gclk_win) begin
-    t00 <= win_t00;
-    t11 <= win_t11;
-    t01 <= win_t01;
+    t00 <= win_t00[26:0];
+    t11 <= win_t11[27:1];
+    t01_pm <= win_t01[25:0];
+    t01_cross <= win_t01[59:33];
     sigma <= win_n[1];
   end
 
@@ -517,11 +521,11 @@ module layer_update (
     if (meta2.from_ram) begin
       read_data <= meta2.bank ? bank1_rdata : bank0_rdata;
     end else if (meta2.win_sel == 2'd1) begin
-      read_data <= t01;
+      read_data <= {{4{t01_cross[27]}}, t01_cross, 1'b0, {6{t01_pm[25]}}, t01_pm};
     end else if (meta2.win_sel == 2'd2) begin
-      read_data <= {32'd0, t11};
+      read_data <= {32'd0, {4{t11[27]}}, t11, t00[0]};
     end else begin
-      read_data <= {32'd0, t00};
+      read_data <= {32'd0, {5{t00[26]}}, t00};
     end
   end
 

@@ -18,6 +18,8 @@ module reciprocal (
   logic        busy;
   logic [18:0] divisor;
   logic [20:0] divisor3;
+  logic [20:0] divisor3_next;
+  logic [20:1] divisor3_high;
   logic [18:0] remainder;
   logic [19:0] partial;
   logic [4:0]  remaining;
@@ -71,6 +73,10 @@ module reciprocal (
     end
   endfunction
 
+  // 3d ends in the divisor's own bit 0, so only the bits above it are stored.
+  assign divisor3_next = {2'b00, d_in} + {1'b0, d_in, 1'b0};
+  assign divisor3 = {divisor3_high, divisor[0]};
+
   assign first_digit = digit(remainder, divisor, divisor3);
   assign second_digit = digit(first_digit[18:0], divisor, divisor3);
   assign bits = {first_digit[20:19], second_digit[20:19]};
@@ -104,7 +110,7 @@ module reciprocal (
   always_ff @(posedge gclk) begin
     if (load) begin
       divisor <= d_in;
-      divisor3 <= {2'b00, d_in} + {1'b0, d_in, 1'b0};
+      divisor3_high <= divisor3_next[20:1];
       remainder <= 19'h40000;
       partial <= 20'd0;
       remaining <= 5'd20 - {1'b0, shift_in};

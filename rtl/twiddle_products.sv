@@ -53,19 +53,38 @@ module twiddle_products (
   logic signed [18:0] a5;
   logic signed [17:0] b3;
   logic signed [18:0] b5;
+  logic signed [17:0] triple_re;
+  logic signed [18:0] quintuple_re;
+  logic signed [17:0] triple_im;
+  logic signed [18:0] quintuple_im;
+  logic [15:0]        a3_middle;
+  logic [15:0]        a5_middle;
+  logic [15:0]        b3_middle;
+  logic [15:0]        b5_middle;
   logic               phase_b1;
   logic               mirror1;
 
+  assign triple_re = 18'($signed(x_re)) + 18'($signed({x_re, 1'b0}));
+  assign quintuple_re = 19'($signed(x_re)) + 19'($signed({x_re, 2'b0}));
+  assign triple_im = 18'($signed(x_im)) + 18'($signed({x_im, 1'b0}));
+  assign quintuple_im = 19'($signed(x_im)) + 19'($signed({x_im, 2'b0}));
+
+  // 3x and 5x share their low bits and their sign with x, so only the bits between are stored.
   always_ff @(posedge gclk_multiple) begin
     a1 <= $signed(x_re);
     b1 <= $signed(x_im);
-    a3 <= 18'($signed(x_re)) + 18'($signed({x_re, 1'b0}));
-    a5 <= 19'($signed(x_re)) + 19'($signed({x_re, 2'b0}));
-    b3 <= 18'($signed(x_im)) + 18'($signed({x_im, 1'b0}));
-    b5 <= 19'($signed(x_im)) + 19'($signed({x_im, 2'b0}));
+    a3_middle <= triple_re[16:1];
+    a5_middle <= quintuple_re[17:2];
+    b3_middle <= triple_im[16:1];
+    b5_middle <= quintuple_im[17:2];
     phase_b1 <= phase_b;
     mirror1 <= mirror;
   end
+
+  assign a3 = {a1[15], a3_middle, a1[0]};
+  assign a5 = {a1[15], a5_middle, a1[1:0]};
+  assign b3 = {b1[15], b3_middle, b1[0]};
+  assign b5 = {b1[15], b5_middle, b1[1:0]};
 
   // Twiddle constants, 473 196 362 in phase A and 502 100 426 284 in phase B
   // 473 = 512 - 40 + 1, 502 = 512 - 10, 196 = 192 + 4, 100 = 96 + 4, 362 = 256 + 96 + 10,
@@ -75,25 +94,58 @@ module twiddle_products (
 
   coefficient_t [3:0] ka;
   coefficient_t [3:0] kb;
+  coefficient_t [3:0] ka_next;
+  coefficient_t [3:0] kb_next;
+  logic [23:0]        ka0_bits;
+  logic [23:0]        kb0_bits;
+  logic [17:0]        ka1_bits;
+  logic [17:0]        kb1_bits;
+  logic [20:0]        ka2_bits;
+  logic [20:0]        kb2_bits;
+  logic [20:0]        ka3_bits;
+  logic [20:0]        kb3_bits;
   logic signed [15:0] a2;
   logic signed [15:0] b2;
+  logic signed [15:0] b2_mirrored;
   logic               phase_b2;
   logic               mirror2;
 
+  assign ka_next[0] = (25'(a1) <<< 9) - (phase_b1 ? (25'(a5) <<< 1) : (25'(a5) <<< 3)) + (phase_b1 ? 25'sd0 : 25'(a1));
+  assign kb_next[0] = (25'(b1) <<< 9) - (phase_b1 ? (25'(b5) <<< 1) : (25'(b5) <<< 3)) + (phase_b1 ? 25'sd0 : 25'(b1));
+  assign ka_next[1] = (phase_b1 ? (25'(a3) <<< 5) : (25'(a3) <<< 6)) + (25'(a1) <<< 2);
+  assign kb_next[1] = (phase_b1 ? (25'(b3) <<< 5) : (25'(b3) <<< 6)) + (25'(b1) <<< 2);
+  assign ka_next[2] = (25'(a1) <<< 8) + (phase_b1 ? (25'(a5) <<< 5) : (25'(a3) <<< 5)) + (25'(a5) <<< 1);
+  assign kb_next[2] = (25'(b1) <<< 8) + (phase_b1 ? (25'(b5) <<< 5) : (25'(b3) <<< 5)) + (25'(b5) <<< 1);
+  assign ka_next[3] = (25'(a1) <<< 8) + (25'(a3) <<< 3) + (25'(a1) <<< 2);
+  assign kb_next[3] = (25'(b1) <<< 8) + (25'(b3) <<< 3) + (25'(b1) <<< 2);
+
+  // Every product has the sign of x, and the low bits of all but 473x and 502x are zero or repeat
+  // bits of x. Those bits come from a2 and b2 and only the rest is stored, since synthesis would
+  // merge the copies. b2 therefore holds x itself, and the mirror negates it one stage later.
   always_ff @(posedge gclk_constant) begin
-    ka[0] <= (25'(a1) <<< 9) - (phase_b1 ? (25'(a5) <<< 1) : (25'(a5) <<< 3)) + (phase_b1 ? 25'sd0 : 25'(a1));
-    kb[0] <= (25'(b1) <<< 9) - (phase_b1 ? (25'(b5) <<< 1) : (25'(b5) <<< 3)) + (phase_b1 ? 25'sd0 : 25'(b1));
-    ka[1] <= (phase_b1 ? (25'(a3) <<< 5) : (25'(a3) <<< 6)) + (25'(a1) <<< 2);
-    kb[1] <= (phase_b1 ? (25'(b3) <<< 5) : (25'(b3) <<< 6)) + (25'(b1) <<< 2);
-    ka[2] <= (25'(a1) <<< 8) + (phase_b1 ? (25'(a5) <<< 5) : (25'(a3) <<< 5)) + (25'(a5) <<< 1);
-    kb[2] <= (25'(b1) <<< 8) + (phase_b1 ? (25'(b5) <<< 5) : (25'(b3) <<< 5)) + (25'(b5) <<< 1);
-    ka[3] <= (25'(a1) <<< 8) + (25'(a3) <<< 3) + (25'(a1) <<< 2);
-    kb[3] <= (25'(b1) <<< 8) + (25'(b3) <<< 3) + (25'(b1) <<< 2);
+    ka0_bits <= ka_next[0][23:0];
+    kb0_bits <= kb_next[0][23:0];
+    ka1_bits <= ka_next[1][22:5];
+    kb1_bits <= kb_next[1][22:5];
+    ka2_bits <= ka_next[2][23:3];
+    kb2_bits <= kb_next[2][23:3];
+    ka3_bits <= ka_next[3][23:3];
+    kb3_bits <= kb_next[3][23:3];
     a2 <= a1;
-    b2 <= mirror1 ? -b1 : b1;
+    b2 <= b1;
     phase_b2 <= phase_b1;
     mirror2 <= mirror1;
   end
+
+  assign ka[0] = {a2[15], ka0_bits};
+  assign kb[0] = {b2[15], kb0_bits};
+  assign ka[1] = {{2{a2[15]}}, ka1_bits, a2[2:0], 2'b00};
+  assign kb[1] = {{2{b2[15]}}, kb1_bits, b2[2:0], 2'b00};
+  assign ka[2] = {a2[15], ka2_bits, a2[1:0], 1'b0};
+  assign kb[2] = {b2[15], kb2_bits, b2[1:0], 1'b0};
+  assign ka[3] = {a2[15], ka3_bits, a2[0], 2'b00};
+  assign kb[3] = {b2[15], kb3_bits, b2[0], 2'b00};
+  assign b2_mirrored = mirror2 ? -b2 : b2;
 
   // Complex products, re = A - B and im = C + D with the signs of B and D flipped for conj(x)
 
@@ -141,7 +193,7 @@ module twiddle_products (
     for (int s = 0; s < 4; s++) begin
       if (s == 0 && !phase_b2) begin
         slots[36*s +: 17] <= 17'(a2);
-        slots[36*s + 17 +: 17] <= 17'(b2);
+        slots[36*s + 17 +: 17] <= 17'(b2_mirrored);
         slots[36*s + 34] <= 1'b0;
         slots[36*s + 35] <= 1'b0;
       end else begin
