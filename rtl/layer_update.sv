@@ -632,7 +632,10 @@ module layer_update (
   u_entry_t [1:0] best_u_im;
 
   // Programs
+  // prog_id selects a program table and stays binary. Synthesis would otherwise recode it one-hot
+  // as a state machine, and its flops would no longer match the RTL's bits.
   logic        prog_run;
+  (* fsm_encoding = "none" *)
   logic [2:0]  prog_id;
   logic [3:0]  prog_step;
   op_t [1:0]   op_lane;
