@@ -55,3 +55,23 @@ mutants, control           16 of 20    17 of 20    15 of 20
 bench_subband_cycles       4,982       4,982       5,686
 bench_layer_update_cycles  21          21          21
 =========================  ==========  ==========  ==========
+
+Fourth run
+----------
+
+After the register arrays were declared packed and the always-equal registers removed (for the rtl
+check, runs/synthesis.rst), the same groups ran on the new RTL::
+
+    coverage lines 98.442 % (at least 90)
+    coverage branches 95.968 % (at least 90)
+    mutants all 96.667 % (at least 85), 29 of 30 caught
+    mutants control 65 % (at least 70), 13 of 20 caught
+
+The bench passed its 15 runs with the same figures (subband 5,686 cycles, layer update 21). The
+control bar is missed by one mutant. Two of the seven survivors are new: with the arrays packed,
+the draw lands on the sequencer's unit_tail, whose only effect is to hold a unit's clock enable on
+for a few cycles longer, and the equivalence proof runs out of time on them. A bench change that
+moves the mid-search clk reset from 100 to 500 cycles caught a scorer that ignores its reset on a
+build of our own, but not the drawn mutant 91 (the reset of tbl_done removed), so it was not kept.
+Survivor 107 (negate_pending[0] stuck at 1 in the layer update's m02 sign) is the one a new test is
+expected to reach. The miss is listed in signoff/pending.

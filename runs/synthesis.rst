@@ -70,3 +70,18 @@ the duplicate registers need removing in the RTL; until then the check stays on 
 The same trial ran the rest of what CI runs on a new global placement, with the chains stitched by
 clock branch (520 branch changes, 75.3 mm of chain wire): `signoff --early` passed its 5 checks and
 scripts/check_floorplan.tcl reported 364,243 passed and 0 failed.
+
+Packed arrays and no duplicate registers
+----------------------------------------
+
+The RTL now declares 45 register arrays in seven modules packed (signed ones through an element
+type), and no register holds a copy of another: the APB ID read is one flop, the scorer's valid
+flags are taps of its slot pipeline, T00, T11 and T01 are stored at their real widths, the twiddle
+products keep only the bits that are not copies of x or its sign, the bank select is one one-hot
+register, and prog_id is kept binary (fsm_encoding none), since synthesis had recoded it as a state
+machine. A synthesis with the flow's settings gave 155,446 cells (145,451 without buffers and
+ties) and 23,776 flops; the same count on the synthesis of the second pass gives 157,112 cells and
+23,856 flops (the 154,734 above counts the cells differently; the netlist is unchanged). On the new
+netlist (1_synth.odb) the rtl check proved all 23,960 next states and all 102 outputs, in 198
+seconds, and equiv passed. Timing of the new OR gate after the APB read flops and of the negation
+moved into the twiddle slot stage has not been run.

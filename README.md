@@ -28,9 +28,14 @@ done, and the RTL is not frozen. What is open:
   database. The worst instance sits in the channel between two banks at the north edge for every
   row position, so the grid in the bank channels needs strengthening (runs/power.rst). Two rows
   give 1.94%.
-- The rtl check of `signoff` cannot pair registers of unpacked arrays, which synthesis renumbered,
-  and registers that synthesis merged (signoff/pending). The fix is packed arrays and no duplicate
-  registers in the RTL, which means a new synthesis and a new pass.
+- The RTL now declares its register arrays packed and holds no register that always equals
+  another, so that synthesis keeps every register under its RTL name: on a fresh synthesis the rtl
+  check of `signoff` proved all 23,960 next states and 102 outputs, against 4,209 unpaired before.
+  The second pass's databases predate this RTL, so the next pass starts again from synthesis, and
+  the rtl row stays in signoff/pending until then.
+- Control mutants: 13 of 20 are caught against a bar of 14 since the arrays were packed, because
+  the draw now lands on a register that only holds a clock enable on longer (signoff/pending). A
+  test for survivor 107 in the layer update is the next step.
 - Size: 154,734 cells, about three times the requirement's 50,000.
 
 This block is one flat level: it has no hardened sub-blocks, so its sign-off timing is already flat
@@ -51,7 +56,7 @@ timing of the whole block.
 | flops behind clock gates | at least 90% | 99.7% at synthesis | scripts/gating_share.py |
 | scan | 17 chains, one domain each, balanced | 16 x 1,476 or 1,477 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the placed database |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
-| mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 15 of 20 | runs/function-checks.rst, third run |
+| mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 (15 of 20 before the arrays were packed) | runs/function-checks.rst |
 | static IR drop | at most 2.4% at full load | one bump row: 2.96% VDD at its worst position (x = 0), 2.77% to 2.96% over the eight positions; two rows 1.94% (tree database, placement parasitics) | runs/power.rst, scripts/ir_two_rows.tcl |
 | idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (tree database, placement parasitics) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.06 ps; hold -107.7 ps, 8.3 ns TNS on the estimate inputs | runs/clock-tree.rst, second pass |
