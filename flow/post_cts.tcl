@@ -15,6 +15,7 @@ estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/force_tree.tcl
 repair_design_helper
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/port_tap.tcl
 report_clock_skew -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 if {[info exists ::env(LACQUER_TREE_ONLY)]} {

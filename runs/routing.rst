@@ -155,3 +155,9 @@ placement density of 0.62, against 54% utilization, with empty rows at the west 
 edges. A target density nearer the utilization spreads the cells over the whole core, and the
 lighter M2 setting above moves global demand to M4 and M5. Both are to be judged at placement and
 global routing, and the detailed route then run at a thread count whose peak fits in memory.
+
+A placement trial at a target density of 0.55 (from the second pass's floorplan, global placement
+only, 6 threads, 18 minutes) spread the cells over the core, but the same global route on it gave
+1,495 mm of wire against 1,393 mm at 0.62, 453,131 of demand on M2 against 406,737, and needed six
+rounds to remove overflow against four. Judged at global routing it is worse, so the density stays
+at 0.62. The lighter M2 setting is now the flow's (flow/fastroute.tcl), for the next pass.
