@@ -17,8 +17,9 @@ run was stopped in its second round. The GDS, the ECO stage and the full `signof
 done, and the RTL is not frozen. What is open:
 
 - Detailed routing: the first round needs up to 46 GB and two hours at 12 threads, and leaves two
-  thirds of its violations on M2. A global route that puts a quarter less demand on M2 ended with no
-  overflow; it and a lower thread count are the next steps (runs/routing.rst).
+  thirds of its violations on M2. The flow's global routing now puts a quarter less demand on M2,
+  with no overflow on the second pass's tree; whether detailed routing then converges faster is
+  the first thing the next pass will show (runs/routing.rst).
 - Hold after the tree: -107.7 ps on the estimate inputs, where the capped repair stopped. The ECO
   stage (flow/eco.tcl, run by make final) moves late port registers' clock gates up their branch
   and repairs hold; on a copy of the tree database it brought the worst clk port register from +69.0
