@@ -70,6 +70,13 @@ layer_update m12 gate not forced   m12 has no reset, and the fold of layer 3 wri
 open in reset                      first read after any reset
 =================================  ================================================================
 
+Since the register arrays were declared packed, the same seed draws two control mutants on the
+sequencer's unit_tail (its decrement's constant bit inverted, and its bit for unit 4 stuck at 1),
+and the bench catches 13 of 20 control mutants against the bar of 14. By our reading of the
+sequencer, unit_tail only counts down the cycles for which a unit's clock enable stays on after the
+unit goes idle, so both mutants keep a settled unit clocked for longer and change no output. This
+rests on reading alone; no trace was run for them.
+
 The first two were also run against a sweep of 10-cycle rst_n pulses at every cycle of a subband's
 end and report, which found no difference. That sweep is not part of the bench. The Gram
 accumulator's saturation and its OVERFLOW event cannot be reached by a legal subband (the

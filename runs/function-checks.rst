@@ -73,5 +73,6 @@ the draw lands on the sequencer's unit_tail, whose only effect is to hold a unit
 for a few cycles longer, and the equivalence proof runs out of time on them. A bench change that
 moves the mid-search clk reset from 100 to 500 cycles caught a scorer that ignores its reset on a
 build of our own, but not the drawn mutant 91 (the reset of tbl_done removed), so it was not kept.
-Survivor 107 (negate_pending[0] stuck at 1 in the layer update's m02 sign) is the one a new test is
-expected to reach. The miss is listed in signoff/pending.
+The other five survivors were there before and are argued unobservable in the verification page,
+so a test that catches one more mutant is still to be found. The miss is listed in
+signoff/pending.

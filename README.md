@@ -36,7 +36,7 @@ done, and the RTL is not frozen. What is open:
   the rtl row stays in signoff/pending until then.
 - Control mutants: 13 of 20 are caught against a bar of 14 since the arrays were packed, because
   the draw now lands on a register that only holds a clock enable on longer (signoff/pending). A
-  test for survivor 107 in the layer update is the next step.
+  test that catches one more mutant is still to be found.
 - Size: 154,734 cells, about three times the requirement's 50,000.
 
 This block is one flat level: it has no hardened sub-blocks, so its sign-off timing is already flat
