@@ -74,7 +74,8 @@ Since the register arrays were declared packed, the same seed draws two control 
 sequencer's unit_tail (its decrement's constant bit inverted, and its bit for unit 4 stuck at 1),
 and the bench catches 13 of 20 control mutants against the bar of 14. By our reading of the
 sequencer, unit_tail only counts down the cycles for which a unit's clock enable stays on after the
-unit goes idle, so both mutants keep a settled unit clocked for longer and change no output. This
+unit goes idle, so both mutants keep a settled unit clocked longer, or for good, and change no
+output. This
 rests on reading alone; no trace was run for them.
 
 The first two were also run against a sweep of 10-cycle rst_n pulses at every cycle of a subband's
