@@ -63,7 +63,8 @@ position, and the script then passed::
 
     worst row position: at_0 VDD, 20.71 mV (2.96%); sign-off row (first bump VDD at 0 um): 20.71 mV
     IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)
- Every position misses the 2.4% that the specification allows at full load, while two
+
+Every position misses the 2.4% that the specification allows at full load, while two
 rows meet it. The worst instance is the same for every position and both rows: a clock buffer at
 (245.8, 118.5 um), in the channel between banks a2 and b2 at the north edge, 1.4 um from the die's
 edge. The drop is therefore set by the grid in the bank channels rather than by the bumps'
