@@ -23,7 +23,8 @@ done, and the RTL is not frozen. What is open:
 - Hold after the tree: -107.7 ps on the estimate inputs, where the capped repair stopped. The ECO
   stage (flow/eco.tcl, run by make final) moves late port registers' clock gates up their branch
   and repairs hold; on a copy of the tree database it brought the worst clk port register from +69.0
-  to -28.9 ps and met hold with 827 buffers. It has not run on a routed database yet.
+  to -28.9 ps and met hold with 827 buffers. It has not run on a routed database yet. The port step
+  also runs before the repair after the tree from the next pass on.
 - Skew: 150.8 ps within clk at SS, against 50 ps in the plan.
 - Static IR drop with one bump row: 2.96% at the worst row position against 2.4%, on the tree
   database. The worst instance sits in the channel between two banks at the north edge for every
@@ -87,7 +88,8 @@ timing of the whole block.
 The project needs the tools of the `chip` machine: `signoff`, the sign-off command that judges every
 result, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with read_slang,
 OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytest. Only SIGNOFF PASS from
-`signoff` counts as signed off.
+`signoff` counts as signed off. Detailed routing peaks at about 46 GB at 12 threads, so a machine
+with 48 GB needs some swap; `make route` preloads the machine's jemalloc where it has one.
 
 ## Test
 
@@ -97,8 +99,10 @@ This runs the reference model's tests, checks that the committed cases are up to
 testbench, coverage and mutants through `signoff`, takes the flow through global placement, runs
 `signoff --early` on that database, and checks the floorplan and scan targets. `make place` takes the
 flow through detailed placement, `make cts` and `make route` go on through the clock tree and
-routing, and `make picture` draws a stage's layout. The `resume-cts`, `resume-route` and
-`resume-final` targets run a later stage on the databases already built.
+routing, `make final` runs the ECO stage once on each routed database and then fill and GDS, and
+`make signoff` runs every check of `signoff` on the result. `make picture` draws a stage's layout.
+The `resume-cts`, `resume-route` and `resume-final` targets run a later stage on the databases
+already built. Misses that are known stand in signoff/pending with their figures and causes.
 
 The project's own checks cover what `signoff` does not measure:
 
