@@ -93,7 +93,7 @@ record in runs/.
      - One copy of the block forms, the outline from flop-weighted area, and lanes allowed beyond
        the bank row.
      - runs/placement: density 43 to 53% by region, lanes under and beside the banks;
-       runs/clock-tree: 53.8% utilization after the tree
+       runs/clock-tree: 53.8% utilization after the first pass's tree, 54.2% after the second's
    * - B2
      - A full Sherman-Morrison step on a 4x4 inverse takes 34 cycles with two multipliers.
      - serious
@@ -126,7 +126,8 @@ record in runs/.
      - moderate
      - Stage budget of 850 ps, one array or carry chain per stage.
      - runs/placement: -13.7 ps at SS after the layer update's fix; runs/clock-tree: setup met
-       after the tree, where the skew is 153 ps at SS, three times the 50 ps the budget allows
+       after the tree in both passes (+0.06 ps in the second), where the skew is 151 ps at SS,
+       three times the 50 ps the budget allows
    * - R1
      - The candidate table takes about 520 cycles after layer 1, so layer 2's first score is over
        500 cycles after the winner if only the table is scored.
