@@ -34,10 +34,8 @@ ROUTE_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 route:
 	$(ROUTE_ENV) $(ORFS) NUM_CORES=12 route
 
-# The ECO runs once on each routed database: it keeps the one before it as
-# 5_route_pre_eco.odb.
+# The routed layout to fill and GDS, without the ECO stage (flow variant base)
 final: route
-	test -f $(RESULTS)/5_route_pre_eco.odb -a $(RESULTS)/5_route_pre_eco.odb -nt $(RESULTS)/5_1_grt.odb || $(MAKE) eco
 	$(ORFS) finish
 
 # Floorplan and scan targets on the placed design
@@ -82,9 +80,29 @@ ECO_SPEF_OUT = build/signoff_eco
 eco-parasitics:
 	signoff run signoff/lacquer_pmi.toml --only parasitics -D stage=5_route --out $(ECO_SPEF_OUT) -j 4
 
+# The ECO works in a flow variant of its own (eco), on a copy of the routed
+# database and its SDC, so that the layout without it stays in base beside
+# it; eco-final takes the ECO's result to fill and GDS in that variant.
+ECO_VARIANT = eco
+ECO_RESULTS = build/flow/results/asap7/lacquer_pmi/$(ECO_VARIANT)
+ECO_CORES ?= 12
+# The first ECO on the fourth pass's routed database (runs/signoff.rst) took
+# setup from -113 ps over 155 endpoints to -321 ps over 969 once the clock
+# nets were split (copies of clock gates, whose enable checks then failed)
+# and the port taps had moved 129 registers' gate against a mean that is not
+# sign-off's; those steps are left out, and clock nets are only sized up.
+ECO_STEPS ?= clock_slew design setup hold si_hold
+.PHONY: eco-final
 eco: eco-parasitics
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=12 CORNERS="slow fast typ" ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF_OUT)/parasitics \
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" \
+		LACQUER_ECO_STEPS="$(ECO_STEPS)" LACQUER_CLOCK_SPLIT=0 \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO_SPEF_OUT)/lacquer_pmi/parasitics $(ECO_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+eco-final:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 resume-final:
 	$(ORFS) do-finish do-gds
@@ -131,6 +149,10 @@ ci: model-test cases-check mutants early check-global-place
 signoff: final
 	signoff run signoff/lacquer_pmi.toml
 
+# Every check, on the layout after the ECO stage
+signoff-eco: eco eco-final
+	signoff run signoff/lacquer_pmi.toml -D variant=$(ECO_VARIANT)
+
 # Layout picture of a stage's database (default the placed one) for runs/
 PICTURE_STAGE ?= 3_place
 PICTURE ?= runs/$(PICTURE_STAGE).png
@@ -142,19 +164,24 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/$(PICTURE_STAGE).def -rd png_file=$(PICTURE) -rd width=1200
 
 # Routed layout and congestion, from the images of the flow's final report
-REPORTS = build/flow/reports/asap7/lacquer_pmi/base
+FINAL_VARIANT ?= base
+REPORTS = build/flow/reports/asap7/lacquer_pmi/$(FINAL_VARIANT)
 .PHONY: picture-final
 picture-final:
 	convert $(REPORTS)/final_routing.webp.png -resize 1600x runs/6_final.png
 	convert $(REPORTS)/final_congestion.webp.png -resize 1600x runs/6_final_congestion.png
 
 # Idle and partial-load power against full load, and static IR drop with two
-# bump rows. Both take the final database and signoff's TT parasitics, and
+# bump rows. Both take a sign-off run's export of the final layout and its TT
+# parasitics: the flow's own 6_final.odb escapes the slash in the gated clock
+# nets' names, and the SPEF's lines for those nets then name no net
+# (STA-1650; runs/power.rst).
 # POWER_DB with an empty POWER_SPEF measures an earlier database on
 # placement-estimated parasitics.
 .PHONY: power-ratios ir-two-rows
-POWER_DB ?= $(RESULTS)/6_final.odb
-POWER_SPEF ?= build/signoff/lacquer_pmi/parasitics/TT.spef
+SIGNOFF_OUT ?= build/signoff/lacquer_pmi
+POWER_DB ?= $(SIGNOFF_OUT)/layout/final.odb
+POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
 POWER_WORK ?= build/power
 IR_POWER ?= $(POWER_WORK)/workload/power.instances.tsv
 

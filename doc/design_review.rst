@@ -112,8 +112,10 @@ record in runs/.
        2.28%, two rows 1.51%; on the tree database (runs/power) one row 2.77% to 2.96% over the
        eight row positions, worst at x = 0, which signoff/power_sources.toml now holds, and two
        rows 1.94%; on the third pass's tree 2.58% and 1.68%, and 2.12% with narrow dense M9
-       straps (runs/power), the grid of the next pass. signoff ir on the routed layout stopped on
-       four trunk buffers' unconnected supplies (runs/signoff)
+       straps (runs/power), not taken since they break the deck's M9 spacing. signoff ir on the
+       third pass's routed layout stopped on four trunk buffers' unconnected supplies; on the
+       fourth pass's it read 3.53% (VDD) against 2.4%, open, and the own script 2.54% for the
+       sign-off row and 1.67% with two rows (runs/signoff, runs/power, fourth pass)
    * - B4
      - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
      - moderate
@@ -131,7 +133,9 @@ record in runs/.
      - runs/placement: -13.7 ps at SS after the layer update's fix; runs/clock-tree: setup met
        after the tree in both passes (+0.06 ps in the second), where the skew is 151 ps at SS,
        three times the 50 ps the budget allows; on the third pass's routed layout setup misses by
-       85.3 ps at SS with 146.9 ps of skew (runs/signoff)
+       85.3 ps at SS with 146.9 ps of skew (runs/signoff); on the fourth pass's, before the ECO, by
+       113.3 ps with 133.1 ps (runs/signoff and runs/clock-tree, fourth pass full run), and the ECO
+       stage's repair on sign-off's extraction met it before its route
    * - R1
      - The candidate table takes about 520 cycles after layer 1, so layer 2's first score is over
        500 cycles after the winner if only the table is scored.

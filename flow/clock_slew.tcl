@@ -174,8 +174,10 @@ proc lacquer_cs_clone {net} {
     return [llength $moved]
 }
 
+# LACQUER_CLOCK_SPLIT = 0 leaves the nets unsplit (sizing alone).
 set cs_split 0
-for {set cs_round 1} {$cs_round <= 2} {incr cs_round} {
+set cs_split_rounds [expr {[info exists ::env(LACQUER_CLOCK_SPLIT)] && !$::env(LACQUER_CLOCK_SPLIT) ? 0 : 2}]
+for {set cs_round 1} {$cs_round <= $cs_split_rounds} {incr cs_round} {
     set round_split 0
     foreach net [lacquer_cs_nets] {
         set slew [lacquer_cs_net_slew $net]

@@ -74,15 +74,40 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-source $::env(PROJECT_DIR)/flow/clock_slew.tcl
-source $::env(PROJECT_DIR)/flow/port_tap.tcl
-source $::env(PROJECT_DIR)/flow/port_early.tcl
-repair_design_helper
-repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
-    puts "eco: hold repair stopped: $message"
+# LACQUER_ECO_STEPS names the steps that run, in this order: clock_slew,
+# port_tap, port_early, design (slew and capacitance), setup, hold, si_hold.
+set eco_steps [expr {[info exists ::env(LACQUER_ECO_STEPS)] ? $::env(LACQUER_ECO_STEPS) :
+    "clock_slew port_tap port_early design setup hold si_hold"}]
+puts "eco: steps $eco_steps"
+foreach step $eco_steps {
+    if {$step ni {clock_slew port_tap port_early design setup hold si_hold}} {
+        error "eco: unknown step $step"
+    }
 }
-source $::env(PROJECT_DIR)/flow/si_hold.tcl
+if {"clock_slew" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+}
+if {"port_tap" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/port_tap.tcl
+}
+if {"port_early" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/port_early.tcl
+}
+if {"design" in $eco_steps} {
+    repair_design_helper
+}
+if {"setup" in $eco_steps} {
+    repair_timing_helper -setup
+}
+if {"hold" in $eco_steps} {
+    if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+        puts "eco: hold repair stopped: $message"
+    }
+}
+if {"si_hold" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/si_hold.tcl
+}
+lacquer_eco_report "after the edits (sign-off extraction; new nets without wires)"
 
 # Legalization of the new and changed cells alone
 # Every cell whose place and master are unchanged is locked, so that the
@@ -134,7 +159,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $moved] cells added, moved or resized, [llength $dirty] nets to route again ([llength $locked] cells held)"
-if {[dict size $moved] > 5000} {
+if {[dict size $moved] > 10000} {
     error "eco: [dict size $moved] cells changed, too many for an ECO on the routed database"
 }
 
@@ -152,34 +177,55 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 # Detailed route of the changed nets
 # On a routed database the router can stop at a pin that other wires now
-# block (DRT-1231), on a net the edits did not touch. The nets of that cell
-# then lose their wires too, and the route starts again.
+# block (DRT-1231, "Pin X/P does not have access point"), on a net the edits
+# did not touch. The error's message is only its code, so the router's
+# output is read back: the nets of each such cell lose their wires too, and
+# the route starts again.
 proc lacquer_eco_route {block route_args} {
     for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-                -droute_end_iter $::env(LACQUER_ECO_ROUTE_ITERATIONS) -verbose 1 {*}$route_args} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+                -droute_end_iter $::env(LACQUER_ECO_ROUTE_ITERATIONS) -verbose 1 {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
             return
         }
-        if {$attempt == 6 || ![regexp {No access point for (\S+)/(\S+)} $message -> inst_name pin_name]} {
+        set names {}
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+            lappend names [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        }
+        foreach {line inst_name} [regexp -all -inline {No access point for (\S+)/\S+} $output] {
+            lappend names $inst_name
+        }
+        set names [lsort -unique $names]
+        if {$attempt == 6 || [llength $names] == 0} {
             error $message
         }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error $message
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+        foreach inst_name $names {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "eco: $message, and no cell $inst_name"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
         }
-        puts "eco: no access point for $inst_name/$pin_name, its nets routed again"
+        puts "eco: attempt $attempt: no access point on [llength $names] cells ([join $names {, }]), their nets routed again"
     }
 }
 lacquer_eco_route $block $route_args
 
 # Antennas
-if {[repair_antennas]} {
+# Rerouted long nets can break the antenna rule again after the diodes of
+# one round, so repair and route repeat, three rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![repair_antennas]} {
+        break
+    }
+    puts "eco: antenna round $round: diodes inserted, changed nets routed again"
     lacquer_eco_route $block $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

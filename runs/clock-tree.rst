@@ -304,3 +304,32 @@ took the new bit in the same edge, a race of the simulation and not of the layou
 timer checks. The Vt wrappers now delay flop outputs by 1 ps, and all 17 chains then shift
 (23,707 flops). scripts/reset_xsim.py, which shares the wrappers, passes again on the synthesized
 netlist in all five reset orders.
+
+Fourth pass, routed layout
+--------------------------
+
+``make check-clock-tree CHECK_CLOCK_STAGE=6_final`` with the flow's own extraction
+(CHECK_CLOCK_SPEF=6_final.spef), on the fourth pass's routed layout without the ECO (flow variant
+base): 4 items passed, 9 failed.
+
+=============================================  ===================  =================  ========
+item                                           slow                 fast               target
+=============================================  ===================  =================  ========
+clk insertion, mean (min to max)               822.0 (744 to 878)   560.2 (496 to 630) none
+pclk insertion, mean                           149.2                88.6               none
+clk skew over all registers                    133.1                134.2              50
+clk skew on register paths                     -130.7               -121.0             50
+clk port registers off the mean                -77.7 (u_rst_clk/q2) -64.6              30
+pclk port registers off the mean               -9.2                 -6.0               30
+RAM clock pins off the clk mean                +19.7 to +46.3       +4.0 to +50.3      50
+=============================================  ===================  =================  ========
+
+Five registers are not on a tree buffer (four layer-update flops clocked from a gate's output, as in
+the second and third passes), the last trunk buffer is off the trunk's row, the clock rule is on all
+1,221 non-leaf clock nets, and utilization is 53.7% (cells 23,858 um2, macros 6,340 um2, core
+56,195 um2). The skew within clk stays far over the plan's 50 ps; sign-off's own bars on clock
+skew and port skew are reported in runs/signoff.rst.
+
+scripts/scan_shift.py on the same 6_final.odb: ``SCAN SHIFT PASS: 17 chains, 23707 flops, every bit
+at scan_out after exactly its chain's length``; clk chains differ by 0.1% in length and the pclk
+chain stands alone.

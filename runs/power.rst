@@ -164,3 +164,32 @@ does not follow. The variant is therefore not taken, and the fourth pass keeps t
 variants measured, only the halved M5 pitch meets 2.4% on the tree database (2.33% VDD); it doubles
 M5's track use in the bank channels and adds a via stack through M3 and M4 at every second strap,
 and it has not been routed. The one-row drop stays open for the fourth pass.
+
+Fourth pass, routed layout
+--------------------------
+
+Both own scripts ran on the fourth pass's routed layout without the ECO (flow variant base), with
+the instance power and the TT extraction of the run of the drc, ir and lvs checks recorded in
+runs/signoff.rst.
+
+Power ratios. ``make power-ratios`` on the flow's 6_final.odb stopped with "the parasitics of
+workload do not fit the database": the flow's database escapes the slash in the gated clock nets'
+names (``clknet_3_3__leaf_u_gram_accumulator\/gclk_old``), the SPEF does not, and the timer reported
+the SPEF's lines for those nets as naming no net (STA-1650). On sign-off's export of the same layout
+(layout/final.odb of that run), whose names the SPEF was written from, it passed::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.685        16.689      0.3933    41.767   100.0%
+    partial        25268        5.639         3.771      0.4448     9.855    23.6%    45%
+    idle           13332        1.102         0.345      0.5555     2.002     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.6% of full load
+
+The SRAM macros (24.5 mW at full load) are not counted. The Makefile now points POWER_DB at a sign-off
+run's export.
+
+Static drop. The ir check of that run read 3.53% on VDD and 3.33% on VSS with one bump row, against
+2.4%. ``make ir-two-rows`` with that run's instance power (cells 40.68 mW, banks 38.00 mW) read
+2.54% on VDD for the sign-off row, 2.55% at the worst position (62.5 um), and 1.67% (VDD) and 1.63%
+(VSS) with two rows; it passed. Its solver reads about one point below the ir check, whose figure
+is the one that counts. The worst nodes lie at the Gram banks' clock buffers and macros in the
+middle of the strip (u_gram_banks/u_bank_a1 and a2). The one-row drop stays open.

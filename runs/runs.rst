@@ -26,6 +26,10 @@ detail route (third pass)   six rounds            n/a       n/a        n/a      
 sign-off (third pass)       routed, fill, GDS     -85.3     n/a        -90.5     n/a       441      23,857
 detail route (fourth pass)  six rounds            n/a       n/a        n/a       n/a       0        n/a
 partial sign-off (fourth)   routed, fill, GDS     -113.3    3.455      -82.9     n/a       0        n/a
+fourth pass rebuilt         six rounds            n/a       n/a        n/a       0         0        n/a
+ECO (fourth), first run     edits, stopped        -321.5    39.67      n/a       n/a       n/a      n/a
+ECO (fourth), second run    edits, route stopped  +0.5      0.0        +10.0     n/a       308      n/a
+sign-off (fourth pass)      routed, fill, GDS     -113.3    3.455      -82.9     n/a       0        23,858
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff.

@@ -103,3 +103,112 @@ Against the third pass, the grid's and routing's misses are gone and the scan po
 of the same kind. These are the layout before any ECO: the rewritten ECO stage (flow/eco.tcl), which
 times on sign-off's own extraction and carries the clock-slew, early-register, slew, setup and hold
 repairs, has not yet run on a routed database.
+
+Fourth pass rebuilt, and the ECO stage on its routed database
+-------------------------------------------------------------
+
+The fourth pass was built again from the committed files on a new machine (``make synth`` through
+``make route``, then ``make resume-final``). It repeated exactly: global routing 1,450,940 um with no
+overflow, and detailed routing 50,099, 6,585, 4,428, 191, 8 and 0 violations in its six rounds.
+
+DRC, IR and LVS of the fourth pass (no ECO). A run of those three checks alone on the base
+variant's 6_final::
+
+    signoff run signoff/lacquer_pmi.toml --only drc,ir,lvs -j 3 --out build/signoff/p4_base_drc_ir
+
+=====  ============================================================================================
+check  result
+=====  ============================================================================================
+drc    every judged rule holds on the 116 windows drawn (1,834 s); the check failed only on its
+       stale pending row, which is removed. The third pass's 109 misses (the doubled clock rule's
+       widths and bends on M4 to M7) are gone with the rule at minimum width.
+lvs    pass, 7 of 7 items (metal and vias traced to the cells' pins; the kit has no LVS deck)
+ir     open: one bump row 3.5334% on VDD (24.7 mV at u_gram_banks/u_bank_a2/u_macro) and 3.3284%
+       on VSS (23.3 mV at u_gram_banks/u_bank_b1/u_macro), against 2.4%; 908 s
+=====  ============================================================================================
+
+scripts/ir_two_rows.tcl on the same database with that run's instance power (cells 40.68 mW, banks
+38.00 mW) read 2.54% on VDD for the sign-off row, 2.55% at the worst row position (62.5 um), and
+1.67% and 1.63% with two rows. Its own solver reads about one point less than the ir check on the
+same database and power; the ir check's figure is the one that counts.
+
+The first ECO on the routed database. ``make eco`` times a copy of 5_route.odb on sign-off's
+extraction of it (``--only parasitics -D stage=5_route``, 484 s). Before repair it read what sign-off
+reads: setup -113.3 ps (TNS -3,456.6 ps) and hold -82.9 ps (TNS -14,053.3 ps). Its first run took
+all the steps of the stage. The clock-slew step sized up 22 clock cells and then split 25 clock nets
+by copying their drivers, clock gates among them; the port-tap step moved three clock gates and ten
+registers against the mean clock arrival of all of clk at SS, which is not the mean of the port
+registers that sign-off's port skew is judged against (it found 213 of 214 port registers later than
+30 ps, where sign-off finds one register over, and that one early). Setup repair then started from::
+
+    Found 969 endpoints with setup violations.
+    WNS -321.485 ps, TNS -39,669.7 ps, worst endpoint clock_split_19/ENA
+
+so the run was stopped before its repairs. The ECO now takes its steps from LACQUER_ECO_STEPS, and
+``make eco`` runs clock-cell sizing without splitting (LACQUER_CLOCK_SPLIT = 0), slew, setup, hold
+and the SI step, leaving out the port taps and early-register delays.
+
+The second ECO run took clock sizing, slew, setup, hold and the SI step. Its edits, timed on
+sign-off's extraction (new nets without wires):
+
+=====================  ==================================================================
+step                   result
+=====================  ==================================================================
+clock sizing           22 clock cells sized up; 27 clock nets stay over 54 ps at TT by the
+                       step's own measure, their drivers already the largest
+slew                   49 nets, 43 buffers and 6 cells resized
+setup                  147 endpoints; 113 cells resized and 19 pin swaps, WNS +0.5 ps
+hold                   1,571 endpoints; 2,881 buffers (0.7% area), worst +10.0 ps (margin 10)
+SI step                no SI pin under the margin
+after the edits        setup +0.5 ps, hold +10.0 ps, no TNS
+=====================  ==================================================================
+
+3,044 cells were added, moved or resized, and 5,535 nets lost their wires (159,816 cells held).
+Detailed routing of those nets on top of the kept wires, at 10 threads, went 6,428 violations after
+its first round (20 minutes) and 308 after its second (23 minutes), and in its third stopped with::
+
+    [ERROR DRT-1231] Pin u_beam_scorer/g_lane\[2\].u_lane/col_l\[1\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_layer_update/v0_im\[7\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 204 DRT-1231
+
+The stage's retry, which takes the pin from the error and routes that cell's nets again, did not
+start: the error's message is only its code, and the pin's name is in the router's output alone. The
+router's output is now read back (utl::teeStringBegin and teeStringEnd) for every pin without an
+access point, and the stage was started again. Each round of the ECO's detailed route walks the
+whole die: its first two rounds took as long as those of the full route.
+
+Fourth pass: the full run
+-------------------------
+
+While the ECO ran again, the whole of ``signoff run signoff/lacquer_pmi.toml --record -j 8`` judged
+the fourth pass's layout without the ECO (flow variant base, 6_final.odb and 6_final.gds). It took
+44 minutes on this machine (the longest check, routing, 2,625 s) and ended::
+
+    SIGNOFF OPEN lacquer_pmi (not signed off): 23 passed; open: mutants, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every miss stands in signoff/pending with its figure and cause, so nothing failed outside it. Passed:
+lock, size, structure, placement, bench (15 runs), design, grid, coverage, equiv, lvs, crossings,
+rtl, macros, gatesim (22 items), parasitics, corners, power, drc, exceptions, constrained, sdc,
+routing and goals. runs/signoff.csv holds the run's figures (power 103.14 mW, wire 1,151,900 um,
+cell area 23,858 um2, die 57,485 um2).
+
+=============  =============================================================================
+check          open items, the tool's own lines shortened
+=============  =============================================================================
+slack          setup/func/SS -113.28 ps, flush_kind[1] to g_lane[4].u_lane/g_chain[3].head_re[17]/D,
+               155 of 48,406 endpoints, 3.455 ns in all; hold/func/SS -58.8 ps (scan_in[5] to
+               g_twiddle[0].u_twiddle/ka0_bits[3]/SI, 145 endpoints), TT -69.3 ps (292), FF -82.9 ps
+               (unit_tail[7] to g_twiddle[2].u_twiddle/b5_middle[3]/SI, 602 endpoints, 14.11 ns);
+               shift the same
+clocks         port_skew/func clk 77.7 ps at SS, 68.7 at TT, 64.6 at FF (at most 55.6), u_rst_clk/q2
+               early, 1 of 230; slew at TT 95.5 ps (at most 60), u_beam_scorer/n2_two/CLK, 65 pins
+electrical     slew at SS 300 pins, worst 0.544 ns at g_lane[2].u_lane/hold_high_im[20]/SE (at most
+               0.32); TT 100 pins, FF 101
+ir             drop/VDD 3.5334% (at most 2.4), 24.7 mV at u_gram_banks/u_bank_a2/u_macro; VSS 3.3284%
+mutants        control 65% (at least 70), 13 of 20 caught
+=============  =============================================================================
+
+The project's own scripts on the same layout: scan shift passes through all 17 chains (runs/clock-
+tree.rst), power ratios pass (idle 4.8%, partial 23.6%; runs/power.rst), the two-row drop passes
+(1.67%), and the clock-tree check fails on skew within clk (133.1 ps at SS against the plan's 50 ps)
+and on the reset synchronizer's port register (runs/clock-tree.rst).

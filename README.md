@@ -9,29 +9,28 @@ CSI encoder.
 
 ![Routed layout, fourth pass](runs/6_final.png)
 
-The design is **not signed off**. The third pass of the back end took the frozen RTL to GDS and the
-first full `signoff` run judged it (runs/signoff.rst): 19 checks passed, including bench, coverage,
-gatesim, equiv, rtl, structure, crossings, lvs, power, sdc and exceptions, and the run ended in
-SIGNOFF FAIL on grid, ir, routing, drc, slack, clocks and electrical, with mutants open. The fourth
-pass buffers the scan ports, joins the trunk's supplies, and keeps the clock rule at double spacing
-with the minimum width (the deck bars the doubled width); its detailed routing ended with no
-violation in 70 minutes (runs/routing.rst). A partial sign-off run of its layout and timing checks
-(runs/signoff.rst) passed placement, grid, routing and parasitics; no whole run has judged the fourth pass.
-The misses stand in signoff/pending with their figures and causes. The RTL is frozen (doc/spec.rst,
-section Physical plan). What is open:
+The design is **not signed off**. The fourth pass of the back end took the frozen RTL to GDS, and
+the whole of `signoff run signoff/lacquer_pmi.toml --record` judged it (runs/signoff.rst, fourth
+pass): SIGNOFF OPEN, 23 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure,
+crossings, placement, grid, routing, drc, lvs, power, sdc and exceptions, and every miss stands in
+signoff/pending with its figure and cause: slack, clocks, electrical, ir and mutants. The RTL is
+frozen (doc/spec.rst, section Physical plan). What is open:
 
-- Timing on the routed layout, with no ECO yet: setup -113.3 ps at SS in func (155 endpoints, the
-  beam scorer's lane heads) and hold -82.9 ps at FF (602 endpoints, mostly SI pins). The ECO stage
-  (flow/eco.tcl) was rewritten to time on sign-off's own extraction of the routed database, to lock
-  unchanged cells while new ones are legalized and to route only the changed nets; its clock-slew and
-  early-register steps were tried on the tree database, but it has not run on a routed one.
+- Timing on the routed layout, which has not been through the ECO: setup -113.3 ps at SS in func
+  (155 endpoints, the beam scorer's lane heads) and hold -82.9 ps at FF (602 endpoints, mostly SI
+  pins). The ECO stage (`make eco`, flow/eco.tcl) times a copy of the routed database on sign-off's
+  own extraction; on the fourth pass it met setup (+0.5 ps) and hold (+10.0 ps) with 2,881 hold
+  buffers and 113 resized cells, but its detailed route of the 5,535 changed nets stopped in its third
+  round on a pin without an access point (DRT-1231). The retry on such pins is now in the stage and
+  has not yet been seen through to a clean route and a sign-off run.
 - Clock tree: the reset synchronizer's last stage 77.7 ps early against 55.6 ps, 65 clock pins over
-  60 ps at TT (worst 95.5 ps), and skew within clk above the plan's 50 ps (146.9 ps at SS on the
-  third pass; not measured on the fourth).
-- Slew: 300 pins over 0.32 ns at SS (scan enables in the beam scorer).
-- DRC, LVS and IR have not been judged on the fourth pass. Static IR drop with one bump
-  row was 2.58% VDD on the third pass's tree database against 2.4%; the narrow M9 straps that
-  measured 2.12% break the deck's M9 spacing rule, so the grid is unchanged (runs/power.rst).
+  60 ps at TT (worst 95.5 ps), and skew within clk of 133.1 ps at SS against the plan's 50 ps
+  (runs/clock-tree.rst, fourth pass).
+- Slew: 300 pins over 0.32 ns at SS (scan enables in the beam scorer), which the ECO's slew repair
+  buffers.
+- Static IR drop with one bump row: 3.53% on VDD against 2.4% (ir check); two rows give 1.67% by the
+  project's own script. The narrow M9 straps that measured lower break the deck's M9 spacing rule,
+  so the grid is unchanged (runs/power.rst).
 - Control mutants: 13 of 20 are caught against a bar of 14. The survivors are the Gram banks' and
   the beam scorer's clock tails and five others; port traces of all seven matched the unmutated
   design in every bench run at four seeds (doc/verification.rst), so no further test catches one.
@@ -53,17 +52,16 @@ timing of the whole block.
 | setup at SS, shift, placed | met | +972 ps | runs/placement.rst, second run |
 | SLVT share | at most 35% of cells | 17.1% at synthesis, 11.8% after the tree (third pass) | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis (third pass) | scripts/gating_share.py |
-| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the fourth pass's tree database (not yet on the final netlist) |
+| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the fourth pass's final database |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 (15 of 20 before the arrays were packed) | runs/function-checks.rst |
-| static IR drop | at most 2.4% at full load | one bump row: 2.58% VDD on the third pass's tree database (2.96% on the second's); two rows 1.68%; not judged on the routed layout, where the ir check stopped on the trunk buffers' supplies | runs/power.rst, runs/signoff.rst |
-| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (second pass's tree database, placement parasitics; not run on the routed layout) | runs/power.rst, scripts/power_ratios.py |
+| static IR drop | at most 2.4% at full load | one bump row: 3.53% VDD and 3.33% VSS by the ir check on the fourth pass's routed layout (2.54% by the own solver); two rows 1.67% and 1.63% | runs/signoff.rst and runs/power.rst, fourth pass |
+| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.6% (fourth pass's routed layout, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.5 ps; hold repair stopped at its cap at -47.5 ps on SI pins, which the SI step then brought above 7 ps | runs/clock-tree.rst, third pass |
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 116.1 ps after the tree, 146.9 ps routed (SS); port registers up to 76.1 ps routed | scripts/check_clock_tree.tcl, runs/clock-tree.rst and runs/signoff.rst, third pass |
-| detailed routing | no violation | 441 violations after six rounds, no antenna violation | runs/routing.rst, third pass |
-| setup and hold, every mode and corner, routed | met | setup -85.3 ps (func, SS), hold -90.5 ps (FF) | runs/signoff.rst |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 133.1 ps routed (SS); port registers up to 77.7 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, fourth pass |
+| setup and hold, every mode and corner, routed | met | setup -113.3 ps (func, SS), hold -82.9 ps (FF), before the ECO | runs/signoff.rst, fourth pass full run |
 
 ## Layout of the repository
 
@@ -96,8 +94,11 @@ This runs the reference model's tests, checks that the committed cases are up to
 testbench, coverage and mutants through `signoff`, takes the flow through global placement, runs
 `signoff --early` on that database, and checks the floorplan and scan targets. `make place` takes the
 flow through detailed placement, `make cts` and `make route` go on through the clock tree and
-routing, `make final` runs the ECO stage once on each routed database and then fill and GDS, and
-`make signoff` runs every check of `signoff` on the result. `make picture` draws a stage's layout.
+routing, `make final` takes the routed database to fill and GDS (flow variant base), and `make
+signoff` runs every check of `signoff` on the result. `make eco` copies the routed database into a
+flow variant of its own (eco), times it on `signoff`'s extraction of it and repairs it there,
+`make eco-final` takes that to fill and GDS, and `make signoff-eco` does all three and runs every
+check on the ECO's layout (`-D variant=eco`). `make picture` draws a stage's layout.
 The `resume-cts`, `resume-route` and `resume-final` targets run a later stage on the databases
 already built. Misses that are known stand in signoff/pending with their figures and causes.
 
@@ -113,5 +114,3 @@ The project's own checks cover what `signoff` does not measure:
 | scripts/reset_xsim.py | no control output is unknown after reset, in each reset order |
 | scripts/gating_share.py, scripts/vt_share.py | clock-gating share and SLVT share |
 
-flow/eco.tcl, the ECO stage on the routed database, failed on the third pass's routed database
-(runs/signoff.rst) and is to be rewritten; the signed layout did not go through it.
