@@ -312,17 +312,17 @@ Fourth pass, routed layout
 (CHECK_CLOCK_SPEF=6_final.spef), on the fourth pass's routed layout without the ECO (flow variant
 base): 4 items passed, 9 failed.
 
-=============================================  ===================  =================  ========
-item                                           slow                 fast               target
-=============================================  ===================  =================  ========
-clk insertion, mean (min to max)               822.0 (744 to 878)   560.2 (496 to 630) none
-pclk insertion, mean                           149.2                88.6               none
-clk skew over all registers                    133.1                134.2              50
-clk skew on register paths                     -130.7               -121.0             50
-clk port registers off the mean                -77.7 (u_rst_clk/q2) -64.6              30
-pclk port registers off the mean               -9.2                 -6.0               30
-RAM clock pins off the clk mean                +19.7 to +46.3       +4.0 to +50.3      50
-=============================================  ===================  =================  ========
+=============================================  =====================  ===================  ========
+item                                           slow                   fast                 target
+=============================================  =====================  ===================  ========
+clk insertion, mean (min to max)               822.0 (744 to 878)     560.2 (496 to 630)   none
+pclk insertion, mean                           149.2                  88.6                 none
+clk skew over all registers                    133.1                  134.2                50
+clk skew on register paths                     -130.7                 -121.0               50
+clk port registers off the mean                -77.7 (u_rst_clk/q2)   -64.6                30
+pclk port registers off the mean               -9.2                   -6.0                 30
+RAM clock pins off the clk mean                +19.7 to +46.3         +4.0 to +50.3        50
+=============================================  =====================  ===================  ========
 
 Five registers are not on a tree buffer (four layer-update flops clocked from a gate's output, as in
 the second and third passes), the last trunk buffer is off the trunk's row, the clock rule is on all

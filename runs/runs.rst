@@ -29,6 +29,7 @@ partial sign-off (fourth)   routed, fill, GDS     -113.3    3.455      -82.9    
 fourth pass rebuilt         six rounds            n/a       n/a        n/a       0         0        n/a
 ECO (fourth), first run     edits, stopped        -321.5    39.67      n/a       n/a       n/a      n/a
 ECO (fourth), second run    edits, route stopped  +0.5      0.0        +10.0     n/a       308      n/a
+ECO (fourth), third run     route retried, stop   +0.5      0.0        +10.0     n/a       252      n/a
 sign-off (fourth pass)      routed, fill, GDS     -113.3    3.455      -82.9     n/a       0        23,858
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 

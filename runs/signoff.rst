@@ -212,3 +212,21 @@ The project's own scripts on the same layout: scan shift passes through all 17 c
 tree.rst), power ratios pass (idle 4.8%, partial 23.6%; runs/power.rst), the two-row drop passes
 (1.67%), and the clock-tree check fails on skew within clk (133.1 ps at SS against the plan's 50 ps)
 and on the reset synchronizer's port register (runs/clock-tree.rst).
+
+The third ECO run
+-----------------
+
+The same steps ran again at 7 threads, beside the full run, with the route retry that reads the
+router's output. The edits came out as in the second run (3,044 cells, 5,535 nets). Its detailed
+route went 6,428 and 308 violations in its first two rounds and in the third stopped on the same two
+pins; this time the retry took them::
+
+    eco: attempt 1: no access point on 2 cells (u_beam_scorer/g_lane\[2\].u_lane/col_l\[1\]$_DFF_P_, u_layer_update/v0_im\[7\]$_DFF_P_), their nets routed again
+
+and the second attempt started from the kept wires with 252 violations. It was stopped 2.5 minutes
+into that attempt's first round, since the route's rounds walk the whole die (about 20 minutes each)
+and it could not end, be taken to GDS and be judged in the time left for this pass. No layout after the ECO has
+been through sign-off. The next run of the stage starts where this one did; its three-round cost
+before the retry (about an hour at 7 to 10 threads) is the cost to cut: the retry could follow the
+first round that reports the error, or the stage could route the changed nets with the pins' access
+recomputed before the route (not tried).

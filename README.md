@@ -21,8 +21,9 @@ frozen (doc/spec.rst, section Physical plan). What is open:
   pins). The ECO stage (`make eco`, flow/eco.tcl) times a copy of the routed database on sign-off's
   own extraction; on the fourth pass it met setup (+0.5 ps) and hold (+10.0 ps) with 2,881 hold
   buffers and 113 resized cells, but its detailed route of the 5,535 changed nets stopped in its third
-  round on a pin without an access point (DRT-1231). The retry on such pins is now in the stage and
-  has not yet been seen through to a clean route and a sign-off run.
+  round on a pin without an access point (DRT-1231). A third run's retry took those two pins and
+  restarted the route from the kept wires (252 violations), and was stopped there for lack of time
+  (runs/signoff.rst); no layout after the ECO has been through sign-off.
 - Clock tree: the reset synchronizer's last stage 77.7 ps early against 55.6 ps, 65 clock pins over
   60 ps at TT (worst 95.5 ps), and skew within clk of 133.1 ps at SS against the plan's 50 ps
   (runs/clock-tree.rst, fourth pass).
