@@ -96,7 +96,7 @@ chain still takes the same west-to-east slice of the clk flops, and chain 16 tak
 Inside a chain the flops of one branch follow a serpentine whose band height follows the branch's
 spread, and the next branch is the one whose nearer end lies closest.
 
-The flow was not run again for this. In a build-only session we took the chains out of the second
+The flow was not run again for this. A build-only run took the chains out of the second
 placement run's globally placed database (3_3_place_gp.odb) and stitched the copy again with the old
 and the new script. The old script gave back exactly the chains of the database. A branch change is
 a shift path between two flops on different clock nets at stitching time, and the wire is the
