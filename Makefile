@@ -92,12 +92,17 @@ ECO_CORES ?= 12
 # and the port taps had moved 129 registers' gate against a mean that is not
 # sign-off's; those steps are left out, and clock nets are only sized up.
 ECO_STEPS ?= clock_slew design setup hold si_hold
+# The detailed route after the edits: all (every signal net from the global
+# route, as the flow's route) or changed (the changed nets on top of the kept
+# wires). The fourth pass's run with changed ended with 252 violations that
+# the router no longer touched (runs/signoff.rst).
+ECO_ROUTE ?= all
 .PHONY: eco-final
 eco: eco-parasitics
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" \
-		LACQUER_ECO_STEPS="$(ECO_STEPS)" LACQUER_CLOCK_SPLIT=0 \
+		LACQUER_ECO_STEPS="$(ECO_STEPS)" LACQUER_CLOCK_SPLIT=0 LACQUER_ECO_ROUTE=$(ECO_ROUTE) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO_SPEF_OUT)/lacquer_pmi/parasitics $(ECO_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 

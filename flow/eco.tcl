@@ -163,6 +163,23 @@ if {[dict size $moved] > 10000} {
     error "eco: [dict size $moved] cells changed, too many for an ECO on the routed database"
 }
 
+# LACQUER_ECO_ROUTE = all takes the wires off every signal net, so that the
+# detailed route starts from the global route alone, as the flow's own route
+# does. On the fourth pass, routing the changed nets on top of the kept wires
+# stopped on pins without access points (DRT-1231), and after the retry it
+# ended with 252 violations that 28 more rounds did not touch; a new session
+# on that database counted over two million in the router's first round.
+if {[info exists ::env(LACQUER_ECO_ROUTE)] && $::env(LACQUER_ECO_ROUTE) eq "all"} {
+    set dirty {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            lappend dirty $net
+        }
+    }
+    puts "eco: every signal net ([llength $dirty]) is routed again"
+} elseif {[info exists ::env(LACQUER_ECO_ROUTE)] && $::env(LACQUER_ECO_ROUTE) ne "changed"} {
+    error "eco: LACQUER_ECO_ROUTE is '$::env(LACQUER_ECO_ROUTE)', neither all nor changed"
+}
 foreach net $dirty {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

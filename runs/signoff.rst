@@ -230,3 +230,29 @@ been through sign-off. The next run of the stage starts where this one did; its 
 before the retry (about an hour at 7 to 10 threads) is the cost to cut: the retry could follow the
 first round that reports the error, or the stage could route the changed nets with the pins' access
 recomputed before the route (not tried).
+
+The fourth ECO run
+------------------
+
+The same steps at 14 threads (``make -o eco-parasitics eco ECO_CORES=14``, with the extraction of
+the run above). The edits came out as before (3,044 cells added, moved or resized, 5,535 nets to
+route again, 159,816 held; setup +0.5 ps and hold +10.0 ps on sign-off's extraction). Rounds took
+about 10 minutes each at this thread count. The route of the changed nets went 6,428 and 308
+violations and stopped in its third round on the same two pins (DRT-1231); the retry took their
+nets' wires off, and the second attempt went 6,719, 567 and 475 violations in its first three
+rounds and then held at 252 for its remaining 28 rounds, each of which took under a minute::
+
+    [INFO DRT-0199]   Number of violations = 252.
+    Short 126 (117 on M2), end-of-line keep-out 62, cut spacing 31 (28 on V5), metal spacing 21,
+    end-of-line spacing 12
+
+The stage ended there (antennas clean, fill, the flow's extraction reading setup +0.5 ps and hold
++10.0 ps) and wrote its database, with the violations in it. Most shorts join a net of the new hold
+buffers (net17xxx to net19xxx) to a kept one. A stage that took the wires off the 300 nets named
+by those violations, in a session of its own on that database, counted 2,099,746 violations a
+third of the way into its first round (5.3 million at its end in a first try with the fillers still
+placed, after which the session crashed); it was stopped, and the database was not used. The
+ECO's route after a stop on DRT-1231 is therefore not trusted: the stage now takes the wires off
+every signal net after the edits (``ECO_ROUTE = all``, LACQUER_ECO_ROUTE in flow/eco.tcl) and
+routes the whole block again from the global route, as the flow's own route did without a
+violation; routing only the changed nets stays as ``ECO_ROUTE = changed``.
