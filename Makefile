@@ -172,9 +172,10 @@ picture:
 FINAL_VARIANT ?= base
 REPORTS = build/flow/reports/asap7/lacquer_pmi/$(FINAL_VARIANT)
 .PHONY: picture-final
+FINAL_PICTURE ?= runs/6_final
 picture-final:
-	convert $(REPORTS)/final_routing.webp.png -resize 1600x runs/6_final.png
-	convert $(REPORTS)/final_congestion.webp.png -resize 1600x runs/6_final_congestion.png
+	convert $(REPORTS)/final_routing.webp.png -resize 1600x $(FINAL_PICTURE).png
+	convert $(REPORTS)/final_congestion.webp.png -resize 1600x $(FINAL_PICTURE)_congestion.png
 
 # Idle and partial-load power against full load, and static IR drop with two
 # bump rows. Both take a sign-off run's export of the final layout and its TT

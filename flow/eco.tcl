@@ -252,8 +252,17 @@ check_placement -verbose
 
 # Result, on the flow's own extraction (the sign-off run that follows
 # extracts again)
+# extract_parasitics alone does not annotate the timer, which kept reading the
+# sign-off SPEF of the wires before the ECO (the fifth run's report here
+# repeated the figures from after the edits); the extraction is written and
+# read back for every corner.
 set ::lacquer_eco_spef 0
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(RESULTS_DIR)/5_route_eco.spef
+write_spef $eco_spef
+foreach corner {slow fast typ} {
+    read_spef -corner $corner $eco_spef
+}
 lacquer_eco_report "after repair (flow extraction)"
 
 file rename -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb

@@ -333,3 +333,27 @@ skew and port skew are reported in runs/signoff.rst.
 scripts/scan_shift.py on the same 6_final.odb: ``SCAN SHIFT PASS: 17 chains, 23707 flops, every bit
 at scan_out after exactly its chain's length``; clk chains differ by 0.1% in length and the pclk
 chain stands alone.
+
+Fourth pass, the ECO's layout
+-----------------------------
+
+``make check-clock-tree CHECK_CLOCK_STAGE=6_final`` with CHECK_CLOCK_DB and CHECK_CLOCK_SPEF naming
+the eco variant's 6_final.odb and 6_final.spef (the fifth ECO run, runs/signoff.rst), in
+build/clock_check_eco: 4 items passed, 9 failed, as on the layout without the ECO.
+
+=============================================  =====================  ===================  ========
+item                                           slow                   fast                 target
+=============================================  =====================  ===================  ========
+clk skew over all registers                    132.2                  133.7                50
+clk skew on register paths                     -130.6                 -122.9               50
+clk port registers off the mean                -76.0                  -64.4                30
+pclk port registers off the mean               -9.3                   -6.1                 30
+=============================================  =====================  ===================  ========
+
+8 of the 10 RAM clock pins are within 50 ps of the clk mean (worst +52.1 ps). Five registers are still
+off a tree buffer, the last trunk buffer is still off the trunk's row, the
+clock rule is on all 1,221 non-leaf clock nets, and utilization is 54.1% (cells 24,076 um2). The
+ECO's clock-cell sizing moved none of these items.
+
+scripts/scan_shift.py on the eco variant's 6_final.odb: ``SCAN SHIFT PASS: 17 chains, 23707 flops,
+every bit at scan_out after exactly its chain's length``, with the ECO's hold buffers in place.

@@ -193,3 +193,23 @@ Static drop. The ir check of that run read 3.53% on VDD and 3.33% on VSS with on
 (VSS) with two rows; it passed. Its solver reads about one point below the ir check, whose figure
 is the one that counts. The worst nodes lie at the Gram banks' clock buffers and macros in the
 middle of the strip (u_gram_banks/u_bank_a1 and a2). The one-row drop stays open.
+
+Fourth pass, the ECO's layout
+-----------------------------
+
+``make power-ratios POWER_WORK=build/power_eco`` on the export of the sign-off run of the fifth ECO
+run's layout (flow variant eco; layout/final.odb and its TT extraction, runs/signoff.rst), which
+fails drc and lvs, so these figures describe a layout that is not the sign-off candidate::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.793        16.745      0.3971    41.936   100.0%
+    partial        25268        5.685         3.796      0.4493     9.930    23.7%    45%
+    idle           13332        1.102         0.346      0.5611     2.008     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load
+
+The 2,924 hold and slew buffers add 0.17 mW (0.4%) at full load to the layout without the ECO.
+
+``make ir-two-rows POWER_WORK=build/power_eco`` on the same export passed: the project's solver read
+2.57% on VDD for the sign-off row, 2.57% at the worst position (62.5 um), and 1.69% (VDD) and 1.65%
+(VSS) with two rows. The ir check of the same sign-off run read 3.54% on VDD (24.8 mV at
+u_gram_banks/u_bank_a2/u_macro) and 3.33% on VSS, as without the ECO.

@@ -285,3 +285,29 @@ round  minutes     violations  third pass (violations)
 The first round's violations are nearly the third pass's, but the rounds that repair them converge:
 with the wide rule gone, the rect-only misses at the wide wires' joints (414 of the third pass's
 last 441) no longer arise, and the last rounds have nothing left on M4 to M6.
+
+Fourth pass: detailed route after the ECO
+-----------------------------------------
+
+The fifth run of the ECO stage (runs/signoff.rst) took the wires off every signal net after its
+edits (ECO_ROUTE = all) and routed all 161,941 nets again from the incremental global route, at 14
+threads: 18 rounds in 1 hour 13 minutes, peak 33.6 GB, and no violation at the end::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1156926 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+=====  ==========  ==========  ==========================
+round  minutes     violations  flow's route (violations)
+=====  ==========  ==========  ==========================
+1      19.0        49,931      50,099
+2      25.8        6,550       6,585
+3      15.7        4,612       4,428
+4      7.7         182         191
+5      2.0         9           8
+6      0.1         3           0
+7-17   under 1     2           n/a
+18     0.2         0           n/a
+=====  ==========  ==========  ==========================
+
+The wire is 5,072 um (0.4%) longer than the flow's route, for 2,924 more cells.

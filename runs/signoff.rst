@@ -256,3 +256,75 @@ ECO's route after a stop on DRT-1231 is therefore not trusted: the stage now tak
 every signal net after the edits (``ECO_ROUTE = all``, LACQUER_ECO_ROUTE in flow/eco.tcl) and
 routes the whole block again from the global route, as the flow's own route did without a
 violation; routing only the changed nets stays as ``ECO_ROUTE = changed``.
+
+The fifth ECO run
+-----------------
+
+``make -o eco-parasitics eco ECO_CORES=14`` with ECO_ROUTE = all, on the same extraction. The edits
+were those of the runs before (clock sizing 22 cells, slew 49 nets with 43 buffers, setup 113 cells
+resized and 19 pin swaps, hold 2,881 buffers; setup +0.5 ps and hold +10.0 ps on sign-off's
+extraction with the new nets unrouted). Every signal net then lost its wires and the whole block was
+routed again: 18 rounds in 1 hour 13 minutes at 14 threads and no violation at the end, with no pin
+left without an access point (runs/routing.rst). Antennas were clean. The stage's closing report
+repeated the figures from after the edits, since the flow's extraction had not been read into the
+timer; the stage now writes that extraction and reads it back, which has not been run since.
+
+``make eco-final`` took the result to fill and GDS in the eco variant (9 minutes), and the whole of
+``signoff run signoff/lacquer_pmi.toml -D variant=eco --record -j 12`` judged it. The GDS does not
+hold the routed database: KLayout's DEF reader warned 99 times while merging (25 on M2, 74 on M4)::
+
+    Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), ...)
+
+at wires whose route has jogs of a few nanometres (one on M2 runs ``( 74673 * ) ... ( 74670 * )``,
+3 nm), where the flow's own route of the same block gave no such warning. lvs failed on that alone,
+and drc on it and on the deck's rules in the GDS:
+
+=============  =============================================================================
+check          items, the tool's own lines shortened
+=============  =============================================================================
+lvs            gds/wires: 97 wires, vias or pins of the database are missing from the GDS (M2 at
+               218.316 3.123 um, 290.136 7.137 um and 95 more); the other 6 items passed
+drc            gds/wires as above; V1.M2.EN.2 39,346, M3.S.6 2,599, M2.S.6 425, V1.S.3 17, M4.S.2 4,
+               M5.S.2 2; the first markers lie in the beam scorer's lanes near x = 318 to 338 um,
+               y = 37 to 60 um
+=============  =============================================================================
+
+The flow's route of the fourth pass passed both checks (the full run above), so the ECO's route of
+the whole block is not yet a layout that can be signed off: the cause of the short jogs and of the
+cluster of V1 enclosure markers has not been found, and the ECO's layout stays beside the flow's.
+
+Timing and the other checks of the same run, on the ECO's layout, against the layout without it
+(the full run above):
+
+=============  ==========================================  ======================================
+check          ECO's layout (fifth ECO run)                without the ECO (fourth pass, full run)
+=============  ==========================================  ======================================
+slack          setup/func/SS -23.1 ps, flush_field[4] to   setup/func/SS -113.3 ps, 155 endpoints,
+               g_lane[4].u_lane/g_chain[3].head_re[17],    3.455 ns; hold SS -58.8, TT -69.3,
+               22 endpoints, 0.130 ns; hold SS met, TT     FF -82.9 ps (602 endpoints)
+               -1.8 ps (2), FF -10.4 ps (37),
+               result_base[4] to u_selector/capture_base
+               [4]; shift alike; 34 of 39 items passed
+electrical     slew SS 15 pins (worst 0.358 ns, lane 0),   slew SS 300 pins (worst 0.544 ns), TT
+               TT 4, FF 16                                 100, FF 101
+clocks         port skew u_rst_clk/q2 76.0 ps early at SS  port skew 77.7 ps at SS; slew at TT
+               (68.1 TT, 64.4 FF); slew at TT 111.4 ps,    95.5 ps, 65 pins
+               u_beam_scorer/n2_two, 67 pins
+=============  ==========================================  ======================================
+
+The hold buffers took the SI misses, and the setup repair all but 22 endpoints on the same lane
+heads. The clock-cell sizing did not lower the clock slew at TT: its worst pin rose from 95.5 to
+111.4 ps, and the 27 clock nets that the step reported over 54 ps with their drivers already the
+largest stay open. The same run passed lock, size, bench, structure, design, coverage, equiv,
+grid, crossings, placement, gatesim, rtl, parasitics, corners, power, macros, constrained,
+exceptions and sdc.
+
+ir read 3.5361% on VDD and 3.3316% on VSS, as without the ECO. The run was stopped in its routing
+check, whose tiles it was still judging an hour and a quarter after the start, so its verdict,
+report.json and runs/signoff.csv were not written; runs/signoff.csv still holds the full run of the
+layout without the ECO. Own scripts on the same layout: scan shift passes through all 17 chains,
+the power ratios pass (4.8% and 23.7%), two rows drop 1.69%, and the clock-tree check fails as
+before (runs/clock-tree.rst, runs/power.rst).
+
+runs/6_final_eco.png and runs/6_final_eco_congestion.png are the flow's pictures of the ECO's layout
+(``make picture-final FINAL_VARIANT=eco FINAL_PICTURE=runs/6_final_eco``).

@@ -16,19 +16,20 @@ crossings, placement, grid, routing, drc, lvs, power, sdc and exceptions, and ev
 signoff/pending with its figure and cause: slack, clocks, electrical, ir and mutants. The RTL is
 frozen (doc/spec.rst, section Physical plan). What is open:
 
-- Timing on the routed layout, which has not been through the ECO: setup -113.3 ps at SS in func
-  (155 endpoints, the beam scorer's lane heads) and hold -82.9 ps at FF (602 endpoints, mostly SI
-  pins). The ECO stage (`make eco`, flow/eco.tcl) times a copy of the routed database on sign-off's
-  own extraction; on the fourth pass it met setup (+0.5 ps) and hold (+10.0 ps) with 2,881 hold
-  buffers and 113 resized cells, but its detailed route of the 5,535 changed nets stopped in its third
-  round on a pin without an access point (DRT-1231). A third run's retry took those two pins and
-  restarted the route from the kept wires (252 violations), and was stopped there for lack of time
-  (runs/signoff.rst); no layout after the ECO has been through sign-off.
+- Timing on the routed layout without the ECO: setup -113.3 ps at SS in func (155 endpoints, the
+  beam scorer's lane heads) and hold -82.9 ps at FF (602 endpoints, mostly SI pins). The ECO stage
+  (`make eco`, flow/eco.tcl) times a copy of the routed database on sign-off's own extraction,
+  repairs slew, setup and hold (2,881 hold buffers, 113 resized cells) and routes every net again;
+  its layout (flow variant eco) reads setup -23.1 ps at SS (22 endpoints) and hold -10.4 ps at FF
+  (37 endpoints), and 15 pins over the slew limit at SS against 300, but its GDS lost 97 shapes of
+  the database where KLayout joined wires with nanometre jogs, on which lvs fails, and drc fails on
+  those and on V1 enclosure and corner spacing in the deck (runs/signoff.rst, fifth ECO run); the
+  cause of both is not found. `signoff run` judges the flow's layout (variant base) until the ECO's
+  passes drc and lvs.
 - Clock tree: the reset synchronizer's last stage 77.7 ps early against 55.6 ps, 65 clock pins over
   60 ps at TT (worst 95.5 ps), and skew within clk of 133.1 ps at SS against the plan's 50 ps
   (runs/clock-tree.rst, fourth pass).
-- Slew: 300 pins over 0.32 ns at SS (scan enables in the beam scorer), which the ECO's slew repair
-  buffers.
+- Slew: 300 pins over 0.32 ns at SS (scan enables in the beam scorer) without the ECO, 15 with it.
 - Static IR drop with one bump row: 3.53% on VDD against 2.4% (ir check); two rows give 1.67% by the
   project's own script. The narrow M9 straps that measured lower break the deck's M9 spacing rule,
   so the grid is unchanged (runs/power.rst).
@@ -62,7 +63,7 @@ timing of the whole block.
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
 | clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 133.1 ps routed (SS); port registers up to 77.7 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, fourth pass |
-| setup and hold, every mode and corner, routed | met | setup -113.3 ps (func, SS), hold -82.9 ps (FF), before the ECO | runs/signoff.rst, fourth pass full run |
+| setup and hold, every mode and corner, routed | met | setup -113.3 ps (func, SS), hold -82.9 ps (FF), before the ECO; after it setup -23.1 ps (SS), hold -10.4 ps (FF), on a layout that fails drc and lvs | runs/signoff.rst, fourth pass full run and fifth ECO run |
 
 ## Layout of the repository
 
@@ -97,7 +98,8 @@ testbench, coverage and mutants through `signoff`, takes the flow through global
 flow through detailed placement, `make cts` and `make route` go on through the clock tree and
 routing, `make final` takes the routed database to fill and GDS (flow variant base), and `make
 signoff` runs every check of `signoff` on the result. `make eco` copies the routed database into a
-flow variant of its own (eco), times it on `signoff`'s extraction of it and repairs it there,
+flow variant of its own (eco), times it on `signoff`'s extraction of it, repairs it there and
+routes every net again (`ECO_ROUTE=changed` routes only the nets that the edits changed),
 `make eco-final` takes that to fill and GDS, and `make signoff-eco` does all three and runs every
 check on the ECO's layout (`-D variant=eco`). `make picture` draws a stage's layout.
 The `resume-cts`, `resume-route` and `resume-final` targets run a later stage on the databases
