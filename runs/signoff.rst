@@ -320,7 +320,8 @@ grid, crossings, placement, gatesim, rtl, parasitics, corners, power, macros, co
 exceptions and sdc.
 
 ir read 3.5361% on VDD and 3.3316% on VSS, as without the ECO. The run was stopped in its routing
-check, whose tiles it was still judging an hour and a quarter after the start, so its verdict,
+check, whose tiles it was still judging (tile 13, after tile 17 had been judged again in five
+parts) an hour and 25 minutes after the start; routing and goals were not judged, and its verdict,
 report.json and runs/signoff.csv were not written; runs/signoff.csv still holds the full run of the
 layout without the ECO. Own scripts on the same layout: scan shift passes through all 17 chains,
 the power ratios pass (4.8% and 23.7%), two rows drop 1.69%, and the clock-tree check fails as

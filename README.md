@@ -24,7 +24,7 @@ frozen (doc/spec.rst, section Physical plan). What is open:
   (37 endpoints), and 15 pins over the slew limit at SS against 300, but its GDS lost 97 shapes of
   the database where KLayout joined wires with nanometre jogs, on which lvs fails, and drc fails on
   those and on V1 enclosure and corner spacing in the deck (runs/signoff.rst, fifth ECO run); the
-  cause of both is not found. `signoff run` judges the flow's layout (variant base) until the ECO's
+  cause of both is not found, and that run was stopped before its routing check ended. `signoff run` judges the flow's layout (variant base) until the ECO's
   passes drc and lvs.
 - Clock tree: the reset synchronizer's last stage 77.7 ps early against 55.6 ps, 65 clock pins over
   60 ps at TT (worst 95.5 ps), and skew within clk of 133.1 ps at SS against the plan's 50 ps
