@@ -97,12 +97,19 @@ ECO_STEPS ?= clock_slew design setup hold si_hold
 # wires). The fourth pass's run with changed ended with 252 violations that
 # the router no longer touched (runs/signoff.rst).
 ECO_ROUTE ?= all
+# Margins of the ECO's setup and hold repair, in ps, on the sign-off
+# extraction before the reroute. The fifth run repaired to +0.5 ps setup and
+# +10 ps hold, and its reroute moved them to -23.1 ps (SS) and -10.4 ps (FF)
+# (runs/signoff.rst): the margins cover that drift.
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 20
 .PHONY: eco-final
 eco: eco-parasitics
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" \
 		LACQUER_ECO_STEPS="$(ECO_STEPS)" LACQUER_CLOCK_SPLIT=0 LACQUER_ECO_ROUTE=$(ECO_ROUTE) \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO_SPEF_OUT)/lacquer_pmi/parasitics $(ECO_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 

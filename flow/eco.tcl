@@ -250,8 +250,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Result, on the flow's own extraction (the sign-off run that follows
-# extracts again)
+# The result is written before the extraction below: extract_parasitics
+# rewrites every net's wire, and the rewritten wires lose the router's
+# min-area patches (the fifth run's database kept none of the 290,158 that the
+# flow's own route had written, and its DEF and GDS failed the minimum-area,
+# V1 enclosure and spacing rules).
+file rename -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Report on the flow's own extraction (the sign-off run that follows
+# extracts again), after the database is written
 # extract_parasitics alone does not annotate the timer, which kept reading the
 # sign-off SPEF of the wires before the ECO (the fifth run's report here
 # repeated the figures from after the edits); the extraction is written and
@@ -264,6 +272,3 @@ foreach corner {slow fast typ} {
     read_spef -corner $corner $eco_spef
 }
 lacquer_eco_report "after repair (flow extraction)"
-
-file rename -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
