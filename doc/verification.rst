@@ -109,7 +109,7 @@ takes only in the cycle after a read, goes unused. The specification states when
 not when it closes, and it defines no power figure at the ports, so the extra clocking shows only in
 power.
 
-We backed this with a run of our own on the mutated netlist that signoff simulates. A copy of the
+A further run on the mutated netlist that signoff simulates backs this. A copy of the
 bench that logs every port in every clk and pclk cycle gave the same log with and without each of
 the seven control survivors (90, 91, 97, 106, 107, 108 and 109) in all eleven runs, at the default
 seed and at seeds 2, 3 and 4, rpt_data outside rpt_valid included. Neither the copy nor the

@@ -150,3 +150,9 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -apply_ndr none]
+# LACQUER_CTS_ARGS_EXTRA adds builder options for a trial in a flow variant of
+# its own (unset in the flow)
+if {[info exists ::env(LACQUER_CTS_ARGS_EXTRA)] && $::env(LACQUER_CTS_ARGS_EXTRA) ne ""} {
+    lappend ::env(CTS_ARGS) {*}$::env(LACQUER_CTS_ARGS_EXTRA)
+    puts "clock tree: trial options $::env(LACQUER_CTS_ARGS_EXTRA)"
+}

@@ -39,7 +39,7 @@ set core_target [expr {($cell_area + $scan_growth + $macro_area) / $utilization}
 set core_height [expr {(sqrt(36.0 * $margin * $margin + 16.0 * $core_target) - 6.0 * $margin) / 8.0}]
 
 # The SRAM pins sit on M4 tracks 48 nm apart only if the core's top edge,
-# where the banks are flush, lies on a multiple of 48 nm. We take the
+# where the banks are flush, lies on a multiple of 48 nm. The outline takes the
 # nearest row count that gives one, and the width that keeps the die 4:1.
 set nearest [expr {int(round($core_height / $row_height))}]
 foreach offset {0 1 -1 2 -2 3 -3 4 -4} {

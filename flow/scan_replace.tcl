@@ -31,7 +31,7 @@ puts "Scan: replaced $replaced flops"
 # Scan enable tree
 # scan_en reaches every scan flop and clock gate. Left as one net, it
 # stalls the placer's timing repair, which rebuilds the net's Steiner tree
-# at each step. We split it into buffers of 32 loads
+# at each step. It is split into buffers of 32 loads
 # each, grouped by module so that the placer can put each buffer beside its
 # loads, and keep them out of the placer's buffer removal.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]

@@ -101,9 +101,9 @@ proc pin_center {port} {
 
 # Order by clock branch
 # The tree lands gated branches up to 230 ps apart at SS, and a shift path
-# between two of them can miss hold by more than the hold repair mends. We
-# keep the flops of each clock gate output together, in serpentine order,
-# and go on to the branch whose nearer end lies closest, from scan_in.
+# between two of them can miss hold by more than the hold repair mends. The
+# flops of each clock gate output stay together, in serpentine order,
+# and the chain goes on to the branch whose nearer end lies closest, from scan_in.
 proc branch_order {flops start} {
     set branches {}
     foreach flop $flops {

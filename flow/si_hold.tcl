@@ -3,7 +3,7 @@
 # Where a chain passes from one gated branch to the next, the next flop may
 # be clocked up to 230 ps later than the one before. The stock
 # hold repair buffers the driver, which also slows its functional loads, and
-# stalls on these paths. We delay each failing SI pin alone with a chain of
+# stalls on these paths. Each failing SI pin is delayed alone with a chain of
 # buffers beside its flop.
 
 source $::env(PROJECT_DIR)/flow/parasitics_update.tcl
