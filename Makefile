@@ -60,6 +60,24 @@ check-clock-tree:
 		OBJECTS_DIR=$(CURDIR)/$(CLOCK_CHECK_DIR)/objects RUN_LOG_NAME_STEM=check_clock_tree_$(CHECK_CLOCK_STAGE) \
 		run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl
 
+# Clock tree trials
+# A trial builds the tree again from the flow's placement in a flow variant
+# of its own, with builder options added (LACQUER_CTS_ARGS_EXTRA), and
+# clock-pin-slew measures its register clock-pin slew at TT on placement
+# estimates (a measurement, not a check).
+.PHONY: cts-trial clock-pin-slew
+CTS_TRIAL ?= ctstrial
+CTS_TRIAL_ARGS ?= -distance_between_buffers 25
+cts-trial:
+	rm -rf build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)
+	mkdir -p build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)/
+	$(ORFS) NUM_CORES=3 FLOW_VARIANT=$(CTS_TRIAL) LACQUER_CTS_ARGS_EXTRA="$(CTS_TRIAL_ARGS)" do-4_1_cts
+
+clock-pin-slew:
+	$(ORFS) NUM_CORES=1 FLOW_VARIANT=$(CTS_TRIAL) CORNERS="slow fast typ" RUN_LOG_NAME_STEM=clock_pin_slew \
+		run RUN_SCRIPT=$(CURDIR)/scripts/clock_pin_slew.tcl
+
 # Later stages alone, on the databases already built
 # The flow's own targets remake every earlier stage whose inputs are newer,
 # which a change to the flow's SDC makes true back to synthesis.
@@ -100,9 +118,12 @@ ECO_ROUTE ?= all
 # Margins of the ECO's setup and hold repair, in ps, on the sign-off
 # extraction before the reroute. The fifth run repaired to +0.5 ps setup and
 # +10 ps hold, and its reroute moved them to -23.1 ps (SS) and -10.4 ps (FF)
-# (runs/signoff.rst): the margins cover that drift.
+# (runs/signoff.rst). The setup margin covers that drift (299 cells resized
+# at 20 ps). A hold margin of 20 ps found 18,575 endpoints under it, against
+# 1,571 under 10 ps, and its buffers would have run into the repair's cap of
+# 3% of the cells, so hold keeps the flow's 10 ps.
 ECO_SETUP_MARGIN ?= 20
-ECO_HOLD_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 10
 .PHONY: eco-final
 eco: eco-parasitics
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)

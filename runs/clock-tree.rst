@@ -357,3 +357,30 @@ ECO's clock-cell sizing moved none of these items.
 
 scripts/scan_shift.py on the eco variant's 6_final.odb: ``SCAN SHIFT PASS: 17 chains, 23707 flops,
 every bit at scan_out after exactly its chain's length``, with the ECO's hold buffers in place.
+
+Clock tree trials for the clock-pin slew
+----------------------------------------
+
+The routed layouts have 65 to 67 register clock pins over the 60 ps slew at TT (runs/signoff.rst),
+and the ECO's clock-cell sizing cannot lower them: the drivers of the slow nets are already the
+largest buffers and gates. Three trials built the tree again from the fourth pass's placement, each
+in a flow variant of its own (``make cts-trial CTS_TRIAL=... CTS_TRIAL_ARGS=...``, the whole clock
+tree stage with its hooks, 3 threads, about 18 minutes each), and ``make clock-pin-slew`` measured
+register clock-pin slew at TT on placement estimates, as on the flow's own tree database:
+
+==========  =====================================================  ============  ===========
+variant     builder options added                                  pins over 60  worst (ps)
+==========  =====================================================  ============  ===========
+base        none (the flow's tree)                                 32            127.5
+ctsd40      -distance_between_buffers 40                           11            127.5
+ctsd25      -distance_between_buffers 25                           32            101.3
+ctsc25      as ctsd25, -sink_clustering_max_diameter 25, size 10   32            101.3
+==========  =====================================================  ============  ===========
+
+The worst pin in every trial is u_beam_scorer/gsh[2], behind the beam scorer's configuration gate
+(u_gate_config). In the ctsd25 tree its leaf buffer stands at x = 214 um and its five registers at
+x = 142 to 145 um, about 90 um of wire away, and the gate itself sits at x = 261 um while its
+registers spread from x = 142 to 377 um; in the flow's tree the same gate's leaf nets span 81 um.
+Neither a shorter buffer distance nor smaller clusters brings those leaves near their registers, so
+the fix is a matter of where the builder may place its buffers near this gate's registers, not of
+these options. None of the trials went on to routing, and the flow's tree is unchanged.

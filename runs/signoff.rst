@@ -329,3 +329,31 @@ before (runs/clock-tree.rst, runs/power.rst).
 
 runs/6_final_eco.png and runs/6_final_eco_congestion.png are the flow's pictures of the ECO's layout
 (``make picture-final FINAL_VARIANT=eco FINAL_PICTURE=runs/6_final_eco``).
+
+Cause of the ECO layout's drc and routing misses
+------------------------------------------------
+
+The DEF that OpenROAD writes from a database lists the router's min-area patches as ``RECT``
+statements in the nets' routing. Written from each database in a scratch session:
+
+==================================================================  ==================
+database                                                            patch rectangles
+==================================================================  ==================
+flow's route (variant base, 5_route.odb)                            290,158
+fourth ECO run (changed nets routed on the kept wires), 5_route.odb  0
+fifth ECO run (every net routed again), 5_route.odb                  0
+==================================================================  ==================
+
+Scratch sessions on the flow's routed database then ran the ECO stage's commands one at a time and
+wrote a DEF after each: remove_fillers, the incremental global route (start and end),
+detailed_placement, check_antennas and repair_antennas kept all 290,158; extract_parasitics alone
+left none. The extraction rewrites every net's wire, and the rewritten wires have no patches. The
+ECO stage ran that extraction for its closing report and wrote its database after it, so both ECO
+layouts lost every patch, whatever their route; the routing check's first tile on the fifth run's
+layout listed 10,000 minimum-area markers on M2 and 2,033 corner-spacing markers, and the deck's
+39,346 V1.M2.EN.2 markers are V1 cuts whose M2 patch is gone. The router itself had ended with no
+violation. The flow's own stages extract only after writing 6_final.odb, so the base layout kept its
+patches. flow/eco.tcl now writes 5_route.odb before the extraction. Whether the same rewrite also
+made the nanometre jogs that KLayout joined (lvs gds/wires) is not shown by these sessions; the next
+ECO run's GDS answers it.
+
