@@ -69,6 +69,7 @@ check-clock-tree:
 CTS_TRIAL ?= ctstrial
 CTS_TRIAL_ARGS ?= -distance_between_buffers 25
 cts-trial:
+	@case "$(CTS_TRIAL)" in base|eco|"") echo "cts-trial: CTS_TRIAL must name a trial variant, not '$(CTS_TRIAL)'"; exit 1;; esac
 	rm -rf build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)
 	mkdir -p build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)/
