@@ -97,7 +97,7 @@ resume-route:
 ECO_SPEF_OUT = build/signoff_eco
 .PHONY: eco-parasitics
 eco-parasitics:
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D stage=5_route --out $(ECO_SPEF_OUT) -j 4
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=base -D stage=5_route --out $(ECO_SPEF_OUT) -j 4
 
 # The ECO works in a flow variant of its own (eco), on a copy of the routed
 # database and its SDC, so that the layout without it stays in base beside
@@ -145,7 +145,7 @@ clean-flow:
 	rm -rf build/flow/logs build/flow/objects build/flow/reports build/flow/results
 
 # Reference model and cases
-.PHONY: model-test cases cases-check bench mutants global-place early check-global-place ci signoff picture
+.PHONY: model-test cases cases-check bench mutants global-place early check-global-place ci signoff signoff-base picture
 
 model-test:
 	python3 -m pytest -q model
@@ -179,13 +179,13 @@ check-global-place: global-place
 # The checks of every landing
 ci: model-test cases-check mutants early check-global-place
 
-# Every check, on the finished layout
-signoff: final
+# Every check, on the sign-off layout: the ECO stage's (flow variant eco)
+signoff: eco eco-final
 	signoff run signoff/lacquer_pmi.toml
 
-# Every check, on the layout after the ECO stage
-signoff-eco: eco eco-final
-	signoff run signoff/lacquer_pmi.toml -D variant=$(ECO_VARIANT)
+# Every check, on the flow's layout without the ECO stage (flow variant base)
+signoff-base: final
+	signoff run signoff/lacquer_pmi.toml -D variant=base
 
 # Layout picture of a stage's database (default the placed one) for runs/
 PICTURE_STAGE ?= 3_place

@@ -384,3 +384,7 @@ registers spread from x = 142 to 377 um; in the flow's tree the same gate's leaf
 Neither a shorter buffer distance nor smaller clusters brings those leaves near their registers, so
 the fix is a matter of where the builder may place its buffers near this gate's registers, not of
 these options. None of the trials went on to routing, and the flow's tree is unchanged.
+
+scripts/scan_shift.py on the sixth ECO run's 6_final.odb (flow variant eco, the sign-off layout):
+``SCAN SHIFT PASS: 17 chains, 23707 flops, every bit at scan_out after exactly its chain's length``;
+clk chains differ by 0.1% in length.

@@ -213,3 +213,15 @@ The 2,924 hold and slew buffers add 0.17 mW (0.4%) at full load to the layout wi
 2.57% on VDD for the sign-off row, 2.57% at the worst position (62.5 um), and 1.69% (VDD) and 1.65%
 (VSS) with two rows. The ir check of the same sign-off run read 3.54% on VDD (24.8 mV at
 u_gram_banks/u_bank_a2/u_macro) and 3.33% on VSS, as without the ECO.
+
+Fourth pass, the sign-off layout (sixth ECO run)
+------------------------------------------------
+
+``make power-ratios POWER_WORK=build/power_eco8`` on the export of the sign-off run of the sixth
+ECO run's layout (flow variant eco, the sign-off layout; runs/signoff.rst)::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.796        16.742      0.3989    41.937   100.0%
+    partial        25268        5.685         3.794      0.4512     9.931    23.7%    45%
+    idle           13332        1.102         0.345      0.5633     2.010     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load

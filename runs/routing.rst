@@ -311,3 +311,28 @@ round  minutes     violations  flow's route (violations)
 =====  ==========  ==========  ==========================
 
 The wire is 5,072 um (0.4%) longer than the flow's route, for 2,924 more cells.
+
+Fourth pass: detailed route of the sixth ECO run
+------------------------------------------------
+
+The sixth run of the ECO stage (runs/signoff.rst) routed all 161,942 signal nets again after its
+edits, at 14 threads: six rounds in 57 minutes, peak 33.6 GB, and no violation at the end::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1156935 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+=====  ==========  ==========  ==========================
+round  minutes     violations  flow's route (violations)
+=====  ==========  ==========  ==========================
+1      16.6        50,351      50,099
+2      18.1        6,630       6,585
+3      13.1        4,827       4,428
+4      7.3         184         191
+5      1.7         9           8
+6      under 0.1   0           0
+=====  ==========  ==========  ==========================
+
+The stage now writes its database before its closing extraction, and the DEF written from that
+5_route.odb holds 293,706 min-area patch rectangles (290,158 on the flow's route; none on the fifth
+run's database, runs/signoff.rst).

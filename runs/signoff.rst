@@ -357,3 +357,63 @@ patches. flow/eco.tcl now writes 5_route.odb before the extraction. Whether the 
 made the nanometre jogs that KLayout joined (lvs gds/wires) is not shown by these sessions; the next
 ECO run's GDS answers it.
 
+
+The sixth ECO run
+-----------------
+
+``make -o eco-parasitics eco ECO_CORES=14`` with ECO_ROUTE = all, the database now written before the
+closing extraction, and a setup margin of 20 ps (hold kept at 10 ps). A first start with a hold
+margin of 20 ps was stopped in its hold repair: it had found 18,575 endpoints under that margin
+(1,571 under 10 ps), and after 1,910 of them and 3,412 buffers its worst endpoint had not moved, so
+its buffers were heading for the repair's cap of 3% of the cells. The run kept:
+
+- clock sizing 22 cells, slew 49 nets with 43 buffers, setup 299 cells resized (84 up, 215 to a
+  faster Vt), 34 pin swaps and 1 clone, hold 2,881 buffers, no SI pin under 10 ps;
+- on sign-off's extraction with the new nets unrouted: setup +20.4 ps, hold +10.0 ps;
+- 3,190 cells added, moved or resized, and every one of 161,942 signal nets routed again in six
+  rounds, 57 minutes, no violation (runs/routing.rst); antennas clean;
+- the flow's own extraction of the result (one SPEF read for all three corners, so not a corner
+  figure): setup -4.1 ps, hold -12.0 ps.
+
+``make eco-final`` took it to fill and GDS. KLayout's DEF reader gave none of the fifth run's 99
+"Joining path" warnings, so the nanometre jogs came from the same rewrite as the lost patches.
+
+The whole of ``signoff run signoff/lacquer_pmi.toml -D variant=eco --record -j 14`` judged it. It
+took 42 minutes (routing, the longest check, 2,517 s) and ended::
+
+    SIGNOFF OPEN lacquer_pmi (not signed off): 23 passed; open: mutants, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, size, structure, placement, bench (15 runs), design, grid, coverage, equiv, rtl,
+crossings, gatesim (22 items), lvs (7 items), macros, power, drc (3 items), parasitics, corners,
+exceptions, constrained, sdc, routing (6 items) and goals. Every miss is on the pending list, so
+nothing failed outside it. runs/signoff.csv now holds this run's figures (power 103.29 mW, wire
+1,156,940 um, cell area 24,078 um2). The ECO's layout passes drc, lvs and routing, and its timing is
+far nearer closure than the flow's, so it is now the sign-off layout: signoff/lacquer_pmi.toml
+names the eco variant, ``make signoff`` builds and judges it, and ``make signoff-base`` judges the
+flow's layout without the ECO.
+
+=============  ==========================================  ======================================
+check          ECO's layout (sixth ECO run)                without the ECO (fourth pass, full run)
+=============  ==========================================  ======================================
+slack          setup/func/SS -4.1 ps, route1_im to v0_re   setup/func/SS -113.3 ps, 155 endpoints,
+               [13] in the layer update's lane 0, 2 of     3.455 ns; hold SS -58.8, TT -69.3,
+               48,406 endpoints, 7.7 ps; hold SS met, TT   FF -82.9 ps (602 endpoints)
+               -3.6 ps (2), FF -12.0 ps (34, 0.145 ns),
+               result_base[4] to capture_base[4]; shift
+               alike; 34 of 39 items passed
+electrical     slew SS 13 pins (worst 0.366 ns, lane 0),   slew SS 300 pins (worst 0.544 ns), TT
+               TT 4, FF 4                                  100, FF 101
+clocks         port skew u_rst_clk/q2 75.4 ps early at SS  port skew 77.7 ps at SS; slew at TT
+               (67.5 TT, 63.7 FF); slew at TT 113.9 ps,    95.5 ps, 65 pins
+               u_beam_scorer/n2_two, 66 pins
+ir             VDD 3.5363%, VSS 3.3316%                    VDD 3.5334%, VSS 3.3284%
+mutants        control 13 of 20 (bar 14)                   the same
+=============  ==========================================  ======================================
+
+The setup repair's 20 ps margin held all but two endpoints through the reroute, while the hold
+endpoints that the reroute moved (result_base to capture_base again) are those the 10 ps margin did
+not cover. Closing them needs a second ECO round on this routed database with only the changed nets
+routed again; that mode ended the fourth run with 252 violations after a DRT-1231 retry, so it needs
+a trial of its own first, and it was not run here for lack of time before landing.
+Own scripts on this layout: scan shift passes through all 17 chains (runs/clock-tree.rst), and the
+power ratios pass (runs/power.rst).

@@ -2,11 +2,12 @@ include = ["signoff/lacquer_pmi.limits.toml", "signoff/power_sources.toml", "sig
 design = "design.json"
 patience = 4
 
-# The ECO stage extracts the routed database before it (stage = "5_route"),
-# and a trial layout can be judged from a flow variant of its own
+# The sign-off layout is the ECO stage's (flow variant eco); the flow's
+# layout without it is judged with -D variant=base, and the ECO stage
+# extracts the routed database before it (-D variant=base -D stage=5_route)
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/lacquer_pmi/base/1_2_yosys.v"

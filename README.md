@@ -7,32 +7,28 @@ precoder of every rank from 1 to 4, and reports the rank and its i1 and i2 indic
 ASAP7 block with ten SRAMs at 900 MHz, placed in a 4:1 strip between the channel estimator and the
 CSI encoder.
 
-![Routed layout, fourth pass](runs/6_final.png)
+![Routed layout after the ECO stage, fourth pass](runs/6_final_eco.png)
 
 The design is **not signed off**. The fourth pass of the back end took the frozen RTL to GDS, and
-the whole of `signoff run signoff/lacquer_pmi.toml --record` judged it (runs/signoff.rst, fourth
-pass): SIGNOFF OPEN, 23 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure,
-crossings, placement, grid, routing, drc, lvs, power, sdc and exceptions, and every miss stands in
-signoff/pending with its figure and cause: slack, clocks, electrical, ir and mutants. The RTL is
-frozen (doc/spec.rst, section Physical plan). What is open:
+its ECO stage repaired the routed database and routed every net again (flow variant eco, the
+sign-off layout). The whole of `signoff run signoff/lacquer_pmi.toml --record` judged that layout
+(runs/signoff.rst, sixth ECO run): SIGNOFF OPEN, 23 checks passed, among them bench, coverage,
+gatesim, equiv, rtl, structure, crossings, placement, grid, routing, drc, lvs, power, sdc and
+exceptions, and every miss stands in signoff/pending with its figure and cause: slack, clocks,
+electrical, ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What is open:
 
-- Timing on the routed layout without the ECO: setup -113.3 ps at SS in func (155 endpoints, the
-  beam scorer's lane heads) and hold -82.9 ps at FF (602 endpoints, mostly SI pins). The ECO stage
-  (`make eco`, flow/eco.tcl) times a copy of the routed database on sign-off's own extraction,
-  repairs slew, setup and hold (2,881 hold buffers, 113 resized cells) and routes every net again;
-  its layout (flow variant eco) reads setup -23.1 ps at SS (22 endpoints) and hold -10.4 ps at FF
-  (37 endpoints), and 15 pins over the slew limit at SS against 300, but its GDS lost 97 shapes of
-  the database where KLayout joined wires with nanometre jogs, on which lvs fails, and drc fails on
-  those and on V1 enclosure and corner spacing in the deck (runs/signoff.rst, fifth ECO run); the
-  cause of both is not found, and that run was stopped before its routing check ended. `signoff run` judges the flow's layout (variant base) until the ECO's
-  passes drc and lvs.
-- Clock tree: the reset synchronizer's last stage 77.7 ps early against 55.6 ps, 65 clock pins over
-  60 ps at TT (worst 95.5 ps), and skew within clk of 133.1 ps at SS against the plan's 50 ps
-  (runs/clock-tree.rst, fourth pass).
-- Slew: 300 pins over 0.32 ns at SS (scan enables in the beam scorer) without the ECO, 15 with it.
-- Static IR drop with one bump row: 3.53% on VDD against 2.4% (ir check); two rows give 1.67% by the
+- Timing: setup -4.1 ps at SS in func (2 endpoints), hold -12.0 ps at FF (34 endpoints) and
+  -3.6 ps at TT (2), moved there by the ECO's reroute from +20.4 ps and +10.0 ps; a second ECO round
+  that routes only the changed nets is not yet run. Without the ECO the same layout read -113.3 ps
+  and -82.9 ps.
+- Clock tree: the reset synchronizer's last stage is 75.4 ps before the port registers' mean against
+  55.6 ps, 66 clock pins are over 60 ps at TT (worst 113.9 ps, behind the beam scorer's
+  configuration gate, whose leaf buffers sit up to 90 um from their registers), and skew within clk
+  is about 132 ps at SS against the plan's 50 ps (runs/clock-tree.rst).
+- Slew: 13 pins over 0.32 ns at SS (worst 0.366 ns, beam scorer lane 0).
+- Static IR drop with one bump row: 3.54% on VDD against 2.4% (ir check); two rows give 1.65% by the
   project's own script. The narrow M9 straps that measured lower break the deck's M9 spacing rule,
-  so the grid is unchanged (runs/power.rst).
+  and a halved M5 pitch needs the flow run again from the floorplan (runs/power.rst).
 - Control mutants: 13 of 20 are caught against a bar of 14. The survivors are the Gram banks' and
   the beam scorer's clock tails and five others; port traces of all seven matched the unmutated
   design in every bench run at four seeds (doc/verification.rst), so no further test catches one.
@@ -54,16 +50,16 @@ timing of the whole block.
 | setup at SS, shift, placed | met | +972 ps | runs/placement.rst, second run |
 | SLVT share | at most 35% of cells | 17.1% at synthesis, 11.8% after the tree (third pass) | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis (third pass) | scripts/gating_share.py |
-| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the fourth pass's final database |
+| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (sixth ECO run) |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 (15 of 20 before the arrays were packed) | runs/function-checks.rst |
-| static IR drop | at most 2.4% at full load | one bump row: 3.53% VDD and 3.33% VSS by the ir check on the fourth pass's routed layout (2.54% by the own solver); two rows 1.67% and 1.63% | runs/signoff.rst and runs/power.rst, fourth pass |
-| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.6% (fourth pass's routed layout, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
+| static IR drop | at most 2.4% at full load | one bump row: 3.54% VDD and 3.33% VSS by the ir check on the sign-off layout (sixth ECO run); two rows 1.65% VDD by the own solver | runs/signoff.rst and runs/power.rst |
+| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (sign-off layout of the sixth ECO run, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.5 ps; hold repair stopped at its cap at -47.5 ps on SI pins, which the SI step then brought above 7 ps | runs/clock-tree.rst, third pass |
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
 | clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 133.1 ps routed (SS); port registers up to 77.7 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, fourth pass |
-| setup and hold, every mode and corner, routed | met | setup -113.3 ps (func, SS), hold -82.9 ps (FF), before the ECO; after it setup -23.1 ps (SS), hold -10.4 ps (FF), on a layout that fails drc and lvs | runs/signoff.rst, fourth pass full run and fifth ECO run |
+| setup and hold, every mode and corner, routed | met | after the ECO setup -4.1 ps (func, SS, 2 endpoints), hold -12.0 ps (FF, 34 endpoints); before it -113.3 ps and -82.9 ps | runs/signoff.rst, sixth ECO run and fourth pass full run |
 
 ## Layout of the repository
 
@@ -96,12 +92,13 @@ This runs the reference model's tests, checks that the committed cases are up to
 testbench, coverage and mutants through `signoff`, takes the flow through global placement, runs
 `signoff --early` on that database, and checks the floorplan and scan targets. `make place` takes the
 flow through detailed placement, `make cts` and `make route` go on through the clock tree and
-routing, `make final` takes the routed database to fill and GDS (flow variant base), and `make
-signoff` runs every check of `signoff` on the result. `make eco` copies the routed database into a
-flow variant of its own (eco), times it on `signoff`'s extraction of it, repairs it there and
-routes every net again (`ECO_ROUTE=changed` routes only the nets that the edits changed),
-`make eco-final` takes that to fill and GDS, and `make signoff-eco` does all three and runs every
-check on the ECO's layout (`-D variant=eco`). `make picture` draws a stage's layout.
+routing, and `make final` takes the routed database to fill and GDS (flow variant base). `make eco`
+copies the routed database into a flow variant of its own (eco), times it on `signoff`'s extraction
+of it, repairs it there and routes every net again (`ECO_ROUTE=changed` routes only the nets that
+the edits changed), and `make eco-final` takes that to fill and GDS: this is the sign-off layout.
+`make signoff` does all of that and runs every check of `signoff` on it; `make signoff-base` runs
+them on the flow's layout without the ECO (`-D variant=base`). `make cts-trial` and `make
+clock-pin-slew` build and measure trial clock trees in flow variants of their own. `make picture` draws a stage's layout.
 The `resume-cts`, `resume-route` and `resume-final` targets run a later stage on the databases
 already built. Misses that are known stand in signoff/pending with their figures and causes.
 
