@@ -388,3 +388,11 @@ these options. None of the trials went on to routing, and the flow's tree is unc
 scripts/scan_shift.py on the sixth ECO run's 6_final.odb (flow variant eco, the sign-off layout):
 ``SCAN SHIFT PASS: 17 chains, 23707 flops, every bit at scan_out after exactly its chain's length``;
 clk chains differ by 0.1% in length.
+
+``make check-clock-tree CHECK_CLOCK_STAGE=6_final`` with CHECK_CLOCK_DB and CHECK_CLOCK_SPEF naming
+the sixth ECO run's 6_final.odb and the flow's 6_final.spef, in build/clock_check_eco8: 5 items
+passed, 8 failed. Skew within clk over all registers is 127.5 ps at SS and 132.4 ps at FF (on
+register paths -125.4 and -117.8 ps), clk port registers are up to -75.4 ps (SS) and -63.8 ps (FF)
+off the mean, all 10 RAM clock pins are within 50 ps of the clk mean (worst +47.5 ps, now a pass),
+pclk port registers pass, five registers are still off a tree buffer, the last trunk buffer is still
+off the trunk's row, and utilization is 54.1% (cells 24,078 um2).

@@ -225,3 +225,10 @@ ECO run's layout (flow variant eco, the sign-off layout; runs/signoff.rst)::
     partial        25268        5.685         3.794      0.4512     9.931    23.7%    45%
     idle           13332        1.102         0.345      0.5633     2.010     4.8%    15%
     POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load
+
+``make ir-two-rows POWER_WORK=build/power_eco8`` on the same export passed: two rows drop 1.69% on
+VDD and 1.65% on VSS, and among the row positions the pitch allows the worst is 2.57% on VDD
+(62.5 um), 18.02 mV against 17.99 mV for the sign-off row, so the sign-off row stands within
+0.03 mV of the worst. The ir check of the same sign-off run read 3.54% on VDD (24.8 mV at
+u_gram_banks/u_bank_a2/u_macro) and 3.33% on VSS with one row; the two solvers differ as on the
+earlier layouts.

@@ -24,10 +24,10 @@ electrical, ir and mutants. The RTL is frozen (doc/spec.rst, section Physical pl
 - Clock tree: the reset synchronizer's last stage is 75.4 ps before the port registers' mean against
   55.6 ps, 66 clock pins are over 60 ps at TT (worst 113.9 ps, behind the beam scorer's
   configuration gate, whose leaf buffers sit up to 90 um from their registers), and skew within clk
-  is about 132 ps at SS against the plan's 50 ps (runs/clock-tree.rst).
+  is 127.5 ps at SS and 132.4 ps at FF against the plan's 50 ps (runs/clock-tree.rst).
 - Slew: 13 pins over 0.32 ns at SS (worst 0.366 ns, beam scorer lane 0).
-- Static IR drop with one bump row: 3.54% on VDD against 2.4% (ir check); two rows give 1.65% by the
-  project's own script. The narrow M9 straps that measured lower break the deck's M9 spacing rule,
+- Static IR drop with one bump row: 3.54% on VDD against 2.4% (ir check); two rows give 1.69% (VDD) and 1.65%
+  (VSS) by the project's own script. The narrow M9 straps that measured lower break the deck's M9 spacing rule,
   and a halved M5 pitch needs the flow run again from the floorplan (runs/power.rst).
 - Control mutants: 13 of 20 are caught against a bar of 14. The survivors are the Gram banks' and
   the beam scorer's clock tails and five others; port traces of all seven matched the unmutated
@@ -53,12 +53,12 @@ timing of the whole block.
 | scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (sixth ECO run) |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 (15 of 20 before the arrays were packed) | runs/function-checks.rst |
-| static IR drop | at most 2.4% at full load | one bump row: 3.54% VDD and 3.33% VSS by the ir check on the sign-off layout (sixth ECO run); two rows 1.65% VDD by the own solver | runs/signoff.rst and runs/power.rst |
+| static IR drop | at most 2.4% at full load | one bump row: 3.54% VDD and 3.33% VSS by the ir check on the sign-off layout (sixth ECO run); two rows 1.69% VDD and 1.65% VSS by the own solver | runs/signoff.rst and runs/power.rst |
 | idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (sign-off layout of the sixth ECO run, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.5 ps; hold repair stopped at its cap at -47.5 ps on SI pins, which the SI step then brought above 7 ps | runs/clock-tree.rst, third pass |
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 133.1 ps routed (SS); port registers up to 77.7 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, fourth pass |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 127.5 ps routed (SS) on the sign-off layout; port registers up to 75.4 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, sixth ECO run |
 | setup and hold, every mode and corner, routed | met | after the ECO setup -4.1 ps (func, SS, 2 endpoints), hold -12.0 ps (FF, 34 endpoints); before it -113.3 ps and -82.9 ps | runs/signoff.rst, sixth ECO run and fourth pass full run |
 
 ## Layout of the repository
