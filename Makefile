@@ -138,6 +138,39 @@ eco: eco-parasitics
 eco-final:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
+# Second ECO round (flow variant eco2) on the first round's routed database,
+# timed on sign-off's extraction of it. Clock nets whose registers are over
+# the TT slew target and that a buffer drives are split, with the buffer
+# moved to the loads it keeps, and early port registers get delay at their
+# clock pin, down to 40 ps before the mean at SS. With only the 497 changed
+# nets routed again (ECO2_ROUTE = changed, margins of 10 ps), the router
+# stopped twice on pins without access points and then held 722 violations
+# from its fourth round to its thirtieth (runs/signoff.rst), so every net is
+# routed again, and the margins cover the first round's drift through that.
+ECO2_SPEF_OUT = build/signoff_eco2
+ECO2_VARIANT = eco2
+ECO2_RESULTS = build/flow/results/asap7/lacquer_pmi/$(ECO2_VARIANT)
+ECO2_STEPS ?= clock_slew port_tap port_early design setup hold si_hold
+ECO2_ROUTE ?= all
+ECO2_SETUP_MARGIN ?= 20
+ECO2_HOLD_MARGIN ?= 15
+.PHONY: eco2-parasitics eco2 eco2-final
+eco2-parasitics: eco
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(ECO_VARIANT) -D stage=5_route --out $(ECO2_SPEF_OUT) -j 4
+
+eco2: eco2-parasitics
+	rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS)
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" \
+		LACQUER_ECO_STEPS="$(ECO2_STEPS)" LACQUER_CLOCK_SPLIT=buffers LACQUER_ECO_ROUTE=$(ECO2_ROUTE) \
+		LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_SKEW_PS=40 \
+		SETUP_SLACK_MARGIN=$(ECO2_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO2_HOLD_MARGIN) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO2_SPEF_OUT)/lacquer_pmi/parasitics $(ECO2_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+eco2-final:
+	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-finish do-gds
+
 resume-final:
 	$(ORFS) do-finish do-gds
 

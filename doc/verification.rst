@@ -116,6 +116,16 @@ seed and at seeds 2, 3 and 4, rpt_data outside rpt_valid included. Neither the c
 comparison is part of the bench. The control bar therefore stays one mutant short with this draw,
 and a better bench cannot close it.
 
+A later search for a catching case worked on a copy of the RTL with each survivor built in by hand,
+from an all-ones start, and compared every port in every clk and pclk cycle against the unmutated
+copy. It ran the eleven bench runs, random legal stimulus at 12 seeds of 200 us each (clk resets of
+8 to 30 cycles at random phase, pclk resets, ENABLE toggling, COMMITs of all eight configurations
+and random rpt_ready), rst_n falling in and one cycle after the scorer's S_DONE cycle for mutant 91,
+and a clk reset at every offset from 0 to 300 cycles after the layer update leaves idle for
+mutants 1, 97, 107 and 109. No port differed in any of them. For mutant 108 both readings of the
+bit were built, and mutant 90 also with every unit's count held. The copy and its scripts are not
+kept in the repository.
+
 Known weaknesses
 ----------------
 

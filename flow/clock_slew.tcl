@@ -15,9 +15,30 @@ if {$cs_scene eq "NULL" || $cs_scene eq ""} {
     error "clock slew: no corner named typ is loaded"
 }
 set cs_block [ord::get_db_block]
+
+# LACQUER_CLOCK_SPLIT: 0, 1 or buffers (below)
+set cs_split_mode [expr {[info exists ::env(LACQUER_CLOCK_SPLIT)] ? $::env(LACQUER_CLOCK_SPLIT) : 1}]
+if {$cs_split_mode ni {0 1 buffers}} {
+    error "clock slew: LACQUER_CLOCK_SPLIT is '$cs_split_mode', not 0, 1 or buffers"
+}
 set cs_ladders {
     {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+
+# Timer pin of a load
+# The database's names already escape the brackets of generate blocks, so
+# escaping them again finds no pin there, and the first ECO round, which
+# looks pins up that way, measured only the loads outside generate blocks.
+# It keeps that lookup so that its layout is rebuilt as recorded; the
+# buffers mode (second round) takes the names as they stand.
+proc lacquer_cs_pin {iterm} {
+    global cs_split_mode
+    set name [[$iterm getInst] getName]
+    if {$cs_split_mode ne "buffers"} {
+        set name [string map {[ \\[ ] \\]} $name]
+    }
+    return [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
 }
 
 # Worst slew at TT over a net's load pins, ps
@@ -26,7 +47,7 @@ proc lacquer_cs_net_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set pin [sta::find_pin "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        set pin [lacquer_cs_pin $iterm]
         if {$pin eq "NULL" || $pin eq ""} continue
         foreach vertex [$pin vertices] {
             foreach rf {rise fall} {
@@ -120,8 +141,9 @@ puts "clock slew: $cs_resized clock cells sized up"
 
 # Nets whose driver is already the largest are split: a copy of the driver,
 # on the same inputs, takes the loads east of the loads' median, so that both
-# halves keep the same depth and the branch's arrival stays balanced.
-proc lacquer_cs_clone {net} {
+# halves keep the same depth and the branch's arrival stays balanced. With
+# move set, the driver also moves to the middle of the loads it keeps.
+proc lacquer_cs_clone {net {move 0}} {
     set block [ord::get_db_block]
     set driver ""
     set loads {}
@@ -171,12 +193,63 @@ proc lacquer_cs_clone {net} {
     set cy [expr {$sy / [llength $moved]}]
     $clone setLocation $cx $cy
     $clone setPlacementStatus PLACED
+    if {$move} {
+        set kept [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+        set sx 0
+        set sy 0
+        foreach item $kept {
+            lassign $item x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        $inst setLocation [expr {round($sx / double([llength $kept]) / $site) * $site}] \
+            [expr {$sy / [llength $kept]}]
+        $inst setPlacementStatus PLACED
+    }
     return [llength $moved]
 }
 
-# LACQUER_CLOCK_SPLIT = 0 leaves the nets unsplit (sizing alone).
+# LACQUER_CLOCK_SPLIT = 0 leaves the nets unsplit (sizing alone). With
+# buffers, only nets that a buffer drives are split, whatever its size, and
+# the buffer moves to the loads it keeps: a copied clock gate puts its enable
+# on a second long wire, which broke the enables' setup in the fourth pass.
+
+# Register clock pins, by instance and terminal name, for the buffers mode,
+# which splits only nets whose registers are over the target
+set cs_register_pins [dict create]
+if {$cs_split_mode eq "buffers"} {
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        dict set cs_register_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+}
+
+# Worst slew at TT over a net's register clock pins, ps
+proc lacquer_cs_register_slew {net} {
+    global cs_scene cs_register_pins
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $cs_register_pins $name]} continue
+        set pin [lacquer_cs_pin $iterm]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set value [$vertex slew_scenes_string $rf [list $cs_scene] max 0 3]
+                if {![string is double -strict $value]} {
+                    error "clock slew: unreadable slew '$value' at $name"
+                }
+                set worst [expr {max($worst, $value)}]
+            }
+        }
+    }
+    return $worst
+}
+
 set cs_split 0
-set cs_split_rounds [expr {[info exists ::env(LACQUER_CLOCK_SPLIT)] && !$::env(LACQUER_CLOCK_SPLIT) ? 0 : 2}]
+set cs_split_rounds [expr {$cs_split_mode eq "0" ? 0 : 2}]
 for {set cs_round 1} {$cs_round <= $cs_split_rounds} {incr cs_round} {
     set round_split 0
     foreach net [lacquer_cs_nets] {
@@ -189,8 +262,15 @@ for {set cs_round 1} {$cs_round <= $cs_split_rounds} {incr cs_round} {
             }
         }
         if {$driver eq "" || [$driver isDoNotTouch] || [$net isDoNotTouch]} continue
-        if {[lacquer_cs_next_master [[$driver getMaster] getName]] ne ""} continue
-        set n [lacquer_cs_clone $net]
+        if {$cs_split_mode eq "buffers"} {
+            if {![string match BUF* [[$driver getMaster] getName]]} continue
+            set slew [lacquer_cs_register_slew $net]
+            if {$slew <= $cs_target_ps} continue
+            set n [lacquer_cs_clone $net 1]
+        } else {
+            if {[lacquer_cs_next_master [[$driver getMaster] getName]] ne ""} continue
+            set n [lacquer_cs_clone $net]
+        }
         if {$n > 0} {
             puts [format "clock slew: %s (%.1f ps) split, %d loads on a copy of %s" \
                 [$net getName] $slew $n [$driver getName]]

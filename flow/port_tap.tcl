@@ -183,6 +183,13 @@ proc lacquer_pt_worst {} {
     return $worst
 }
 
+# LACQUER_PORT_TAP_MOVES = 0 sets up the registers and the mean for
+# flow/port_early.tcl and moves nothing.
+if {[info exists ::env(LACQUER_PORT_TAP_MOVES)] && !$::env(LACQUER_PORT_TAP_MOVES)} {
+    puts [format "port tap: %d port registers, mean %.1f ps at SS, nothing moved" [dict size $pt_registers] $pt_mean]
+    return
+}
+
 set pt_margin 40.0
 lassign [lacquer_pt_worst] worst_before worst_name
 set late [lacquer_pt_late]
