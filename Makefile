@@ -104,7 +104,7 @@ eco-parasitics:
 # it; eco-final takes the ECO's result to fill and GDS in that variant.
 ECO_VARIANT = eco
 ECO_RESULTS = build/flow/results/asap7/lacquer_pmi/$(ECO_VARIANT)
-ECO_CORES ?= 12
+ECO_CORES ?= 14
 # The first ECO on the fourth pass's routed database (runs/signoff.rst) took
 # setup from -113 ps over 155 endpoints to -321 ps over 969 once the clock
 # nets were split (copies of clock gates, whose enable checks then failed)

@@ -34,6 +34,8 @@ sign-off (fourth pass)      routed, fill, GDS     -113.3    3.455      -82.9    
 ECO (fourth), fourth run    changed nets, stuck   +0.5      0.0        +10.0     n/a       252      n/a
 ECO (fourth), fifth run     all nets, fill, GDS   -23.1     0.130      -10.4     n/a       0        24,076
 ECO (fourth), sixth run     all nets, fill, GDS   -4.1      0.008      -12.0     n/a       0        24,078
+ECO second round, first     changed nets, stuck   +10.9     n/a        +10.0     n/a       722      n/a
+ECO second round, second    all nets, routed      -32.6     0.157      -45.0     n/a       0        n/a
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff.

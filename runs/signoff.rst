@@ -417,3 +417,77 @@ routed again; that mode ended the fourth run with 252 violations after a DRT-123
 a trial of its own first, and it was not run here for lack of time before landing.
 Own scripts on this layout: scan shift passes through all 17 chains (runs/clock-tree.rst), and the
 power ratios pass (runs/power.rst).
+
+
+The second ECO round
+--------------------
+
+The second round (``make eco2``, flow variant eco2) starts from the sixth ECO run's routed database
+and times on sign-off's own extraction of it (``make eco2-parasitics``, 8 minutes at four threads).
+Before any edit it read setup -4.1 ps and hold -12.0 ps, the sign-off run's figures. Its steps are
+those of the first round with two more: clock nets whose register clock pins are over 54 ps at TT
+and that a buffer drives are split, the copy taking the eastern half of the loads and the buffer
+moving to the middle of the half it keeps, and early port registers get buffers at their clock pin
+until they are within 40 ps of the mean at SS.
+
+Only the changed nets routed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first start routed only the changed nets on top of the first round's wires (ECO2_ROUTE =
+changed, margins of 10 ps, 11 threads). Its edits were small: one clock cell sized up, the beam
+scorer's configuration net split twice, eight clock-pin buffers (u_rst_clk/q2 from -75.9 to -34.3
+ps at SS with three, and five of the accumulator's port registers from about -41 to -24 ps with one
+each), 2 slew buffers, 2 cells to a faster Vt, 4 pin swaps and 238 hold buffers. On the extraction
+with the new nets unrouted that gave setup +10.9 ps and hold +10.0 ps, with 253 cells added, moved
+or resized and 497 nets to route again.
+
+The detailed route stopped twice on a pin without an access point (DRT-1231, at the D pins of
+u_gram_accumulator/g_slot[9].beat[2] and g_slot[21].beat[42], neither of them edited). The script
+took the wires off those cells' nets, among them a scan-enable branch, and started again. The third
+start's first round ended with 1,627 violations and its second with 755, and from the fourth round
+to the thirtieth the count stayed at 722::
+
+    316 Short   215 Lef58EolKeepOut   105 Metal Spacing   38 Lef58SpacingEndOfLine
+     36 Lef58CutSpacingTable   12 Cut Short          (M2 258, M3 154, M4 120, M6 111, M5 28)
+
+They lie across the whole strip, mostly between a rerouted net and the rails or a kept clock or
+scan-enable wire. Each round swept the whole die (13 minutes) and the run took 83 minutes. Its
+database was not taken further. The make target now routes every net again, as the first round
+does, with margins of 20 ps for setup and 15 ps for hold to cover the drift through that route.
+
+The clock-slew step's pin lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+That first start sized one clock cell where the sign-off run had listed 66 register clock pins over
+60 ps at TT. The step found its load pins by escaping the brackets in the database's names, which
+are already escaped, so every pin inside a generate block (the beam scorer's lanes, g_lane[4] among
+them) was skipped without a word, in the first round too. In the second round the step takes the
+names as they stand. The first round keeps the old lookup, so that ``make eco`` rebuilds the
+recorded layout. The same escaping stands in flow/port_tap.tcl's lookup of a clock net's driver,
+which the tree step uses (flow/post_cts.tcl); it is left as it is, for the same reason, and is a
+known weakness of that step. With the lookup fixed, the second round found 46 clock nets over 54 ps
+at TT (against 23 before), sized 29 cells up and split 11 nets.
+
+Every net routed again
+~~~~~~~~~~~~~~~~~~~~~~
+
+The second start (``make -o eco -o eco2-parasitics eco2 ECO_CORES=14``, ECO2_ROUTE = all, margins
+of 20 ps for setup and 15 ps for hold) read setup -4.1 ps and hold -12.0 ps before its edits, as the
+first start. It kept:
+
+- clock sizing 29 cells and 11 splits, eight clock-pin buffers on early port registers (u_rst_clk/q2
+  from -75.9 to -34.3 ps at SS), 2 slew buffers, setup 57 endpoints repaired (18 cells resized, 9
+  pin swaps);
+- hold: 4,695 endpoints under the 15 ps margin, repaired with 4,935 buffers in 19 minutes;
+- on sign-off's extraction with the new nets unrouted: setup +20.5 ps, hold +15.0 ps;
+- 4,997 cells added, moved or resized, and every one of 166,898 signal nets routed again, from
+  51,505 violations after the first round to none, in 95 minutes for the whole stage;
+- the flow's own extraction of the result (one SPEF for all three corners, so not a corner
+  figure): setup -32.6 ps, hold -45.0 ps, total -157.1 ps and -835.5 ps, and slew still over the
+  limit at the beam scorer's lane 0 (_13741_/B, 360 ps).
+
+Against the first round's -4.1 and -12.0 ps on the same kind of extraction, the full reroute of a
+database with about 5,000 more cells moved far more endpoints than the margins covered. Its fill and
+GDS (``make eco2-final``) were started but the machine was replaced before they ended, so no sign-off
+run judged this layout. It is not taken: the sixth ECO run stays the sign-off layout, and the make
+targets of the second round stay for the record.
