@@ -171,6 +171,32 @@ eco2: eco2-parasitics
 eco2-final:
 	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-finish do-gds
 
+# Third round (flow variant eco_vt): threshold swaps only, on the first
+# round's routed database and sign-off's extraction of it (the second
+# round's parasitics target). LVT and SLVT cells have the same outline and
+# pins, so no wire changes and the timing of the edits is sign-off's, with
+# no reroute to move it (flow/vt_swap.tcl).
+VT_VARIANT = eco_vt
+VT_RESULTS = build/flow/results/asap7/lacquer_pmi/$(VT_VARIANT)
+VT_CORES ?= 8
+VT_STEPS ?= setup hold slew clock
+# With a hold margin of 2 ps the hold step spent minutes on each endpoint
+# under it, most of them already met, and the run was stopped; it takes
+# the failing endpoints only.
+VT_SETUP_MARGIN ?= 2
+VT_HOLD_MARGIN ?= 0
+.PHONY: eco-vt eco-vt-final
+eco-vt: eco2-parasitics
+	rm -rf $(VT_RESULTS) && mkdir -p $(VT_RESULTS)
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(VT_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" \
+		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO2_SPEF_OUT)/lacquer_pmi/parasitics $(ECO2_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_5_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
+
+eco-vt-final:
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) do-finish do-gds
+
 resume-final:
 	$(ORFS) do-finish do-gds
 
@@ -212,8 +238,9 @@ check-global-place: global-place
 # The checks of every landing
 ci: model-test cases-check mutants early check-global-place
 
-# Every check, on the sign-off layout: the ECO stage's (flow variant eco)
-signoff: eco eco-final
+# Every check, on the sign-off layout: the threshold-swap round's (flow
+# variant eco_vt) on the ECO stage's routed database
+signoff: eco-vt eco-vt-final
 	signoff run signoff/lacquer_pmi.toml
 
 # Every check, on the flow's layout without the ECO stage (flow variant base)

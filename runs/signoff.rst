@@ -491,3 +491,40 @@ database with about 5,000 more cells moved far more endpoints than the margins c
 GDS (``make eco2-final``) were started but the machine was replaced before they ended, so no sign-off
 run judged this layout. It is not taken: the sixth ECO run stays the sign-off layout, and the make
 targets of the second round stay for the record.
+
+
+The threshold-swap round
+------------------------
+
+Both ECO rounds that edit and route lose at least as much through the new route as their repair
+gains. The platform's LEF gives each ASAP7 cell's LVT and SLVT flavours the same outline, pins and
+metal; only the threshold implant layers differ (compared here macro by macro over all 212 cells of
+the two LEFs). A swap between them changes no wire, so timing on sign-off's extraction of the
+routed database stays exact after the swap. ``make eco-vt`` (flow/vt_swap.tcl, flow variant eco_vt)
+reads the sixth ECO run's 5_route.odb with sign-off's SPEF of it (``make eco2-parasitics``) and
+swaps cells one at a time, keeping a swap only if it raises its target and no other figure falls
+(worst and total setup and hold slack in each corner, clock pins over 60 ps at TT, port registers
+off the clock mean, slew on the swapped cell's outputs). Its figures before any swap were the
+sign-off run's: setup -4.1 ps, hold -12.0 ps at FF and -3.6 ps at TT, 13 slew pins at SS, 66 clock
+pins over 60 ps at TT (worst 113.8 ps), u_rst_clk/q2 75.4 ps off the mean.
+
+A first start with a hold margin of 2 ps was stopped in its hold step: with the endpoints between 0
+and 2 ps included, each took minutes of trials on clock buffers, whose swap retimes every register
+below them. A second start that capped each endpoint at six trials took the worst hold endpoint only
+from -12.0 to -6.5 ps, since the buffers that moved it lie further up its capture branch, and was
+stopped too. The run kept (VT_HOLD_MARGIN = 0, every trial, 8 threads, 21 minutes):
+
+- setup: 2 endpoints, 4 cells to SLVT (two launch registers and two AO21 cells); v0_re[13] from
+  -4.1 to +2.2 ps and sum_low_im[27] from -3.6 to +14.1 ps;
+- hold: 34 endpoints under 0 ps; 18 clock cells to SLVT on their capture branches (the beam
+  scorer's selector capture gate, its root buffers and delay buffers, leaf buffers of clk_scorer
+  and clk_scorer_regs, and the layer update's RAM clock) and 5 data cells in the Gram banks to LVT;
+  6 endpoints brought to 0 ps alone, 19 by the swaps of earlier ones, 9 left;
+- slew: 6 drivers to SLVT, pins over the limit at SS from 13 to 5;
+- clock: 6 clock drivers to SLVT, pins over 60 ps at TT from 66 to 64 (worst 113.8 to 112.9 ps):
+  their slew is the wire's, not the driver's.
+
+On sign-off's extraction after the swaps: setup +2.2 ps at SS, hold -2.2 ps at FF (9 endpoints, the
+Gram banks' SRAM address and enable inputs, total -11.2 ps against -151.7), +0.6 ps at TT, +2.7 ps
+at SS; u_rst_clk/q2 74.1 ps off the mean. 39 cells were swapped, none moved, and
+``make eco-vt-final`` took the database to fill and GDS.

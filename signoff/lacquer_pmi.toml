@@ -2,12 +2,13 @@ include = ["signoff/lacquer_pmi.limits.toml", "signoff/power_sources.toml", "sig
 design = "design.json"
 patience = 4
 
-# The sign-off layout is the ECO stage's (flow variant eco); the flow's
-# layout without it is judged with -D variant=base, and the ECO stage
-# extracts the routed database before it (-D variant=base -D stage=5_route)
+# The sign-off layout is the threshold-swap round's (flow variant eco_vt),
+# on the ECO stage's routed database (flow variant eco); the others are
+# judged with -D variant=eco or -D variant=base, and the ECO rounds extract
+# the routed database before them (-D stage=5_route)
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "eco_vt"
 
 [files]
 synth = "build/flow/results/asap7/lacquer_pmi/base/1_2_yosys.v"
