@@ -135,7 +135,9 @@ record in runs/.
        three times the 50 ps the budget allows; on the third pass's routed layout setup misses by
        85.3 ps at SS with 146.9 ps of skew (runs/signoff); on the fourth pass's, before the ECO, by
        113.3 ps with 133.1 ps (runs/signoff and runs/clock-tree, fourth pass full run), and the ECO
-       stage's repair on sign-off's extraction met it before its route
+       stage's repair on sign-off's extraction met it before its route; after that route the sixth
+       ECO run missed by 4.1 ps, and the threshold-swap round's layout meets setup in every mode and
+       corner with the skew unchanged at 127.5 ps (runs/signoff, full run of that layout)
    * - R1
      - The candidate table takes about 520 cycles after layer 1, so layer 2's first score is over
        500 cycles after the winner if only the table is scored.

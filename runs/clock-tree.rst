@@ -396,3 +396,15 @@ register paths -125.4 and -117.8 ps), clk port registers are up to -75.4 ps (SS)
 off the mean, all 10 RAM clock pins are within 50 ps of the clk mean (worst +47.5 ps, now a pass),
 pclk port registers pass, five registers are still off a tree buffer, the last trunk buffer is still
 off the trunk's row, and utilization is 54.1% (cells 24,078 um2).
+
+scripts/scan_shift.py on the threshold-swap round's 6_final.odb (flow variant eco_vt, the sign-off
+layout): ``SCAN SHIFT PASS: 17 chains, 23707 flops, every bit at scan_out after exactly its chain's
+length``; clk chains differ by 0.1% in length.
+
+``make check-clock-tree CHECK_CLOCK_STAGE=6_final`` with CHECK_CLOCK_DB and CHECK_CLOCK_SPEF naming
+the eco_vt variant's 6_final.odb and the flow's 6_final.spef, in build/clock_check_vt: 5 items
+passed, 8 failed, the same items as on the sixth ECO run. Its 18 clock buffers and the clock gate
+turned to SLVT for hold left the skew within clk at 127.5 ps (SS) and 132.4 ps (FF); clk port
+registers are up to -74.1 ps (SS) and -63.4 ps (FF) off the mean against -75.4 and -63.8 before,
+the RAM clock pins within 50 ps (worst +47.9 ps), and utilization 54.1% (cells 24,078 um2: a swap
+keeps the outline). scripts/vt_share.py on its netlist: 11.7% SLVT cells, as before the swaps.

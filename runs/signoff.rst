@@ -528,3 +528,35 @@ On sign-off's extraction after the swaps: setup +2.2 ps at SS, hold -2.2 ps at F
 Gram banks' SRAM address and enable inputs, total -11.2 ps against -151.7), +0.6 ps at TT, +2.7 ps
 at SS; u_rst_clk/q2 74.1 ps off the mean. 39 cells were swapped, none moved, and
 ``make eco-vt-final`` took the database to fill and GDS.
+
+The whole of ``signoff run signoff/lacquer_pmi.toml --record -j 13`` judged the eco_vt layout. It
+took 48 minutes (routing, the longest check, 2,924 s) and ended::
+
+    SIGNOFF OPEN lacquer_pmi (not signed off): 23 passed; open: mutants, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  ==========================================  ======================================
+check          threshold-swap round (eco_vt)               sixth ECO run (eco)
+=============  ==========================================  ======================================
+slack          setup met in every mode and corner; hold    setup/func/SS -4.1 ps (2 endpoints);
+               FF -2.2 ps (11 of 48,402 endpoints, 11.2    hold FF -12.0 ps (34), TT -3.6 ps (2)
+               ps in all), acc_rd_row[1] to the SRAM
+               u_bank_a1 addr_in[4]; TT and SS met;
+               shift alike; 37 of 39 items passed
+electrical     slew SS 5 pins (worst 0.362 ns, lane 0),    slew SS 13 pins (worst 0.366 ns), TT
+               TT 4, FF 4                                  4, FF 4
+clocks         port skew u_rst_clk/q2 74.1 ps early at SS  port skew 75.4 ps at SS; slew at TT
+               (66.7 TT, 63.4 FF); slew at TT 112.9 ps,    113.9 ps, 66 pins
+               u_beam_scorer/n2_two, 64 pins
+ir             VDD 3.5364%, VSS 3.3317%                    VDD 3.5363%, VSS 3.3316%
+mutants        control 13 of 20 (bar 14)                   the same
+=============  ==========================================  ======================================
+
+The flow's rebuild of every stage before this round on a new machine repeated the recorded layouts
+exactly: the flow's route ended with 1,151,854 um of wire and no violation, and the ECO stage
+changed the same 3,190 cells and read the same -4.1 and -12.0 ps. The power ratios and the two-row
+IR figure were not run again on this layout; theirs are the sixth ECO run's (runs/power.rst).
+
+Passed: lock, size, structure, placement, bench, design, grid, coverage, equiv, rtl, crossings,
+gatesim, lvs, macros, power, drc, parasitics, corners, exceptions, constrained, sdc, routing and
+goals, as on the sixth ECO run. runs/signoff.csv now holds this run's figures (power 103.33 mW against 103.29 mW before the swaps, wire unchanged). The eco_vt layout
+is the sign-off layout.

@@ -9,23 +9,27 @@ CSI encoder.
 
 ![Routed layout after the ECO stage, fourth pass](runs/6_final_eco.png)
 
-The design is **not signed off**. The fourth pass of the back end took the frozen RTL to GDS, and
-its ECO stage repaired the routed database and routed every net again (flow variant eco, the
-sign-off layout). The whole of `signoff run signoff/lacquer_pmi.toml --record` judged that layout
-(runs/signoff.rst, sixth ECO run): SIGNOFF OPEN, 23 checks passed, among them bench, coverage,
-gatesim, equiv, rtl, structure, crossings, placement, grid, routing, drc, lvs, power, sdc and
-exceptions, and every miss stands in signoff/pending with its figure and cause: slack, clocks,
-electrical, ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What is open:
+The design is **not signed off**. The fourth pass of the back end took the frozen RTL to GDS; its
+ECO stage repaired the routed database and routed every net again (flow variant eco), and a
+threshold-swap round on that routed database turned 39 cells between LVT and SLVT, which share
+outline and pins, so that no wire changed (flow variant eco_vt, the sign-off layout; the picture
+above shows its wires, which are the ECO stage's). The whole of `signoff run
+signoff/lacquer_pmi.toml --record` judged that layout (runs/signoff.rst, threshold-swap round):
+SIGNOFF OPEN, 23 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure,
+crossings, placement, grid, routing, drc, lvs, power, sdc and exceptions, and every miss stands in signoff/pending with its figure and cause: slack,
+clocks, electrical, ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What
+is open:
 
-- Timing: setup -4.1 ps at SS in func (2 endpoints), hold -12.0 ps at FF (34 endpoints) and
-  -3.6 ps at TT (2), moved there by the ECO's reroute from +20.4 ps and +10.0 ps; a second ECO round
-  that routes only the changed nets is not yet run. Without the ECO the same layout read -113.3 ps
-  and -82.9 ps.
-- Clock tree: the reset synchronizer's last stage is 75.4 ps before the port registers' mean against
-  55.6 ps, 66 clock pins are over 60 ps at TT (worst 113.9 ps, behind the beam scorer's
+- Timing: setup is met in every mode and corner; hold misses by 2.2 ps at FF (11 endpoints, 11.2 ps
+  in all, the Gram accumulator's read address into the Gram banks' SRAMs a1 and b1). The sixth ECO
+  run read -4.1 ps setup and -12.0 ps hold (34 endpoints) before the swaps, and the layout without
+  the ECO -113.3 ps and -82.9 ps. A second ECO round that edited and routed again lost more than it
+  repaired and was not taken.
+- Clock tree: the reset synchronizer's last stage is 74.1 ps before the port registers' mean against
+  55.6 ps, 64 clock pins are over 60 ps at TT (worst 112.9 ps, behind the beam scorer's
   configuration gate, whose leaf buffers sit up to 90 um from their registers), and skew within clk
   is 127.5 ps at SS and 132.4 ps at FF against the plan's 50 ps (runs/clock-tree.rst).
-- Slew: 13 pins over 0.32 ns at SS (worst 0.366 ns, beam scorer lane 0).
+- Slew: 5 pins over 0.32 ns at SS (worst 0.362 ns, beam scorer lane 0), 4 at TT and 4 at FF.
 - Static IR drop with one bump row: 3.54% on VDD against 2.4% (ir check); two rows give 1.69% (VDD) and 1.65%
   (VSS) by the project's own script. The narrow M9 straps that measured lower break the deck's M9 spacing rule,
   and a halved M5 pitch needs the flow run again from the floorplan (runs/power.rst).
@@ -50,16 +54,16 @@ timing of the whole block.
 | setup at SS, shift, placed | met | +972 ps | runs/placement.rst, second run |
 | SLVT share | at most 35% of cells | 17.1% at synthesis, 11.8% after the tree (third pass) | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis (third pass) | scripts/gating_share.py |
-| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (sixth ECO run) |
+| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (threshold-swap round) |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 (15 of 20 before the arrays were packed) | runs/function-checks.rst |
-| static IR drop | at most 2.4% at full load | one bump row: 3.54% VDD and 3.33% VSS by the ir check on the sign-off layout (sixth ECO run); two rows 1.69% VDD and 1.65% VSS by the own solver | runs/signoff.rst and runs/power.rst |
-| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (sign-off layout of the sixth ECO run, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
+| static IR drop | at most 2.4% at full load | one bump row: 3.54% VDD and 3.33% VSS by the ir check on the sign-off layout (threshold-swap round); two rows 1.69% VDD and 1.65% VSS by the own solver on the sixth ECO run (not run again after the swaps) | runs/signoff.rst and runs/power.rst |
+| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (layout of the sixth ECO run, sign-off's TT extraction; not run again after the 39 swaps) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.5 ps; hold repair stopped at its cap at -47.5 ps on SI pins, which the SI step then brought above 7 ps | runs/clock-tree.rst, third pass |
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 127.5 ps routed (SS) on the sign-off layout; port registers up to 75.4 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, sixth ECO run |
-| setup and hold, every mode and corner, routed | met | after the ECO setup -4.1 ps (func, SS, 2 endpoints), hold -12.0 ps (FF, 34 endpoints); before it -113.3 ps and -82.9 ps | runs/signoff.rst, sixth ECO run and fourth pass full run |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 127.5 ps routed (SS) on the sign-off layout; port registers up to 74.1 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, threshold-swap round |
+| setup and hold, every mode and corner, routed | met | setup met; hold -2.2 ps (FF, 11 endpoints) after the threshold swaps; -4.1 ps and -12.0 ps after the ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, threshold-swap round, sixth ECO run and fourth pass full run |
 
 ## Layout of the repository
 
@@ -95,8 +99,10 @@ flow through detailed placement, `make cts` and `make route` go on through the c
 routing, and `make final` takes the routed database to fill and GDS (flow variant base). `make eco`
 copies the routed database into a flow variant of its own (eco), times it on `signoff`'s extraction
 of it, repairs it there and routes every net again (`ECO_ROUTE=changed` routes only the nets that
-the edits changed), and `make eco-final` takes that to fill and GDS: this is the sign-off layout.
-`make signoff` does all of that and runs every check of `signoff` on it; `make signoff-base` runs
+the edits changed), and `make eco-final` takes that to fill and GDS. `make eco-vt` swaps cells of
+that routed database between LVT and SLVT only (flow variant eco_vt, timed on `signoff`'s
+extraction of it, no wire changed), and `make eco-vt-final` takes that to fill and GDS: this is the
+sign-off layout. `make signoff` does all of that and runs every check of `signoff` on it; `make signoff-base` runs
 them on the flow's layout without the ECO (`-D variant=base`). `make cts-trial` and `make
 clock-pin-slew` build and measure trial clock trees in flow variants of their own. `make picture` draws a stage's layout.
 The `resume-cts`, `resume-route` and `resume-final` targets run a later stage on the databases
