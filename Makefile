@@ -55,7 +55,7 @@ CHECK_CLOCK_STAGE ?= 4_cts
 CLOCK_CHECK_DIR ?= build/clock_check
 
 check-clock-tree:
-	CHECK_CLOCK_STAGE=$(CHECK_CLOCK_STAGE) $(ORFS) NUM_CORES=4 \
+	CHECK_CLOCK_STAGE=$(CHECK_CLOCK_STAGE) $(ORFS) NUM_CORES=4 ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LOG_DIR=$(CURDIR)/$(CLOCK_CHECK_DIR) REPORTS_DIR=$(CURDIR)/$(CLOCK_CHECK_DIR) \
 		OBJECTS_DIR=$(CURDIR)/$(CLOCK_CHECK_DIR)/objects RUN_LOG_NAME_STEM=check_clock_tree_$(CHECK_CLOCK_STAGE) \
 		run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl
@@ -173,13 +173,16 @@ eco2-final:
 
 # Third round (flow variant eco_vt): threshold swaps only, on the first
 # round's routed database and sign-off's extraction of it (the second
-# round's parasitics target). LVT and SLVT cells have the same outline and
-# pins, so no wire changes and the timing of the edits is sign-off's, with
-# no reroute to move it (flow/vt_swap.tcl).
+# round's parasitics target). RVT, LVT and SLVT cells have the same outline
+# and pins, so no wire changes and the timing of the edits is sign-off's,
+# with no reroute to move it (flow/vt_swap.tcl). RVT joins the flavours
+# here only, as the slow end of the hold step, so the round and its GDS
+# read its LEF, Liberty and layout.
 VT_VARIANT = eco_vt
 VT_RESULTS = build/flow/results/asap7/lacquer_pmi/$(VT_VARIANT)
 VT_CORES ?= 8
 VT_STEPS ?= setup hold slew clock
+VT_FLAVOURS = LVT SLVT RVT
 # With a hold margin of 2 ps the hold step spent minutes on each endpoint
 # under it, most of them already met, and the run was stopped; it takes
 # the failing endpoints only.
@@ -189,13 +192,47 @@ VT_HOLD_MARGIN ?= 0
 eco-vt: eco2-parasitics
 	rm -rf $(VT_RESULTS) && mkdir -p $(VT_RESULTS)
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(VT_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" \
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO2_SPEF_OUT)/lacquer_pmi/parasitics $(ECO2_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_5_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
 
 eco-vt-final:
-	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) do-finish do-gds
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
+
+# Fourth round (flow variant eco_fix) on the threshold-swap round's routed
+# database, timed on sign-off's extraction of it: register clock pins over
+# 54 ps at TT get a leaf buffer of their own, early port registers get
+# delay at their clock pin down to 40 ps before the mean at SS, and nets
+# with a pin over the slew limit get a repeater halfway. The split moves
+# registers whose hold slack at FF is 11 ps and whose launch has 13 ps of
+# setup slack at SS, so setup and hold repair follow, with small margins
+# to keep the change small. Its few changed nets are routed on top of the
+# kept wires (flow/eco.tcl), with fewer rounds than the first ECO, whose
+# route of 497 nets stalled at 722 violations from its fourth round on.
+FIX_SPEF_OUT = build/signoff_vt
+FIX_VARIANT = eco_fix
+FIX_RESULTS = build/flow/results/asap7/lacquer_pmi/$(FIX_VARIANT)
+FIX_STEPS ?= clock_leaf_split port_tap port_early slew_repeat setup hold
+FIX_SETUP_MARGIN ?= 2
+FIX_HOLD_MARGIN ?= 1
+FIX_ROUTE_ITERATIONS ?= 12
+.PHONY: eco-fix-parasitics eco-fix eco-fix-final
+eco-fix-parasitics: eco-vt
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(VT_VARIANT) -D stage=5_route --out $(FIX_SPEF_OUT) -j 4
+
+eco-fix: eco-fix-parasitics
+	rm -rf $(FIX_RESULTS) && mkdir -p $(FIX_RESULTS)
+	cp $(VT_RESULTS)/5_route.odb $(VT_RESULTS)/5_route.sdc $(FIX_RESULTS)/
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_STEPS="$(FIX_STEPS)" LACQUER_CLOCK_SPLIT=0 LACQUER_ECO_ROUTE=changed \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_SKEW_PS=40 \
+		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(FIX_SPEF_OUT)/lacquer_pmi/parasitics $(FIX_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_6_fix run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+eco-fix-final:
+	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
 
 resume-final:
 	$(ORFS) do-finish do-gds

@@ -2,22 +2,27 @@
 #
 # Reads the routed database of the first ECO round (flow variant eco) with
 # sign-off's own extraction of it, one SPEF a corner, and mends the last
-# misses by swapping cells between LVT and SLVT only. The two flavours of
-# every ASAP7 cell have the same outline, pins and metal in the platform's
-# LEF (only the threshold implant layers differ), so no cell moves, no net
-# changes and every wire stays as the router left it: the timing here is
-# sign-off's, with no drift through a new route. The steps, in this order
-# (LACQUER_VT_STEPS):
+# misses by swapping cells between the RVT, LVT and SLVT flavours. The three
+# flavours of every ASAP7 cell have the same outline, pins and metal in the
+# platform's LEF (only the threshold implant layers differ), so no cell
+# moves, no net changes and every wire stays as the router left it: the
+# timing here is sign-off's, with no drift through a new route. The steps,
+# in this order (LACQUER_VT_STEPS):
 #
-#   setup  the LVT cells of each path under the setup margin at SS, and
-#          the LVT buffers of its launch clock path, go to SLVT
-#   hold   the SLVT cells of each path under the hold margin at FF, TT or
-#          SS go to LVT, and the LVT buffers of its capture clock path go
-#          to SLVT, leaf first, so that the capture edge comes earlier
-#   slew   the LVT drivers of pins over the slew limit in any corner go to
-#          SLVT
+#   setup  the cells of each path under the setup margin at SS, and the
+#          buffers of its launch clock path, go one flavour faster
+#   hold   the data cells of each path under the hold margin at FF, TT or
+#          SS go one flavour slower, twice at most (SLVT to LVT to RVT),
+#          and the LVT buffers of its capture clock path go to SLVT, leaf
+#          first, so that the capture edge comes earlier
+#   slew   the drivers of pins over the slew limit in any corner go one
+#          flavour faster
 #   clock  the LVT drivers of register clock pins over the clock slew
 #          limit at TT go to SLVT
+#
+# RVT serves only as the slow end of the hold step: synthesis and the flow
+# use LVT and SLVT, and the RVT cells' LEF is read here when the database
+# has none of them yet.
 #
 # A swap stands only if it raises its target (an endpoint's slack, a net's
 # slew) and no other figure falls: the worst setup slack at SS and the worst
@@ -42,6 +47,16 @@ set_propagated_clock [all_clocks]
 
 set vt_block [ord::get_db_block]
 set vt_db [ord::get_db]
+
+# RVT masters
+# The flow's databases hold the LVT and SLVT libraries only.
+if {[$vt_db findMaster INVx1_ASAP7_75t_R] eq "NULL"} {
+    set rvt_lef [file join $::env(PLATFORM_DIR) lef asap7sc7p5t_28_R_1x_220121a.lef]
+    if {[lsearch -exact $::env(ADDITIONAL_LEFS) $rvt_lef] < 0} {
+        error "vt swap: RVT is not among the flow's flavours (ASAP7_USE_VT = $::env(ASAP7_USE_VT))"
+    }
+    read_lef -library $rvt_lef
+}
 
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
     error "vt swap: ECO_SPEF_DIR is not set (the sign-off parasitics of 5_route.odb)"
@@ -69,17 +84,30 @@ foreach corner {slow fast typ} {
     set vt_scene($corner) $scene
 }
 
-# Flavour swap
-# The other flavour of a master, or "" where there is none (the memories,
-# tie cells) or where the flow bars it.
-proc vt_other {master_name} {
-    if {[regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
-        set other ${base}_ASAP7_75t_SL
-    } elseif {[regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base]} {
-        set other ${base}_ASAP7_75t_L
-    } else {
+# Flavour ladder
+# The next flavour of a master, slower or faster, or "" where there is none
+# (the memories, tie cells, the end of the ladder) or where the flow bars it.
+set vt_ladder {R L SL}
+
+proc vt_flavour {master_name} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavour]} {
+        return $flavour
+    }
+    return ""
+}
+
+proc vt_next {master_name direction} {
+    set flavour [vt_flavour $master_name]
+    if {$flavour eq ""} {
         return ""
     }
+    set index [lsearch -exact $::vt_ladder $flavour]
+    incr index [expr {$direction eq "faster" ? 1 : -1}]
+    if {$index < 0 || $index >= [llength $::vt_ladder]} {
+        return ""
+    }
+    regexp {^(.*)_ASAP7_75t_} $master_name -> base
+    set other ${base}_ASAP7_75t_[lindex $::vt_ladder $index]
     foreach pattern $::env(DONT_USE_CELLS) {
         if {[string match $pattern $other]} {
             return ""
@@ -89,15 +117,6 @@ proc vt_other {master_name} {
         return ""
     }
     return $other
-}
-
-proc vt_flavour {master_name} {
-    if {[string match *_ASAP7_75t_SL $master_name]} {
-        return SL
-    } elseif {[string match *_ASAP7_75t_L $master_name]} {
-        return L
-    }
-    return ""
 }
 
 # The same outline and pins, checked on every swap, since a swap that moved
@@ -282,9 +301,9 @@ proc vt_report {label} {
 # and the timer then gives the same figures again.
 set vt_swaps {}
 set vt_current ""
-proc vt_try {inst goal step {min_gain 0.05}} {
+proc vt_try {inst goal step direction {min_gain 0.05}} {
     set from [[$inst getMaster] getName]
-    set to [vt_other $from]
+    set to [vt_next $from $direction]
     if {$to eq "" || [$inst isDoNotTouch]} {
         return 0
     }
@@ -454,7 +473,7 @@ proc vt_setup_step {} {
         }
         foreach inst $cands {
             if {[vt_flavour [[$inst getMaster] getName]] ne "L"} continue
-            vt_try $inst $goal setup
+            vt_try $inst $goal setup faster
             if {[uplevel #0 $goal] >= $::vt_setup_target} break
         }
         set after [uplevel #0 $goal]
@@ -465,9 +484,11 @@ proc vt_setup_step {} {
 }
 
 # Hold at FF, TT and SS
-# Each failing endpoint, worst first: its data path's SLVT cells tried in
-# LVT (a slower path), then the LVT buffers of its capture clock path tried
-# in SLVT (an earlier capture edge), leaf first.
+# Each failing endpoint, worst first: its data path's cells tried one
+# flavour slower, in two passes (SLVT to LVT, then LVT to RVT), then the
+# LVT buffers of its capture clock path tried in SLVT (an earlier capture
+# edge), leaf first. The data cells go first because a clock buffer's swap
+# moves every register below it.
 proc vt_hold_step {} {
     set earlier 0
     set fixed 0
@@ -480,44 +501,54 @@ proc vt_hold_step {} {
             set name [get_full_name [$pe pin]]
             if {[dict exists $seen $name]} continue
             dict set seen $name 1
-            set cands {}
+            set data {}
             foreach inst [vt_insts [[$pe path] pins]] {
-                if {[vt_flavour [[$inst getMaster] getName]] eq "SL"} {
-                    lappend cands $inst
+                if {[vt_flavour [[$inst getMaster] getName]] in {SL L} && ![vt_is_clock_cell $inst]} {
+                    lappend data $inst
                 }
             }
+            set clock {}
             set end_inst [[sta::sta_to_db_pin [$pe pin]] getInst]
             if {[$end_inst findITerm CLK] ne "NULL"} {
                 foreach inst [vt_clock_chain $end_inst] {
                     if {[vt_flavour [[$inst getMaster] getName]] eq "L"} {
-                        lappend cands $inst
+                        lappend clock $inst
                     }
                 }
             }
-            lappend todo [list $name $corner $cands]
+            lappend todo [list $name $corner $data $clock]
         }
     }
     foreach item $todo {
-        lassign $item name corner cands
+        lassign $item name corner data clock
         set goal [list vt_end_hold [vt_find_pin $name]]
         set slack [uplevel #0 $goal]
         if {$slack >= $::vt_hold_target} {
             incr earlier
             continue
         }
-        # A cell that an earlier endpoint's swap has already turned (a
-        # shared clock buffer) is not turned back.
-        foreach inst $cands {
-            set flavour [vt_flavour [[$inst getMaster] getName]]
-            if {[vt_is_clock_cell $inst] ? $flavour ne "L" : $flavour ne "SL"} continue
-            vt_try $inst $goal hold
+        # A clock buffer that an earlier endpoint's swap has already turned
+        # is not turned back.
+        set tries {}
+        foreach pass {1 2} {
+            foreach inst $data {
+                lappend tries $inst slower
+            }
+        }
+        foreach inst $clock {
+            lappend tries $inst faster
+        }
+        foreach {inst direction} $tries {
             if {[uplevel #0 $goal] >= $::vt_hold_target} break
+            if {$direction eq "faster" && [vt_flavour [[$inst getMaster] getName]] ne "L"} continue
+            vt_try $inst $goal hold $direction
         }
         set after [uplevel #0 $goal]
         puts [format "vt swap: hold %s (%s first) from %.1f to %.1f ps" $name $corner $slack $after]
         if {$after >= $::vt_hold_target} {incr fixed} else {incr left}
     }
     puts "vt swap: hold: [llength $todo] endpoints under the margin, $fixed brought to it, $earlier by earlier swaps, $left left"
+    return $left
 }
 
 # Worst hold slack of one endpoint over FF, TT and SS, ps
@@ -549,7 +580,7 @@ proc vt_slew_step {} {
             continue
         }
         set goal [list vt_net_slew_sum_goal $net]
-        if {[vt_try $inst $goal slew]} {
+        if {[vt_try $inst $goal slew faster]} {
             incr swapped
         } else {
             puts "vt swap: slew at $name: driver [$inst getName] in SLVT does not stand, left"
@@ -610,7 +641,7 @@ proc vt_clock_step {} {
         dict set tried [$inst getName] 1
         if {[vt_flavour [[$inst getMaster] getName]] ne "L"} continue
         set goal [list vt_clock_goal $net]
-        if {[vt_try $inst $goal clock 0.5]} {
+        if {[vt_try $inst $goal clock faster 0.5]} {
             incr swapped
         }
     }
@@ -631,8 +662,21 @@ proc vt_clock_goal {net} {
     return [expr {-$worst}]
 }
 
+# The hold step runs again while endpoints are left and its last round
+# gained, since a later endpoint's swap can open cells that an earlier one
+# could not use, three rounds at most.
 foreach step $vt_steps {
-    vt_${step}_step
+    if {$step eq "hold"} {
+        for {set round 1} {$round <= 3} {incr round} {
+            set worst_before [vt_worst fast min]
+            set left [vt_hold_step]
+            puts [format "vt swap: hold round %d: %d endpoints left, worst FF from %.1f to %.1f ps" \
+                $round $left $worst_before [vt_worst fast min]]
+            if {$left == 0 || [vt_worst fast min] <= $worst_before + 0.05} break
+        }
+    } else {
+        vt_${step}_step
+    }
     vt_report "after $step"
 }
 

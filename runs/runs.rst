@@ -37,6 +37,7 @@ ECO (fourth), sixth run     all nets, fill, GDS   -4.1      0.008      -12.0    
 ECO second round, first     changed nets, stuck   +10.9     n/a        +10.0     n/a       722      n/a
 ECO second round, second    all nets, routed      -32.6     0.157      -45.0     n/a       0        n/a
 threshold swaps (eco_vt)    swaps, fill, GDS      +2.2      0.0        -2.2      n/a       0        24,078
+swaps with RVT (eco_vt)     swaps, fill, GDS      +2.2      0.0        +0.3      n/a       0        24,078
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff.

@@ -560,3 +560,55 @@ Passed: lock, size, structure, placement, bench, design, grid, coverage, equiv, 
 gatesim, lvs, macros, power, drc, parasitics, corners, exceptions, constrained, sdc, routing and
 goals, as on the sixth ECO run. runs/signoff.csv now holds this run's figures (power 103.33 mW against 103.29 mW before the swaps, wire unchanged). The eco_vt layout
 is the sign-off layout.
+
+RVT at the slow end of the hold step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nine endpoints that the round left were the Gram banks' SRAM address and enable inputs, behind
+data cells that were already LVT (an AO21x1 and an OA21x2 of each bank's address mux, after a
+BUFx2 and an INVx1). Their only further step with no wire change is RVT, which the platform draws
+with the same outline, pins and metal as the other two flavours (flow/vt_swap.tcl checks each swap).
+Sign-off already reads the RVT Liberty of the kit, so the round now also loads the RVT LEF and
+Liberty (VT_FLAVOURS in the Makefile) and its hold step tries each data cell of a failing path one
+flavour slower twice (SLVT to LVT, then LVT to RVT) before the capture clock buffers. The same round
+was run again from the sixth ECO run's database (``make -o eco -o eco2-parasitics eco-vt``, 8
+threads).
+
+The first start left one endpoint, u_beam_scorer/slot_cophase_index_q[13], at -2.8 ps: the leaf
+buffer that had mended it in the LVT and SLVT round no longer stood once an earlier endpoint's data
+cells had gone to RVT. The hold step now runs again while endpoints are left and its last round
+gained, three rounds at most, and the second start (19 minutes) closed it in its second round::
+
+    vt swap: hold round 1: 1 endpoints left, worst FF from -12.0 to -2.8 ps
+    vt swap: hold round 2: 0 endpoints left, worst FF from -2.8 to 0.3 ps
+    vt swap: after: setup SS 2.2 ps (total 0.0), hold FF 0.3, TT 4.5, SS 8.0 ps (total 0.0), 5 slew checks over
+
+58 cells were swapped (vt_swaps.txt of the stage): setup 4 to SLVT as before; hold 28 data cells to
+RVT (12 scan flops, 5 INVx1, 4 OA21x2, 4 OR3x1 and 3 BUFx2), 5 data cells from SLVT to LVT and 9
+clock cells to SLVT; slew 6 and clock 6 drivers to SLVT. The first round had swapped 18 clock cells
+for hold, so this one moves fewer registers' clock edges.
+
+The whole of ``signoff run signoff/lacquer_pmi.toml --record -j 13`` judged the new eco_vt layout (47
+minutes). Slack passed every one of its 40 items; the run ended in SIGNOFF FAIL only because the
+pending row for slack was still listed, and the row has been taken out::
+
+    FAIL  slack        39 of 40 items passed, 1092 s
+            fail pending/*: nothing fails under the pending row lacquer_pmi:slack: remove the row
+    SIGNOFF FAIL lacquer_pmi (not signed off): 23 passed; failed: slack; open: mutants, ir, clocks, electrical
+
+===================  =========================================  ==================================
+figure               eco_vt with RVT (58 swaps)                 eco_vt, LVT and SLVT (39 swaps)
+===================  =========================================  ==================================
+setup, func SS       +2.2 ps                                    +2.2 ps
+hold, func FF        +0.3 ps (result_base[4] to capture_base    -2.2 ps (11 endpoints, 11.2 ps in
+                     [4] in the beam scorer)                    all)
+hold, func TT, SS    +4.5 ps, +8.0 ps                           +0.6 ps, +2.7 ps
+shift mode           setup +908 ps at SS, hold as func          hold as func
+slew SS, TT, FF      5, 4, 4 pins (worst 0.362 ns)              the same
+clock slew TT        64 pins over 60 ps (worst 112.9 ps)        the same
+u_rst_clk/q2         75.2 ps before the mean at SS              74.1 ps
+power                103.31 mW                                  103.33 mW
+===================  =========================================  ==================================
+
+Lvs, drc and routing pass with the RVT cells, whose layout the GDS merge now reads. Clocks,
+electrical, ir and mutants stay open as before.

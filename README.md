@@ -11,21 +11,22 @@ CSI encoder.
 
 The design is **not signed off**. The fourth pass of the back end took the frozen RTL to GDS; its
 ECO stage repaired the routed database and routed every net again (flow variant eco), and a
-threshold-swap round on that routed database turned 39 cells between LVT and SLVT, which share
+threshold-swap round on that routed database turned 58 cells between RVT, LVT and SLVT, which share
 outline and pins, so that no wire changed (flow variant eco_vt, the sign-off layout; the picture
 above shows its wires, which are the ECO stage's). The whole of `signoff run
-signoff/lacquer_pmi.toml --record` judged that layout (runs/signoff.rst, threshold-swap round):
-SIGNOFF OPEN, 23 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure,
-crossings, placement, grid, routing, drc, lvs, power, sdc and exceptions, and every miss stands in signoff/pending with its figure and cause: slack,
-clocks, electrical, ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What
-is open:
+signoff/lacquer_pmi.toml --record` judged that layout (runs/signoff.rst, RVT at the slow end of the
+hold step): 23 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure, crossings,
+placement, grid, routing, drc, lvs, power, sdc and exceptions, and slack passed every item, with
+setup and hold met in every mode and corner. That run ended in SIGNOFF FAIL only because the slack
+row was still in signoff/pending; it has been removed. Every other miss stands in signoff/pending
+with its figure and cause: clocks, electrical, ir and mutants. The RTL is frozen (doc/spec.rst,
+section Physical plan). What is open:
 
-- Timing: setup is met in every mode and corner; hold misses by 2.2 ps at FF (11 endpoints, 11.2 ps
-  in all, the Gram accumulator's read address into the Gram banks' SRAMs a1 and b1). The sixth ECO
-  run read -4.1 ps setup and -12.0 ps hold (34 endpoints) before the swaps, and the layout without
-  the ECO -113.3 ps and -82.9 ps. A second ECO round that edited and routed again lost more than it
-  repaired and was not taken.
-- Clock tree: the reset synchronizer's last stage is 74.1 ps before the port registers' mean against
+- Timing: met. Setup +2.2 ps at SS and hold +0.3 ps at FF, +4.5 ps at TT and +8.0 ps at SS, in func
+  and shift. The sixth ECO run read -4.1 ps setup and -12.0 ps hold (34 endpoints) before the
+  swaps, and the layout without the ECO -113.3 ps and -82.9 ps. A second ECO round that edited and
+  routed again lost more than it repaired and was not taken.
+- Clock tree: the reset synchronizer's last stage is 75.2 ps before the port registers' mean against
   55.6 ps, 64 clock pins are over 60 ps at TT (worst 112.9 ps, behind the beam scorer's
   configuration gate, whose leaf buffers sit up to 90 um from their registers), and skew within clk
   is 127.5 ps at SS and 132.4 ps at FF against the plan's 50 ps (runs/clock-tree.rst).
@@ -63,7 +64,7 @@ timing of the whole block.
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
 | clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 127.5 ps routed (SS) on the sign-off layout; port registers up to 74.1 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, threshold-swap round |
-| setup and hold, every mode and corner, routed | met | setup met; hold -2.2 ps (FF, 11 endpoints) after the threshold swaps; -4.1 ps and -12.0 ps after the ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, threshold-swap round, sixth ECO run and fourth pass full run |
+| setup and hold, every mode and corner, routed | met | met: setup +2.2 ps (SS), hold +0.3 ps (FF) after the threshold swaps; -4.1 ps and -12.0 ps after the ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, RVT at the slow end of the hold step, sixth ECO run and fourth pass full run |
 
 ## Layout of the repository
 
@@ -100,8 +101,8 @@ routing, and `make final` takes the routed database to fill and GDS (flow varian
 copies the routed database into a flow variant of its own (eco), times it on `signoff`'s extraction
 of it, repairs it there and routes every net again (`ECO_ROUTE=changed` routes only the nets that
 the edits changed), and `make eco-final` takes that to fill and GDS. `make eco-vt` swaps cells of
-that routed database between LVT and SLVT only (flow variant eco_vt, timed on `signoff`'s
-extraction of it, no wire changed), and `make eco-vt-final` takes that to fill and GDS: this is the
+that routed database between RVT, LVT and SLVT only (flow variant eco_vt, timed on `signoff`'s
+extraction of it, no wire changed; RVT serves only there, as the slow end of hold repair), and `make eco-vt-final` takes that to fill and GDS: this is the
 sign-off layout. `make signoff` does all of that and runs every check of `signoff` on it; `make signoff-base` runs
 them on the flow's layout without the ECO (`-D variant=base`). `make cts-trial` and `make
 clock-pin-slew` build and measure trial clock trees in flow variants of their own. `make picture` draws a stage's layout.
