@@ -232,3 +232,22 @@ VDD and 1.65% on VSS, and among the row positions the pitch allows the worst is 
 0.03 mV of the worst. The ir check of the same sign-off run read 3.54% on VDD (24.8 mV at
 u_gram_banks/u_bank_a2/u_macro) and 3.33% on VSS with one row; the two solvers differ as on the
 earlier layouts.
+
+Threshold-swap round with RVT (sign-off layout)
+-----------------------------------------------
+
+``make power-ratios`` with POWER_DB and POWER_SPEF naming a copy of the export and TT extraction of
+the full sign-off run of the eco_vt layout with its 58 swaps (runs/signoff.rst, RVT at the slow end
+of the hold step), POWER_WORK=build/power_rvt::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.806        16.743      0.3998    41.948   100.0%
+    partial        25268        5.687         3.795      0.4525     9.934    23.7%    45%
+    idle           13332        1.102         0.345      0.5647     2.011     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load
+
+``make ir-two-rows`` on the same export passed with the figures of the sixth ECO run: two rows drop
+1.69% on VDD and 1.65% on VSS, the sign-off row 2.57% on VDD by the project's solver, within 0.03
+mV of the worst row position (62.5 um). The ir check of that sign-off run read 3.54% on VDD and
+3.33% on VSS with one row. The 28 RVT cells leave leakage and total power as they were (103.31 mW
+in the power check against 103.33 mW).

@@ -611,4 +611,7 @@ power                103.31 mW                                  103.33 mW
 ===================  =========================================  ==================================
 
 Lvs, drc and routing pass with the RVT cells, whose layout the GDS merge now reads. Clocks,
-electrical, ir and mutants stay open as before.
+electrical, ir and mutants stay open as before. On the same layout scripts/scan_shift.py passed
+(``SCAN SHIFT PASS: 17 chains, 23707 flops, every bit at scan_out after exactly its chain's
+length``), scripts/vt_share.py read 11.7% SLVT, 88.3% LVT and 28 RVT cells, and the power ratios
+and two-row drop are unchanged (runs/power.rst).
