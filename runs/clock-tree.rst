@@ -408,3 +408,10 @@ turned to SLVT for hold left the skew within clk at 127.5 ps (SS) and 132.4 ps (
 registers are up to -74.1 ps (SS) and -63.4 ps (FF) off the mean against -75.4 and -63.8 before,
 the RAM clock pins within 50 ps (worst +47.9 ps), and utilization 54.1% (cells 24,078 um2: a swap
 keeps the outline). scripts/vt_share.py on its netlist: 11.7% SLVT cells, as before the swaps.
+
+The same check on the eco_vt layout with its 58 RVT, LVT and SLVT swaps (runs/signoff.rst, RVT at
+the slow end of the hold step), in build/clock_check_rvt, with the flow's 6_final.spef: 5 items
+passed and 8 failed, the same items. Skew within clk is 127.5 ps (SS) and 132.4 ps (FF), clk port
+registers are up to -75.3 ps (SS) and -63.7 ps (FF) off the mean, the RAM clock pins within 50 ps
+(worst +47.6 ps). The round turns 9 clock cells to SLVT for hold against 18 in the first one, and
+the skew did not move.
