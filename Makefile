@@ -230,6 +230,23 @@ eco-fix: eco-fix-parasitics
 		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(FIX_SPEF_OUT)/lacquer_pmi/parasitics $(FIX_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_6_fix run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	# the changed-nets route's violations, with the kept nets they touch
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
+		RUN_LOG_NAME_STEM=5_7_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
+
+# Threshold swaps on the rerouted database, timed on sign-off's extraction
+# of it, for the misses that the new wires and clock edges leave
+FIX_VT_SPEF_OUT = build/signoff_fix
+.PHONY: eco-fix-vt-parasitics eco-fix-vt
+eco-fix-vt-parasitics: eco-fix
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_VT_SPEF_OUT) -j 4
+
+eco-fix-vt: eco-fix-vt-parasitics
+	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(FIX_VT_SPEF_OUT)/lacquer_pmi/parasitics $(FIX_VT_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_8_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
 
 eco-fix-final:
 	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
@@ -275,9 +292,10 @@ check-global-place: global-place
 # The checks of every landing
 ci: model-test cases-check mutants early check-global-place
 
-# Every check, on the sign-off layout: the threshold-swap round's (flow
-# variant eco_vt) on the ECO stage's routed database
-signoff: eco-vt eco-vt-final
+# Every check, on the sign-off layout: the fourth ECO round's (flow
+# variant eco_fix) after its threshold swaps, on the threshold-swap round's
+# routed database, itself on the ECO stage's
+signoff: eco-fix-vt eco-fix-final
 	signoff run signoff/lacquer_pmi.toml
 
 # Every check, on the flow's layout without the ECO stage (flow variant base)

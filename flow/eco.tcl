@@ -75,23 +75,30 @@ remove_fillers
 global_route -start_incremental
 
 # LACQUER_ECO_STEPS names the steps that run, in this order: clock_slew,
-# port_tap, port_early, design (slew and capacitance), setup, hold, si_hold.
+# clock_leaf_split, port_tap, port_early, slew_repeat, design (slew and
+# capacitance), setup, hold, si_hold.
 set eco_steps [expr {[info exists ::env(LACQUER_ECO_STEPS)] ? $::env(LACQUER_ECO_STEPS) :
     "clock_slew port_tap port_early design setup hold si_hold"}]
 puts "eco: steps $eco_steps"
 foreach step $eco_steps {
-    if {$step ni {clock_slew port_tap port_early design setup hold si_hold}} {
+    if {$step ni {clock_slew clock_leaf_split port_tap port_early slew_repeat design setup hold si_hold}} {
         error "eco: unknown step $step"
     }
 }
 if {"clock_slew" in $eco_steps} {
     source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 }
+if {"clock_leaf_split" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/clock_leaf_split.tcl
+}
 if {"port_tap" in $eco_steps} {
     source $::env(PROJECT_DIR)/flow/port_tap.tcl
 }
 if {"port_early" in $eco_steps} {
     source $::env(PROJECT_DIR)/flow/port_early.tcl
+}
+if {"slew_repeat" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/slew_repeat.tcl
 }
 if {"design" in $eco_steps} {
     repair_design_helper
@@ -188,51 +195,7 @@ foreach net $dirty {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args {}
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-# Detailed route of the changed nets
-# On a routed database the router can stop at a pin that other wires now
-# block (DRT-1231, "Pin X/P does not have access point"), on a net the edits
-# did not touch. The error's message is only its code, so the router's
-# output is read back: the nets of each such cell lose their wires too, and
-# the route starts again.
-proc lacquer_eco_route {block route_args} {
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-                -droute_end_iter $::env(LACQUER_ECO_ROUTE_ITERATIONS) -verbose 1 {*}$route_args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set names {}
-        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-            lappend names [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        }
-        foreach {line inst_name} [regexp -all -inline {No access point for (\S+)/\S+} $output] {
-            lappend names $inst_name
-        }
-        set names [lsort -unique $names]
-        if {$attempt == 6 || [llength $names] == 0} {
-            error $message
-        }
-        foreach inst_name $names {
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                error "eco: $message, and no cell $inst_name"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-        puts "eco: attempt $attempt: no access point on [llength $names] cells ([join $names {, }]), their nets routed again"
-    }
-}
+source $::env(PROJECT_DIR)/flow/eco_route.tcl
 lacquer_eco_route $block $route_args
 
 # Antennas

@@ -1,0 +1,48 @@
+# Detailed route of an ECO's nets on a routed database (sourced by
+# flow/eco.tcl and flow/eco_reroute.tcl)
+
+set route_args {}
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# Detailed route of the changed nets
+# On a routed database the router can stop at a pin that other wires now
+# block (DRT-1231, "Pin X/P does not have access point"), on a net the edits
+# did not touch. The error's message is only its code, so the router's
+# output is read back: the nets of each such cell lose their wires too, and
+# the route starts again.
+proc lacquer_eco_route {block route_args} {
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+                -droute_end_iter $::env(LACQUER_ECO_ROUTE_ITERATIONS) -verbose 1 {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set names {}
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+            lappend names [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        }
+        foreach {line inst_name} [regexp -all -inline {No access point for (\S+)/\S+} $output] {
+            lappend names $inst_name
+        }
+        set names [lsort -unique $names]
+        if {$attempt == 6 || [llength $names] == 0} {
+            error $message
+        }
+        foreach inst_name $names {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "eco: $message, and no cell $inst_name"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        puts "eco: attempt $attempt: no access point on [llength $names] cells ([join $names {, }]), their nets routed again"
+    }
+}
