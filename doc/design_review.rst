@@ -137,7 +137,9 @@ record in runs/.
        113.3 ps with 133.1 ps (runs/signoff and runs/clock-tree, fourth pass full run), and the ECO
        stage's repair on sign-off's extraction met it before its route; after that route the sixth
        ECO run missed by 4.1 ps, and the threshold-swap round's layout meets setup in every mode and
-       corner with the skew unchanged at 127.5 ps (runs/signoff, full run of that layout)
+       corner with the skew unchanged at 127.5 ps (runs/signoff, full run of that layout); the
+       fourth ECO round's layout meets setup and hold in every mode and corner with 140.8 ps of
+       skew at SS (runs/signoff and runs/clock-tree, fourth ECO round)
    * - R1
      - The candidate table takes about 520 cycles after layer 1, so layer 2's first score is over
        500 cycles after the winner if only the table is scored.

@@ -415,3 +415,13 @@ passed and 8 failed, the same items. Skew within clk is 127.5 ps (SS) and 132.4 
 registers are up to -75.3 ps (SS) and -63.7 ps (FF) off the mean, the RAM clock pins within 50 ps
 (worst +47.6 ps). The round turns 9 clock cells to SLVT for hold against 18 in the first one, and
 the skew did not move.
+
+The same check on the fourth ECO round's layout (flow variant eco_fix, runs/signoff.rst), in
+build/clock_check_fix, with the flow's 6_final.spef: 4 items passed and 9 failed. The clk port
+registers moved from -75.3 to -39.9 ps (SS) and -44.8 ps (FF) off the mean, still over this
+check's 30 ps though within the specification's 55.6 ps that sign-off holds. Skew over all
+registers rose to 140.8 ps at SS (134.3 ps at FF), since the leaf split moves 78 registers one
+buffer later, and the worst register-path skew changed sign (+78.2 ps at SS, -95.2 ps at FF). One
+item that passed before now fails: the seven leaf nets that the split turned into branches
+(they now drive the new buffers) have no CLK_2S rule, so 1,221 of 1,228 non-leaf clock nets carry
+it. flow/clock_leaf_split.tcl does not assign the rule; that needs the round run again.

@@ -251,3 +251,21 @@ of the hold step), POWER_WORK=build/power_rvt::
 mV of the worst row position (62.5 um). The ir check of that sign-off run read 3.54% on VDD and
 3.33% on VSS with one row. The 28 RVT cells leave leakage and total power as they were (103.31 mW
 in the power check against 103.33 mW).
+
+Fourth ECO round (sign-off layout)
+----------------------------------
+
+``make power-ratios`` with POWER_DB and POWER_SPEF naming a copy of the export and TT extraction of
+the full sign-off run of the eco_fix layout (runs/signoff.rst, the fourth ECO round),
+POWER_WORK=build/power_fix::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.817        16.739      0.4001    41.956   100.0%
+    partial        25268        5.692         3.794      0.4527     9.938    23.7%    45%
+    idle           13332        1.105         0.345      0.5650     2.014     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load
+
+``make ir-two-rows`` on the same export passed: two rows drop 1.69% on VDD and 1.65% on VSS, and the
+sign-off row (2.57% on VDD by the project's solver, 18.00 mV) is within 0.02 mV of the worst row
+position (62.5 um, 18.02 mV). The ir check of that sign-off run read 3.54% on VDD and 3.33% on VSS
+with one row, as on the earlier layouts.

@@ -38,6 +38,9 @@ ECO second round, first     changed nets, stuck   +10.9     n/a        +10.0    
 ECO second round, second    all nets, routed      -32.6     0.157      -45.0     n/a       0        n/a
 threshold swaps (eco_vt)    swaps, fill, GDS      +2.2      0.0        -2.2      n/a       0        24,078
 swaps with RVT (eco_vt)     swaps, fill, GDS      +2.2      0.0        +0.3      n/a       0        24,078
+ECO fourth round, route     changed nets, stuck   n/a       n/a        n/a       n/a       308      n/a
+ECO fourth round, reroute   127 nets again        -14.9     0.036      -10.0     n/a       0        n/a
+ECO fourth round, swaps     swaps, fill, GDS      +2.2      0.0        +0.6      n/a       0        24,080
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff.

@@ -615,3 +615,93 @@ electrical, ir and mutants stay open as before. On the same layout scripts/scan_
 (``SCAN SHIFT PASS: 17 chains, 23707 flops, every bit at scan_out after exactly its chain's
 length``), scripts/vt_share.py read 11.7% SLVT, 88.3% LVT and 28 RVT cells, and the power ratios
 and two-row drop are unchanged (runs/power.rst).
+
+
+The fourth ECO round
+--------------------
+
+After the RVT swaps only the clock tree and slew were open, and both need new wires: the reset
+synchronizer's last stage u_rst_clk/q2 hangs on a root-level clock buffer
+(clkbuf_1_0__f_clk_root, after a chain of 21 delay buffers) and is 75 ps early, the 64 slow clock
+pins are on seven leaf nets of the beam scorer and the Gram banks whose buffers sit far from their
+registers, and the five slew pins are on two nets of 100 and 120 um (lane 0's net8955 from a BUFx10
+at x = 304 um to four AOI21 inputs near x = 200 um, and net11892 between two BUFx3 of the
+sequencer's rho fields). ``make eco-fix`` (flow variant eco_fix, flow/eco.tcl with 14 threads)
+reads the eco_vt routed database with sign-off's extraction of it (``make eco-fix-parasitics``) and
+runs four edits:
+
+- clock_leaf_split (flow/clock_leaf_split.tcl): the registers over 54 ps at TT on each leaf net
+  move to a BUFx8 of their own at their centre; 78 pins on 7 nets, 7 buffers;
+- port_early (flow/port_early.tcl): u_rst_clk/q2 from -75.3 to -33.7 ps at SS with 3 BUFx2 at its
+  clock pin;
+- slew_repeat (flow/slew_repeat.tcl): a BUFx4 halfway along each net with a pin over 320 ps; 2
+  buffers;
+- setup and hold repair at margins of 2 and 1 ps: no setup endpoint, 7 hold buffers.
+
+That is 19 cells added and 36 nets to route again, on top of the kept wires, with 162,861 cells
+locked. The route stopped twice on a pin without access point at cells the edits did not touch
+(DRT-1231 at u_gram_accumulator g_slot[9].beat[2] and g_slot[21].beat[42], as in the second
+round), and the script's retry took their nets' wires off. The third start's first round ended with
+715 violations and its second with 308, which then stood to the twelfth round::
+
+    Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0     15      0      9      0     13      0      4      0
+    EOL                  0      8      0      6      0      0      0      1      0      0
+    Metal Spacing        1      9      0     11      0      0      0      1      0      0
+    Short               17     23      0     44      0     18      2     55      1      1
+    eolKeepOut           3     34      0     29      0      0      0      3      0      0
+
+Every violation lay between a rerouted net and a kept one (the scan-enable branch of the cell
+whose pin had no access point, a clock leaf, a power rail), and the later rounds took no time: the
+router does not rip up the kept wires. flow/eco_reroute.tcl, the second step of ``make eco-fix``,
+takes the wires off every signal net in the router's report (127 nets), kept or new, and routes
+them again together. Its first round went from 1,069 violations after the router's first pass to
+15 after the second and none after the sixth (42 minutes for the step)::
+
+    eco reroute: 308 violations on 127 signal nets before
+    eco reroute: round 1: 0 violations on 0 signal nets
+
+Sign-off's extraction of that database (``signoff run ... --only parasitics,slack,clocks,electrical
+-D variant=eco_fix -D stage=5_route``) passed electrical with no slew pin over, and found setup
+-14.9 ps at SS on four endpoints (the lanes' col_table[4], launched from the configuration
+registers that the split moved one buffer later) and hold -10.0 ps at FF from u_rst_clk/q1 to q2,
+whose clock the port step had delayed; its clocks check was stopped before it ended. The same
+threshold-swap script then ran on the rerouted database with that extraction (``make eco-fix-vt``,
+8 threads, 17 swaps: 11 to SLVT on the col_table paths, q1, its inverter and three hold buffers to
+RVT, one of q2's clock-pin buffers to SLVT)::
+
+    vt swap: before: setup SS -14.9 ps (total -36.4), hold FF -10.0, TT -6.4, SS -2.5 ps (total -24.4), 0 slew checks over
+    vt swap: after: setup SS 2.2 ps (total 0.0), hold FF 0.6, TT 4.5, SS 8.0 ps (total 0.0), 0 slew checks over
+    vt swap: after: 0 register clock pins over 60 ps at TT, worst 0.0 ps
+    vt swap: after: 0 port registers over 55.6 ps from the clock mean at SS, worst 39.8 ps
+
+``make eco-fix-final`` took it to fill and GDS, and signoff/lacquer_pmi.toml now names eco_fix.
+
+The whole of ``signoff run signoff/lacquer_pmi.toml --record -j 13`` judged the eco_fix layout (47
+minutes, routing 2,813 s) and ended::
+
+    SIGNOFF OPEN lacquer_pmi (not signed off): 26 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  =======================================  ==========================================
+check          fourth ECO round (eco_fix)               eco_vt with RVT
+=============  =======================================  ==========================================
+slack          39 of 39 items; setup +2.2 ps at SS,     40 of 40 items (and the stale pending
+               hold +0.6 ps at FF                       row); setup +2.2 ps, hold +0.3 ps
+electrical     13 of 13 items, no slew pin over         slew SS 5 pins (worst 0.362 ns), TT 4, FF 4
+clocks         16 of 16 items                           q2 75.2 ps early at SS; 64 clock pins over
+                                                        60 ps at TT (worst 112.9 ps)
+ir             VDD 3.5366%, VSS 3.3319%                 VDD 3.5363%, VSS 3.3317%
+mutants        control 13 of 20 (bar 14)                the same
+routing, drc,  pass                                     pass
+lvs
+power          103.31 mW                                103.31 mW
+=============  =======================================  ==========================================
+
+runs/signoff.csv holds this run's figures (cell area 24,080 um2 against 24,078, wire 1.157 m).
+On the same layout scripts/scan_shift.py passed through all 17 chains once scripts/reset_xsim.py,
+whose Vt wrappers it shares, gave the RVT fill and decap cells that the round's filler step placed
+an empty module (the first try stopped in iverilog on 46 such instances), scripts/vt_share.py read
+11.7% SLVT and 40 RVT cells, the power ratios read 4.8% and 23.7% and the two-row drop 1.69% and
+1.65% (runs/power.rst). The own clock-tree check fails one item more than before: the seven split
+nets lack the double-width rule (runs/clock-tree.rst). The eco_fix layout is the sign-off layout;
+what stays open is the one-row IR drop and the control mutants.

@@ -7,30 +7,28 @@ precoder of every rank from 1 to 4, and reports the rank and its i1 and i2 indic
 ASAP7 block with ten SRAMs at 900 MHz, placed in a 4:1 strip between the channel estimator and the
 CSI encoder.
 
-![Routed layout after the ECO stage, fourth pass](runs/6_final_eco.png)
+![Routed layout of the sign-off layout (fourth ECO round)](runs/6_final_fix.png)
 
-The design is **not signed off**. The fourth pass of the back end took the frozen RTL to GDS; its
-ECO stage repaired the routed database and routed every net again (flow variant eco), and a
-threshold-swap round on that routed database turned 58 cells between RVT, LVT and SLVT, which share
-outline and pins, so that no wire changed (flow variant eco_vt, the sign-off layout; the picture
-above shows its wires, which are the ECO stage's). The whole of `signoff run
-signoff/lacquer_pmi.toml --record` judged that layout (runs/signoff.rst, RVT at the slow end of the
-hold step): 23 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure, crossings,
-placement, grid, routing, drc, lvs, power, sdc and exceptions, and slack passed every item, with
-setup and hold met in every mode and corner. That run ended in SIGNOFF FAIL only because the slack
-row was still in signoff/pending; it has been removed. Every other miss stands in signoff/pending
-with its figure and cause: clocks, electrical, ir and mutants. The RTL is frozen (doc/spec.rst,
-section Physical plan). What is open:
+The design is **not signed off**. The fourth pass of the back end took the frozen RTL to GDS. Its
+ECO stage repaired the routed database and routed every net again (flow variant eco), a
+threshold-swap round turned cells between RVT, LVT and SLVT, which share outline and pins, so that
+no wire changed (eco_vt), and a fourth round split the slow clock leaves, delayed the early reset
+synchronizer's clock, added two slew repeaters, routed its changed nets and the nets they touched,
+and swapped thresholds once more (eco_fix, the sign-off layout shown above). The whole of `signoff
+run signoff/lacquer_pmi.toml --record` judged that layout (runs/signoff.rst, the fourth ECO round):
+SIGNOFF OPEN, 26 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure, crossings,
+placement, grid, routing, drc, lvs, power, sdc, exceptions, slack, clocks and electrical, and the two
+misses stand in signoff/pending with their figures and causes: ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What is open:
 
-- Timing: met. Setup +2.2 ps at SS and hold +0.3 ps at FF, +4.5 ps at TT and +8.0 ps at SS, in func
-  and shift. The sixth ECO run read -4.1 ps setup and -12.0 ps hold (34 endpoints) before the
-  swaps, and the layout without the ECO -113.3 ps and -82.9 ps. A second ECO round that edited and
-  routed again lost more than it repaired and was not taken.
-- Clock tree: the reset synchronizer's last stage is 75.2 ps before the port registers' mean against
-  55.6 ps, 64 clock pins are over 60 ps at TT (worst 112.9 ps, behind the beam scorer's
-  configuration gate, whose leaf buffers sit up to 90 um from their registers), and skew within clk
-  is 127.5 ps at SS and 132.4 ps at FF against the plan's 50 ps (runs/clock-tree.rst).
-- Slew: 5 pins over 0.32 ns at SS (worst 0.362 ns, beam scorer lane 0), 4 at TT and 4 at FF.
+- Timing, slew and clocks: met in every mode and corner on the sign-off layout (setup +2.2 ps at SS,
+  hold +0.6 ps at FF, no pin over the slew limit, no register clock pin over 60 ps at TT, u_rst_clk/q2
+  within 39.8 ps of the port registers' mean). The first ECO stage alone read -4.1 ps setup and
+  -12.0 ps hold, and the layout without it -113.3 ps and -82.9 ps. A second ECO round that routed
+  every net again lost more than it repaired and was not taken.
+- Own clock-tree check: skew within clk is 140.8 ps at SS and 134.3 ps at FF against the plan's
+  50 ps, port registers are up to 39.9 ps off the mean against the plan's 30 ps (the
+  specification's 55.6 ps is met), and the seven clock nets that the fourth round turned into
+  branches lack the double-width rule (runs/clock-tree.rst).
 - Static IR drop with one bump row: 3.54% on VDD against 2.4% (ir check); two rows give 1.69% (VDD) and 1.65%
   (VSS) by the project's own script. The narrow M9 straps that measured lower break the deck's M9 spacing rule,
   and a halved M5 pitch needs the flow run again from the floorplan (runs/power.rst).
@@ -53,18 +51,18 @@ timing of the whole block.
 | control outputs after reset | never unknown, every reset order | known in 5 orders | scripts/reset_xsim.py on the synthesized netlist |
 | setup at SS, func, placed | WNS at or above -56 ps before RTL freeze | -13.7 ps | runs/placement.rst, second run |
 | setup at SS, shift, placed | met | +972 ps | runs/placement.rst, second run |
-| SLVT share | at most 35% of cells | 17.1% at synthesis, 11.8% after the tree (third pass), 11.7% on the sign-off layout (28 RVT cells) | scripts/vt_share.py |
+| SLVT share | at most 35% of cells | 17.1% at synthesis, 11.8% after the tree (third pass), 11.7% on the sign-off layout (40 RVT cells) | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis (third pass) | scripts/gating_share.py |
-| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (threshold-swap round) |
+| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (fourth ECO round) |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 (15 of 20 before the arrays were packed) | runs/function-checks.rst |
 | static IR drop | at most 2.4% at full load | one bump row: 3.54% VDD and 3.33% VSS by the ir check on the sign-off layout; two rows 1.69% VDD and 1.65% VSS by the own solver on that layout | runs/signoff.rst and runs/power.rst |
-| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (sign-off layout with the RVT swaps, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
+| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (sign-off layout, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.5 ps; hold repair stopped at its cap at -47.5 ps on SI pins, which the SI step then brought above 7 ps | runs/clock-tree.rst, third pass |
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 127.5 ps routed (SS) on the sign-off layout; port registers up to 74.1 ps (u_rst_clk/q2, early) | scripts/check_clock_tree.tcl, runs/clock-tree.rst, threshold-swap round |
-| setup and hold, every mode and corner, routed | met | met: setup +2.2 ps (SS), hold +0.3 ps (FF) after the threshold swaps; -4.1 ps and -12.0 ps after the ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, RVT at the slow end of the hold step, sixth ECO run and fourth pass full run |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 140.8 ps routed (SS) on the sign-off layout; port registers up to 39.9 ps (SS) and 44.8 ps (FF) off the mean | scripts/check_clock_tree.tcl, runs/clock-tree.rst, fourth ECO round |
+| setup and hold, every mode and corner, routed | met | met: setup +2.2 ps (SS), hold +0.6 ps (FF) on the sign-off layout; -4.1 ps and -12.0 ps after the first ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, fourth ECO round, sixth ECO run and fourth pass full run |
 
 ## Layout of the repository
 
@@ -102,9 +100,13 @@ copies the routed database into a flow variant of its own (eco), times it on `si
 of it, repairs it there and routes every net again (`ECO_ROUTE=changed` routes only the nets that
 the edits changed), and `make eco-final` takes that to fill and GDS. `make eco-vt` swaps cells of
 that routed database between RVT, LVT and SLVT only (flow variant eco_vt, timed on `signoff`'s
-extraction of it, no wire changed; RVT serves only there, as the slow end of hold repair), and `make eco-vt-final` takes that to fill and GDS: this is the
-sign-off layout. `make signoff` does all of that and runs every check of `signoff` on it; `make signoff-base` runs
-them on the flow's layout without the ECO (`-D variant=base`). `make cts-trial` and `make
+extraction of it, no wire changed; RVT serves only in these rounds, as the slow end of hold
+repair). `make eco-fix` (flow variant eco_fix) edits that database for the clock tree and slew,
+routes the changed nets on the kept wires and then every net of the router's violation report
+again, `make eco-fix-vt` swaps thresholds on the result, and `make eco-fix-final` takes it to fill
+and GDS: this is the sign-off layout. `make signoff` does all of that and runs every check of
+`signoff` on it; `make signoff-base` runs them on the flow's layout without the ECO (`-D
+variant=base`). `make cts-trial` and `make
 clock-pin-slew` build and measure trial clock trees in flow variants of their own. `make picture` draws a stage's layout.
 The `resume-cts`, `resume-route` and `resume-final` targets run a later stage on the databases
 already built. Misses that are known stand in signoff/pending with their figures and causes.
