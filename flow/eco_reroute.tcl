@@ -13,25 +13,6 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 
-# Signal nets in the router's report, and the count of its violations
-proc lacquer_drc_nets {block report} {
-    if {![file readable $report]} {
-        error "eco reroute: no router report $report"
-    }
-    set text [read [open $report]]
-    set count [regexp -all {violation type:} $text]
-    set nets [dict create]
-    foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco reroute: the report names net $name, which the database does not hold"
-        }
-        if {[$net isSpecial]} continue
-        dict set nets $name $net
-    }
-    return [list $count [dict values $nets]]
-}
-
 source $::env(PROJECT_DIR)/flow/eco_route.tcl
 remove_fillers
 lassign [lacquer_drc_nets $block $drc_report] count nets

@@ -1,9 +1,28 @@
 # Detailed route of an ECO's nets on a routed database (sourced by
-# flow/eco.tcl and flow/eco_reroute.tcl)
+# flow/eco.tcl, flow/eco_reroute.tcl and flow/clock_ndr.tcl)
 
 set route_args {}
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# Signal nets in the router's report, and the count of its violations
+proc lacquer_drc_nets {block report} {
+    if {![file readable $report]} {
+        error "eco reroute: no router report $report"
+    }
+    set text [read [open $report]]
+    set count [regexp -all {violation type:} $text]
+    set nets [dict create]
+    foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco reroute: the report names net $name, which the database does not hold"
+        }
+        if {[$net isSpecial]} continue
+        dict set nets $name $net
+    }
+    return [list $count [dict values $nets]]
+}
 
 # Detailed route of the changed nets
 # On a routed database the router can stop at a pin that other wires now
