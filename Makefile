@@ -235,11 +235,18 @@ eco-fix: eco-fix-parasitics
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_7_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
 
+# The split's parent nets, now branches, on the clock rule
+.PHONY: eco-fix-ndr
+eco-fix-ndr: eco-fix
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
+		RUN_LOG_NAME_STEM=5_7_ndr run RUN_SCRIPT=$(CURDIR)/flow/clock_ndr.tcl
+
 # Threshold swaps on the rerouted database, timed on sign-off's extraction
 # of it, for the misses that the new wires and clock edges leave
 FIX_VT_SPEF_OUT = build/signoff_fix
 .PHONY: eco-fix-vt-parasitics eco-fix-vt
-eco-fix-vt-parasitics: eco-fix
+eco-fix-vt-parasitics: eco-fix-ndr
 	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_VT_SPEF_OUT) -j 4
 
 eco-fix-vt: eco-fix-vt-parasitics
@@ -290,7 +297,11 @@ check-global-place: global-place
 	CHECK_PLACED_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The checks of every landing
-ci: model-test cases-check mutants early check-global-place
+# The mutants run beside synthesis and global placement, which take most of
+# the time and use eight cores.
+CI_CHECKS = model-test cases-check mutants early check-global-place
+ci:
+	$(MAKE) -j3 $(CI_CHECKS)
 
 # Every check, on the sign-off layout: the fourth ECO round's (flow
 # variant eco_fix) after its threshold swaps, on the threshold-swap round's
@@ -337,6 +348,13 @@ IR_POWER ?= $(POWER_WORK)/workload/power.instances.tsv
 
 power-ratios:
 	python3 scripts/power_ratios.py --db $(POWER_DB) --spef "$(POWER_SPEF)" --work $(POWER_WORK)
+
+# Bump feed points for sign-off, with the row at its worst position (first
+# VDD bump at x = 0, make ir-two-rows)
+.PHONY: power-sources
+power-sources:
+	BUMP_X0=0 BUMP_FIRST=VDD POWER_DB=$(RESULTS)/2_floorplan.odb \
+		openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 # IR_POWER may name signoff's power/instances.tsv of a full run instead
 ir-two-rows:

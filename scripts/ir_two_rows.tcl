@@ -87,12 +87,24 @@ foreach net {VDD VSS} {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
             lappend straps($net) [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set strap_width [ord::dbu_to_microns [$box getDX]]
         }
     }
     set straps($net) [lsort -real -unique $straps($net)]
     if {[llength $straps($net)] == 0} {
         fail "net $net has no M9 strap"
     }
+}
+
+# Points of one pad on a strap, every strap width along the pad
+proc pad_points {x y} {
+    global pad strap_width
+    set count [expr {int($pad / $strap_width + 1e-6)}]
+    set result {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend result [list $x [expr {$y + ($i - ($count - 1) / 2.0) * $strap_width}]]
+    }
+    return $result
 }
 
 # Two rows
@@ -112,7 +124,7 @@ foreach row_y [list [expr {$center_y - $pitch / 2.0}] [expr {$center_y + $pitch 
         set net [expr {$index % 2 == 0 ? $row_first : $row_other}]
         foreach strap $straps($net) {
             if {abs($strap - $x) <= $pad / 2.0} {
-                lappend points(two_rows,$net) [list $strap $row_y]
+                lappend points(two_rows,$net) {*}[pad_points $strap $row_y]
             }
         }
         incr index
@@ -134,7 +146,7 @@ foreach x0 $positions {
         set net [expr {$index % 2 == 0 ? "VDD" : "VSS"}]
         foreach strap $straps($net) {
             if {abs($strap - $x) <= $pad / 2.0} {
-                lappend points($case,$net) [list $strap $center_y]
+                lappend points($case,$net) {*}[pad_points $strap $center_y]
             }
         }
         incr index
@@ -214,15 +226,15 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # Analysis, one net and bump set at a time
-# Each source is one M9 node of a strap under a pad, 1.6 um square like the
-# strap is wide. The worst drop is read back from the instance voltages.
+# Each source is one M9 node of a strap under a pad, square and as wide as
+# the strap. The worst drop is read back from the instance voltages.
 foreach case $cases {
     foreach net {VDD VSS} {
         set level [expr {$net eq "VDD" ? $supply : 0.0}]
         set vsrc [file join $work $case.$net.vsrc]
         set out [open $vsrc w]
         foreach point $points($case,$net) {
-            puts $out [format "%.3f, %.3f, 1.6, %.3f" {*}$point $level]
+            puts $out [format "%.3f, %.3f, %.3f, %.3f" {*}$point $strap_width $level]
         }
         close $out
         set voltages [file join $work $case.$net.voltage.csv]
