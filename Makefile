@@ -5,8 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # Implementation
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command
 # line. Clock gates and scan flops stay usable, and DFFHQx4 is barred
-# because it has no scan twin.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# because it has no scan twin. The flow's makefile runs one step at a time
+# (-j1), since its rules for a stage's side files fail under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow \
 	NUM_CORES=8 \

@@ -269,3 +269,47 @@ POWER_WORK=build/power_fix::
 sign-off row (2.57% on VDD by the project's solver, 18.00 mV) is within 0.02 mV of the worst row
 position (62.5 um, 18.02 mV). The ir check of that sign-off run read 3.54% on VDD and 3.33% on VSS
 with one row, as on the earlier layouts.
+
+Bank power in the ir check, and the pads' feed points
+-----------------------------------------------------
+
+The project's solver had read about one point below the ir check on every layout. A run-time copy
+of ``scripts/ir_two_rows.tcl`` on the export of the fourth ECO round's full sign-off run, with each
+bank's power taken as its Liberty power plus the figure of power.macro_mw, reproduced the check to
+the hundredth (3.54% on VDD, 3.33% on VSS, the same worst instances). The check therefore adds
+power.macro_mw to the banks' Liberty power, as its settings describe, and loads each 256x64 bank
+with about 6.5 mW (2.5 mW of Liberty power and 4 mW) and each 128x64 bank with about 5.2 mW. Its
+grid carries 103.31 mW, of which 62.46 mW are banks, where the specification asks for 4 mW per
+256x64 bank and 3 mW per 128x64 bank, 38 mW in all, and 78.85 mW in total. The limit's
+power.macro_mw misstates the specification's bank power under this reading, so the ir row in
+signoff/pending says so. The locked limit is left as it is.
+
+The feed points were also one M9 node per strap on the centerline. A bump's 16 um pad covers 16 um
+of each strap under it, and the pad's vias to M9 fill its footprint, so the pad now feeds a node
+every strap width along each strap (ten per strap, 130 VDD and 150 VSS points in
+signoff/power_sources.toml, written by ``make power-sources``). ``scripts/ir_two_rows.tcl`` places
+its row positions and two rows the same way.
+
+The four combinations, on that export, with the row of signoff/power_sources.toml (first VDD bump
+at x = 0):
+
+==============================  ==================  ==================
+bank power                      centerline nodes    pad footprint
+==============================  ==================  ==================
+specification (38 mW)           2.54% / 2.43%       1.98% / 1.99%
+Liberty plus 4 and 3 mW         3.54% / 3.33%       2.78% / 2.72%
+==============================  ==================  ==================
+
+(VDD / VSS.) At the specification's bank power the one-row drop is within 2.4% on both rails with
+the pad's footprint. At the check's bank power it is not, and the worst node moves from the Gram
+banks' clock buffers at the north edge to the macros themselves (u_gram_banks/u_bank_a2/u_macro
+for VDD).
+
+We also measured M8 and M9 at their widest. The deck's maximum width for both is 2.0 um (its rules
+M8.W.5 and M9.W.5), and edges of 1 um or longer stand 1.0 um apart, so 2.0 um straps at a 6.0 um
+pitch give each rail 33.3% of the layer against 30.8% now. A copy of the export with the grid
+removed and rebuilt from a changed copy of flow/pdn.tcl (the unchanged copy, rebuilt the same way,
+read the figures above exactly) read 2.64% on VDD and 2.62% on VSS at the check's bank power with
+the pad's footprint, 5% below the present grid. That does not bring the check within 2.4%, and the
+grid is built at the floorplan, so the present 1.6 um straps stay for this layout and the change
+is left to the next pass from the floorplan.
