@@ -115,7 +115,13 @@ record in runs/.
        straps (runs/power), not taken since they break the deck's M9 spacing. signoff ir on the
        third pass's routed layout stopped on four trunk buffers' unconnected supplies; on the
        fourth pass's it read 3.53% (VDD) against 2.4%, open, and the own script 2.54% for the
-       sign-off row and 1.67% with two rows (runs/signoff, runs/power, fourth pass)
+       sign-off row and 1.67% with two rows (runs/signoff, runs/power, fourth pass). With each
+       pad feeding the straps under its footprint, signoff ir on the sign-off layout reads 2.78%
+       (VDD) and 2.72% (VSS), open; it counts the banks' Liberty power on top of the
+       specification's bank figures (62.46 mW against 38 mW), and at the specification's figures
+       the own script reads 2.00% with one row and 1.23% with two. The straps are
+       1.6 um, not the densest the deck allows (2.0 um, which measured 2.64% at the check's
+       power): the grid was not rebuilt for it (runs/power, bank power and feed points)
    * - B4
      - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
      - moderate

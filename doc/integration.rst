@@ -73,7 +73,9 @@ The block has one supply pair, VDD and VSS, fed from package bumps through M9. T
 for a single bump row along the strip's centerline with VDD and VSS alternating at 50 um pitch, the
 worst case the modem floorplan allows, and a second row lowers the static drop further. The static
 drop limit of the block's requirements (3% at 1.25 times full-load power) is the whole budget from
-bump to cell, so a chip that adds drop above the bumps must take it from a budget of its own.
+bump to cell, so a chip that adds drop above the bumps must take it from a budget of its own. The
+block's figures assume that each bump's 16 um pad lands on the M9 straps under it over its whole
+footprint.
 
 Memories
 --------

@@ -530,7 +530,9 @@ worst case that the modem floorplan allows. The row's position along the strip i
 the modem's bump map is, and it decides how far the strip's ends are from a bump of each rail. With
 each rail's bumps 100 um apart, shifting the row by 25 um can leave a rail with one bump fewer and
 both ends 90 um from its nearest bump. Sign-off therefore feeds the grid at the row position, and
-rail order, that gives the largest drop over the positions that the pitch allows.
+rail order, that gives the largest drop over the positions that the pitch allows. Each bump's
+16 um pad joins the M9 straps of its rail under its whole footprint through the pad's vias, so the
+analysis feeds those straps along the pad's length, not at one point.
 
 Clock tree. clk enters on the west edge, and a trunk of four clock buffers takes it to the middle of
 the strip, where the tree starts. Clock nets above the leaves use double spacing on M4 to M7,

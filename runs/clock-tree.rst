@@ -425,3 +425,12 @@ buffer later, and the worst register-path skew changed sign (+78.2 ps at SS, -95
 item that passed before now fails: the seven leaf nets that the split turned into branches
 (they now drive the new buffers) have no CLK_2S rule, so 1,221 of 1,228 non-leaf clock nets carry
 it. flow/clock_leaf_split.tcl does not assign the rule; that needs the round run again.
+
+The same check on the sign-off layout after flow/clock_ndr.tcl and the second swap round
+(runs/signoff.rst, the clock rule on the split branches), in build/clock_check_ndr, with the flow's
+6_final.spef: 5 items passed and 8 failed. The rule item passes again with 1,228 of 1,228 branch
+nets. The other items read as before the step: skew over all registers 140.8 ps (SS) and 134.3 ps
+(FF), register-path skew +78.2 ps (SS) and -95.2 ps (FF), clk port registers -39.9 ps (SS) and
+-44.9 ps (FF) off the mean against this check's 30 ps, 23,738 of 23,743 register clock pins on a
+tree buffer, the trunk item, and the RAM clock pins within 50 ps (worst +47.6 ps). Utilization is
+54.1% (cells 24,080 um2).

@@ -313,3 +313,37 @@ read the figures above exactly) read 2.64% on VDD and 2.62% on VSS at the check'
 the pad's footprint, 5% below the present grid. That does not bring the check within 2.4%, and the
 grid is built at the floorplan, so the present 1.6 um straps stay for this layout and the change
 is left to the next pass from the floorplan.
+
+The sign-off layout with the clock rule on the split branches
+-------------------------------------------------------------
+
+``make power-ratios POWER_WORK=build/power_ndr`` on the export and TT extraction of the full
+sign-off run of that layout (runs/signoff.rst, the clock rule on the split branches)::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.817        16.737      0.4001    41.954   100.0%
+    partial        25268        5.692         3.794      0.4527     9.938    23.7%    45%
+    idle           13332        1.105         0.345      0.5650     2.014     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load
+
+The ir check of that run, with the pads' footprint as feed points, read 2.776% on VDD (19.4 mV at
+u_gram_banks/u_bank_a2/u_macro) and 2.720% on VSS (19.0 mV at u_gram_banks/u_bank_b1/u_macro),
+against 2.4%, and stays open.
+
+``make ir-two-rows POWER_WORK=build/power_ndr``, with the specification's bank power (cells
+41.96 mW, banks 38.00 mW), first ran with row positions from 50 um on that began at their first VDD
+bump and so left out the VSS bump 50 um west of it, which still sits over the die. Its worst case
+was such a row (87.5 um, VSS 2.04%). The script now runs each row on westward while a pad still
+reaches the die, and the second run passed::
+
+    one_row   VDD       130      14.02     2.00  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.5300)
+    one_row   VSS       150      14.02     2.00  u_gram_banks/u_bank_a1/u_macro_clk_buf (192.9150, 118.2600)
+    two_rows  VDD       290       8.62     1.23  u_gram_banks/u_bank_a1/u_macro_clk_buf (192.9150, 117.9900)
+    two_rows  VSS       290       8.51     1.22  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.8000)
+    worst row position: at_62.5 VDD, 14.14 mV (2.02%); sign-off row (first bump VDD at 0 um): 14.02 mV
+    IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)
+
+The sign-off row stands 0.12 mV below the worst position, within the script's 0.5 mV. Every
+position lies between 1.84% and 2.02% at the specification's bank power, so the one-row drop is
+within 2.4% wherever the row falls, by this solver. The ir check, with the banks' Liberty power
+added, is the figure that counts, and it is over.

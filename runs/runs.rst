@@ -41,6 +41,8 @@ swaps with RVT (eco_vt)     swaps, fill, GDS      +2.2      0.0        +0.3     
 ECO fourth round, route     changed nets, stuck   n/a       n/a        n/a       n/a       308      n/a
 ECO fourth round, reroute   127 nets again        -14.9     0.036      -10.0     n/a       0        n/a
 ECO fourth round, swaps     swaps, fill, GDS      +2.2      0.0        +0.6      n/a       0        24,080
+ECO fourth round, rule      7 clock nets again    n/a       n/a        n/a       n/a       0        n/a
+ECO fourth round, swaps 2   swaps, fill, GDS      +2.2      0.0        +0.4      n/a       0        24,080
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff.

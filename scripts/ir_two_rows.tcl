@@ -141,8 +141,15 @@ foreach x0 $positions {
     lappend cases $case
     set points($case,VDD) {}
     set points($case,VSS) {}
+    # The row runs on west of the first VDD bump, so a row at 50 um or more
+    # also holds the VSS bump before it.
+    set start $x0
     set index 0
-    for {set x $x0} {$x < $width} {set x [expr {$x + $pitch}]} {
+    while {$start - $pitch + $pad / 2.0 >= 0.0} {
+        set start [expr {$start - $pitch}]
+        incr index
+    }
+    for {set x $start} {$x < $width} {set x [expr {$x + $pitch}]} {
         set net [expr {$index % 2 == 0 ? "VDD" : "VSS"}]
         foreach strap $straps($net) {
             if {abs($strap - $x) <= $pad / 2.0} {

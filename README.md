@@ -14,24 +14,30 @@ ECO stage repaired the routed database and routed every net again (flow variant 
 threshold-swap round turned cells between RVT, LVT and SLVT, which share outline and pins, so that
 no wire changed (eco_vt), and a fourth round split the slow clock leaves, delayed the early reset
 synchronizer's clock, added two slew repeaters, routed its changed nets and the nets they touched,
-and swapped thresholds once more (eco_fix, the sign-off layout shown above). The whole of `signoff
-run signoff/lacquer_pmi.toml --record` judged that layout (runs/signoff.rst, the fourth ECO round):
+put the clock rule on the seven branch nets that its split had made, and swapped thresholds once
+more (eco_fix, the sign-off layout shown above). The whole of `signoff run
+signoff/lacquer_pmi.toml --record` judged that layout (runs/signoff.rst, the clock rule on the split
+branches):
 SIGNOFF OPEN, 26 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure, crossings,
 placement, grid, routing, drc, lvs, power, sdc, exceptions, slack, clocks and electrical, and the two
 misses stand in signoff/pending with their figures and causes: ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What is open:
 
 - Timing, slew and clocks: met in every mode and corner on the sign-off layout (setup +2.2 ps at SS,
-  hold +0.6 ps at FF, no pin over the slew limit, no register clock pin over 60 ps at TT, u_rst_clk/q2
+  hold +0.4 ps at FF, no pin over the slew limit, no register clock pin over 60 ps at TT, u_rst_clk/q2
   within 39.8 ps of the port registers' mean). The first ECO stage alone read -4.1 ps setup and
   -12.0 ps hold, and the layout without it -113.3 ps and -82.9 ps. A second ECO round that routed
   every net again lost more than it repaired and was not taken.
 - Own clock-tree check: skew within clk is 140.8 ps at SS and 134.3 ps at FF against the plan's
   50 ps, port registers are up to 39.9 ps off the mean against the plan's 30 ps (the
-  specification's 55.6 ps is met), and the seven clock nets that the fourth round turned into
-  branches lack the double-width rule (runs/clock-tree.rst).
-- Static IR drop with one bump row: 3.54% on VDD against 2.4% (ir check); two rows give 1.69% (VDD) and 1.65%
-  (VSS) by the project's own script. The narrow M9 straps that measured lower break the deck's M9 spacing rule,
-  and a halved M5 pitch needs the flow run again from the floorplan (runs/power.rst).
+  specification's 55.6 ps is met), and the trunk and five register clock pins off a tree buffer
+  fail as before (runs/clock-tree.rst). Every branch clock net now carries the double-spacing rule.
+- Static IR drop with one bump row: 2.78% on VDD and 2.72% on VSS against 2.4% (ir check, each
+  pad feeding the M9 straps under its footprint). The check loads the banks with their Liberty power
+  plus the specification's 4 and 3 mW (62.46 mW of banks), where the specification takes 4 and 3 mW
+  alone (38 mW), so the limit's bank power misstates the specification as the check reads it. At the
+  specification's bank power the project's solver reads 2.00% on both rails with one row and 1.23% and 1.22% with two.
+  The widest M8 and M9 straps the deck allows measured 2.64% at the check's power, and a halved M5
+  pitch needs the flow run again from the floorplan (runs/power.rst).
 - Control mutants: 13 of 20 are caught against a bar of 14. The survivors are the Gram banks' and
   the beam scorer's clock tails and five others; port traces of all seven matched the unmutated
   design in every bench run at four seeds (doc/verification.rst), so no further test catches one.
@@ -56,13 +62,13 @@ timing of the whole block.
 | scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (fourth ECO round) |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 (15 of 20 before the arrays were packed) | runs/function-checks.rst |
-| static IR drop | at most 2.4% at full load | one bump row: 3.54% VDD and 3.33% VSS by the ir check on the sign-off layout; two rows 1.69% VDD and 1.65% VSS by the own solver on that layout | runs/signoff.rst and runs/power.rst |
+| static IR drop | at most 2.4% at full load | one bump row fed over each pad's footprint: 2.78% VDD and 2.72% VSS by the ir check on the sign-off layout, whose bank power is Liberty's plus the specification's (62.46 mW of banks against 38 mW); at the specification's bank power the own solver reads 2.00% on both rails with one row and 1.23% (VDD) and 1.22% (VSS) with two | runs/signoff.rst and runs/power.rst |
 | idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (sign-off layout, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.5 ps; hold repair stopped at its cap at -47.5 ps on SI pins, which the SI step then brought above 7 ps | runs/clock-tree.rst, third pass |
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 140.8 ps routed (SS) on the sign-off layout; port registers up to 39.9 ps (SS) and 44.8 ps (FF) off the mean | scripts/check_clock_tree.tcl, runs/clock-tree.rst, fourth ECO round |
-| setup and hold, every mode and corner, routed | met | met: setup +2.2 ps (SS), hold +0.6 ps (FF) on the sign-off layout; -4.1 ps and -12.0 ps after the first ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, fourth ECO round, sixth ECO run and fourth pass full run |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 140.8 ps routed (SS) on the sign-off layout; port registers up to 39.9 ps (SS) and 44.9 ps (FF) off the mean | scripts/check_clock_tree.tcl, runs/clock-tree.rst, the clock rule on the split branches |
+| setup and hold, every mode and corner, routed | met | met: setup +2.2 ps (SS), hold +0.4 ps (FF) on the sign-off layout; -4.1 ps and -12.0 ps after the first ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, the clock rule on the split branches, sixth ECO run and fourth pass full run |
 
 ## Layout of the repository
 
@@ -93,7 +99,8 @@ rule was limited to M4 to M7); `make route` preloads the machine's jemalloc wher
 
 This runs the reference model's tests, checks that the committed cases are up to date, runs the
 testbench, coverage and mutants through `signoff`, takes the flow through global placement, runs
-`signoff --early` on that database, and checks the floorplan and scan targets. `make place` takes the
+`signoff --early` on that database, and checks the floorplan and scan targets. The mutants run beside
+the flow, and a clean clone with an empty HOME took 18 minutes 40 seconds on 15 cores. `make place` takes the
 flow through detailed placement, `make cts` and `make route` go on through the clock tree and
 routing, and `make final` takes the routed database to fill and GDS (flow variant base). `make eco`
 copies the routed database into a flow variant of its own (eco), times it on `signoff`'s extraction
@@ -103,7 +110,8 @@ that routed database between RVT, LVT and SLVT only (flow variant eco_vt, timed 
 extraction of it, no wire changed; RVT serves only in these rounds, as the slow end of hold
 repair). `make eco-fix` (flow variant eco_fix) edits that database for the clock tree and slew,
 routes the changed nets on the kept wires and then every net of the router's violation report
-again, `make eco-fix-vt` swaps thresholds on the result, and `make eco-fix-final` takes it to fill
+again, `make eco-fix-ndr` puts the clock rule on the branch nets that its leaf split made and routes
+them again, `make eco-fix-vt` swaps thresholds on the result, and `make eco-fix-final` takes it to fill
 and GDS: this is the sign-off layout. `make signoff` does all of that and runs every check of
 `signoff` on it; `make signoff-base` runs them on the flow's layout without the ECO (`-D
 variant=base`). `make cts-trial` and `make
