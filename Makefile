@@ -243,11 +243,29 @@ eco-fix-ndr: eco-fix
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_7_ndr run RUN_SCRIPT=$(CURDIR)/flow/clock_ndr.tcl
 
+# M8 and M9 straps at the deck's widest (2.0 um at a 6.0 um pitch for the
+# pair) in place of the floorplan's 1.6 um, on the routed database: both
+# layers carry power alone, and the stage stops unless every supply shape
+# up to M7 comes back as it was (flow/grid_upper.tcl, runs/power.rst). The
+# offset puts the first and last VSS M8 straps where the floorplan's were,
+# so the VSS M7 straps keep their ends; the VDD M7 straps then reach the
+# new top VDD strap, 0.4 um further, outside the core rows.
+UPPER_WIDTH ?= 2.0
+UPPER_PITCH ?= 6.0
+UPPER_OFFSET ?= 0.7
+.PHONY: eco-fix-grid
+eco-fix-grid: eco-fix-ndr
+	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_UPPER_WIDTH=$(UPPER_WIDTH) LACQUER_UPPER_PITCH=$(UPPER_PITCH) LACQUER_UPPER_OFFSET=$(UPPER_OFFSET) \
+		RUN_LOG_NAME_STEM=5_8_grid run RUN_SCRIPT=$(CURDIR)/flow/grid_upper.tcl
+	GRID_DB=$(FIX_RESULTS)/5_route.odb GRID_ENDS=build/flow/reports/asap7/lacquer_pmi/$(FIX_VARIANT)/5_grid_m7_ends.txt \
+		openroad -no_init -no_splash -exit -python flow/grid_check.py
+
 # Threshold swaps on the rerouted database, timed on sign-off's extraction
 # of it, for the misses that the new wires and clock edges leave
 FIX_VT_SPEF_OUT = build/signoff_fix
 .PHONY: eco-fix-vt-parasitics eco-fix-vt
-eco-fix-vt-parasitics: eco-fix-ndr
+eco-fix-vt-parasitics: eco-fix-grid
 	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_VT_SPEF_OUT) -j 4
 
 eco-fix-vt: eco-fix-vt-parasitics
@@ -351,10 +369,11 @@ power-ratios:
 	python3 scripts/power_ratios.py --db $(POWER_DB) --spef "$(POWER_SPEF)" --work $(POWER_WORK)
 
 # Bump feed points for sign-off, with the row at its worst position (first
-# VDD bump at x = 0, make ir-two-rows)
+# VDD bump at x = 0, make ir-two-rows), on the M9 straps of the sign-off
+# layout (its grid stage rebuilt them, make eco-fix-grid)
 .PHONY: power-sources
 power-sources:
-	BUMP_X0=0 BUMP_FIRST=VDD POWER_DB=$(RESULTS)/2_floorplan.odb \
+	BUMP_X0=0 BUMP_FIRST=VDD POWER_DB=$(FIX_RESULTS)/6_final.odb \
 		openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 # IR_POWER may name signoff's power/instances.tsv of a full run instead

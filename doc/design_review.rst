@@ -119,9 +119,14 @@ record in runs/.
        pad feeding the straps under its footprint, signoff ir on the sign-off layout reads 2.78%
        (VDD) and 2.72% (VSS), open; it counts the banks' Liberty power on top of the
        specification's bank figures (62.46 mW against 38 mW), and at the specification's figures
-       the own script reads 2.00% with one row and 1.23% with two. The straps are
-       1.6 um, not the densest the deck allows (2.0 um, which measured 2.64% at the check's
-       power): the grid was not rebuilt for it (runs/power, bank power and feed points)
+       the own script reads 2.00% with one row and 1.23% with two. M8 and M9 were then
+       rebuilt on the routed database at the densest the deck allows (2.0 um straps,
+       make eco-fix-grid): signoff ir reads 2.62% (VDD) and 2.61% (VSS), open, and the own
+       script 1.92% with one row and 1.17% with two at the specification's bank power
+       (runs/signoff and runs/power, M8 and M9 at the deck's widest). Three grid attempts
+       were made for one row (narrow M9 straps, which the deck's spacing rule forbids; the
+       pads' footprint as feed points; the widest M8 and M9 straps), so the one-row figure
+       stays listed at its best, 2.62%; a halved M5 pitch has not been run
    * - B4
      - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
      - moderate

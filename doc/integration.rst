@@ -69,9 +69,12 @@ domain and scan_in[16] and scan_out[16] in the pclk domain. scan_out is held low
 Power
 -----
 
-The block has one supply pair, VDD and VSS, fed from package bumps through M9. The grid is designed
-for a single bump row along the strip's centerline with VDD and VSS alternating at 50 um pitch, the
-worst case the modem floorplan allows, and a second row lowers the static drop further. The static
+The block has one supply pair, VDD and VSS, fed from package bumps through M9. Its M9 straps are
+2.0 um wide and run the core's height, one of each rail every 6.0 um: VSS from x = 0.78 um and VDD
+from x = 3.78 um (left edges, from the die's west edge), 80 VSS and 79 VDD straps in the sign-off
+layout. The grid is designed for a single bump row along the strip's centerline with VDD and VSS
+alternating at 50 um pitch, the worst case the modem floorplan allows, and a second row lowers the
+static drop further. The static
 drop limit of the block's requirements (3% at 1.25 times full-load power) is the whole budget from
 bump to cell, so a chip that adds drop above the bumps must take it from a budget of its own. The
 block's figures assume that each bump's 16 um pad lands on the M9 straps under it over its whole

@@ -434,3 +434,12 @@ nets. The other items read as before the step: skew over all registers 140.8 ps 
 -44.9 ps (FF) off the mean against this check's 30 ps, 23,738 of 23,743 register clock pins on a
 tree buffer, the trunk item, and the RAM clock pins within 50 ps (worst +47.6 ps). Utilization is
 54.1% (cells 24,080 um2).
+
+The same check on the sign-off layout with M8 and M9 at the deck's widest (runs/signoff.rst), in
+build/clock_check_grid, with the flow's 6_final.spef: 5 items passed and 8 failed, the same items.
+Skew over all registers is 140.6 ps (SS) and 134.3 ps (FF), register-path skew +78.0 ps (SS) and
+-95.2 ps (FF), clk port registers -39.9 ps (SS) and -44.9 ps (FF) off the mean, 23,738 of 23,743
+register clock pins on a tree buffer, 1,228 of 1,228 branch nets on CLK_2S, and the RAM clock pins
+within 50 ps (worst +47.6 ps), utilization 54.1% (cells 24,080 um2). The grid stage moved no cell,
+so the 0.2 ps change in skew comes from the swaps that ran again or from the extraction; the two
+were not separated.

@@ -347,3 +347,63 @@ The sign-off row stands 0.12 mV below the worst position, within the script's 0.
 position lies between 1.84% and 2.02% at the specification's bank power, so the one-row drop is
 within 2.4% wherever the row falls, by this solver. The ir check, with the banks' Liberty power
 added, is the figure that counts, and it is over.
+
+M8 and M9 at the deck's widest on the sign-off layout
+-----------------------------------------------------
+
+The sign-off layout's M8 and M9 straps were 1.6 um wide, where the deck allows 2.0 um (its rules
+M8.W.5 and M9.W.5) at the same 1.0 um spacing. Since both layers carry power alone and no signal is
+routed above M7, the grid can be rebuilt on the routed database without touching a signal wire.
+``make eco-fix-grid`` (flow/grid_upper.tcl) runs on the database after the clock rule step and before
+the threshold swaps: it removes the supply wires, builds the grid again from flow/pdn.tcl with 2.0 um
+straps at a 6.0 um pitch for the pair, and stops unless every supply shape up to M7 and V6 comes back
+as it was. Its first two runs stopped on that comparison::
+
+    grid upper: the rebuilt grid changed 89 and added 89 supply shapes up to M7 and V6
+    grid upper: the rebuilt grid changed 45 supply shapes up to M7 and V6 beyond the M7 straps' ends
+
+The M7 straps run from the first to the last M8 strap of their net, so their ends follow the new M8
+straps. The first run compared them exactly. The stage now allows an M7 strap's ends to move only
+outside the core rows, and flow/grid_check.py then holds each grown end against the routed M7 signal
+wires and vias (0.5 um clear) and each shortened end against the supply vias. With the floorplan's
+offset (0.5 um), the VSS M7 straps lost 0.2 um inside the core rows, which the second run stopped
+on. An offset of 0.7 um puts the first and last VSS M8 straps where the floorplan's were, so the
+VSS M7 straps keep their ends, and the 44 VDD M7 straps grow by 0.4 um above the core rows::
+
+    grid upper: 44 M7 straps with moved ends, all outside the core rows; other supply shapes up to M7 and V6 unchanged
+    grid upper: M8, 40 straps 2.0 um wide
+    grid upper: M9, 159 straps 2.0 um wide
+    grid check: 44 straps, 44 grown ends, 0 shortened ends, 2673 signal shapes on M7
+    GRID CHECK PASS
+
+flow/grid_check.py was seen to fail on tests/cases/grid_m7_ends_clash.txt, a made-up strap grown over
+a routed M7 signal wire (``GRID CHECK FAIL``, six signal shapes near the grown end), and on a missing
+database. ``make power-sources`` now reads the M9 straps of the sign-off layout's 6_final.odb, and
+each pad covers two or three straps of its rail at the new pitch (96 VDD and 112 VSS points against
+130 and 150). Before the threshold swaps ran again, a copy of the scratch solver used for the
+earlier grid variants, at the check's bank power (the banks' Liberty power plus 4 and 3 mW), read
+2.79% (VDD) and 2.74% (VSS) on the database before the stage and 2.64% and 2.62% after it.
+
+The full sign-off run on the result (runs/signoff.rst, M8 and M9 at the deck's widest) read in its
+ir check::
+
+    fail drop/VDD: 2.6166 % (at most 2.4), 18.3 mV at u_gram_banks/u_bank_a2/u_macro (235.668, 97.968)
+    fail drop/VSS: 2.6117 % (at most 2.4), 18.3 mV at u_gram_banks/u_bank_b1/u_macro (217.948, 97.584)
+
+against 2.776% and 2.720% before, and its drc check passed on the new straps and V7 and V8 vias.
+``make power-ratios POWER_WORK=build/power_grid`` on that run's export read idle 4.8% and partial
+23.7%, as before. ``make ir-two-rows POWER_WORK=build/power_grid``, with the specification's bank
+power (cells 41.96 mW, banks 38.00 mW)::
+
+    one_row   VDD        96      13.03     1.86  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.5300)
+    one_row   VSS       112      13.43     1.92  u_gram_banks/u_bank_a1/u_macro_clk_buf (192.9150, 118.2600)
+    two_rows  VDD       200       8.19     1.17  u_gram_banks/u_bank_a1/u_macro_clk_buf (192.9150, 117.9900)
+    two_rows  VSS       208       8.07     1.15  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.8000)
+    worst row position: at_0 VSS, 13.43 mV (1.92%); sign-off row (first bump VDD at 0 um): 13.43 mV
+    IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)
+
+Every row position now lies between 1.76% and 1.92%. At the check's bank power the one-row drop stays
+over 2.4%, so the ir item stays open. M8 and M9 now take all the metal their rules allow, the last of
+the grid changes that the routed layout admits; the halved M5 pitch (2.33% on the third pass's tree
+at the specification's bank power, against 2.58%) needs the flow run again from the floorplan and
+has not been run.

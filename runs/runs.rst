@@ -43,6 +43,8 @@ ECO fourth round, reroute   127 nets again        -14.9     0.036      -10.0    
 ECO fourth round, swaps     swaps, fill, GDS      +2.2      0.0        +0.6      n/a       0        24,080
 ECO fourth round, rule      7 clock nets again    n/a       n/a        n/a       n/a       0        n/a
 ECO fourth round, swaps 2   swaps, fill, GDS      +2.2      0.0        +0.4      n/a       0        24,080
+ECO fourth round, grid      M8, M9 at 2.0 um      n/a       n/a        n/a       n/a       n/a      24,080
+ECO fourth round, swaps 3   swaps, fill, GDS      +2.0      0.0        +0.07     n/a       0        24,080
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff.

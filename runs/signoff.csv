@@ -8,11 +8,11 @@ lacquer_pmi,core_area_um2,56194.8
 lacquer_pmi,die_area_um2,57484.9
 lacquer_pmi,excepted_endpoints,380
 lacquer_pmi,exceptions,16
-lacquer_pmi,hold_slack_ns,0.000392
+lacquer_pmi,hold_slack_ns,6.5e-05
 lacquer_pmi,max_delays_ns,1.1111
 lacquer_pmi,period_ns,1.1111
 lacquer_pmi,power_mw,103.312
-lacquer_pmi,setup_slack_ns,0.002168
+lacquer_pmi,setup_slack_ns,0.002014
 lacquer_pmi,synth_cells,155436
 lacquer_pmi,timed_endpoints,96986
 lacquer_pmi,wire_length_um,1.1568e+06

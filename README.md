@@ -14,30 +14,31 @@ ECO stage repaired the routed database and routed every net again (flow variant 
 threshold-swap round turned cells between RVT, LVT and SLVT, which share outline and pins, so that
 no wire changed (eco_vt), and a fourth round split the slow clock leaves, delayed the early reset
 synchronizer's clock, added two slew repeaters, routed its changed nets and the nets they touched,
-put the clock rule on the seven branch nets that its split had made, and swapped thresholds once
-more (eco_fix, the sign-off layout shown above). The whole of `signoff run
-signoff/lacquer_pmi.toml --record` judged that layout (runs/signoff.rst, the clock rule on the split
-branches):
+put the clock rule on the seven branch nets that its split had made, rebuilt the power-only M8 and
+M9 straps at the widest the deck allows, and swapped thresholds once more (eco_fix, the sign-off
+layout shown above). The whole of `signoff run signoff/lacquer_pmi.toml --record` judged that layout
+(runs/signoff.rst, M8 and M9 at the deck's widest):
 SIGNOFF OPEN, 26 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure, crossings,
 placement, grid, routing, drc, lvs, power, sdc, exceptions, slack, clocks and electrical, and the two
 misses stand in signoff/pending with their figures and causes: ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What is open:
 
-- Timing, slew and clocks: met in every mode and corner on the sign-off layout (setup +2.2 ps at SS,
-  hold +0.4 ps at FF, no pin over the slew limit, no register clock pin over 60 ps at TT, u_rst_clk/q2
+- Timing, slew and clocks: met in every mode and corner on the sign-off layout (setup +2.0 ps at SS,
+  hold +0.07 ps at FF, no pin over the slew limit, no register clock pin over 60 ps at TT, u_rst_clk/q2
   within 39.8 ps of the port registers' mean). The first ECO stage alone read -4.1 ps setup and
   -12.0 ps hold, and the layout without it -113.3 ps and -82.9 ps. A second ECO round that routed
   every net again lost more than it repaired and was not taken.
-- Own clock-tree check: skew within clk is 140.8 ps at SS and 134.3 ps at FF against the plan's
+- Own clock-tree check: skew within clk is 140.6 ps at SS and 134.3 ps at FF against the plan's
   50 ps, port registers are up to 39.9 ps off the mean against the plan's 30 ps (the
   specification's 55.6 ps is met), and the trunk and five register clock pins off a tree buffer
   fail as before (runs/clock-tree.rst). Every branch clock net now carries the double-spacing rule.
-- Static IR drop with one bump row: 2.78% on VDD and 2.72% on VSS against 2.4% (ir check, each
-  pad feeding the M9 straps under its footprint). The check loads the banks with their Liberty power
+- Static IR drop with one bump row: 2.62% on VDD and 2.61% on VSS against 2.4% (ir check, each
+  pad feeding the M9 straps under its footprint; 2.78% and 2.72% with the floorplan's 1.6 um M8 and
+  M9 straps). The check loads the banks with their Liberty power
   plus the specification's 4 and 3 mW (62.46 mW of banks), where the specification takes 4 and 3 mW
   alone (38 mW), so the limit's bank power misstates the specification as the check reads it. At the
-  specification's bank power the project's solver reads 2.00% on both rails with one row and 1.23% and 1.22% with two.
-  The widest M8 and M9 straps the deck allows measured 2.64% at the check's power, and a halved M5
-  pitch needs the flow run again from the floorplan (runs/power.rst).
+  specification's bank power the project's solver reads 1.86% (VDD) and 1.92% (VSS) with one row
+  and 1.17% and 1.15% with two. M8 and M9 are at the widest the deck allows; a halved M5 pitch, the
+  one further grid change measured, needs the flow run again from the floorplan (runs/power.rst).
 - Control mutants: 13 of 20 are caught against a bar of 14. The survivors are the Gram banks' and
   the beam scorer's clock tails and five others; port traces of all seven matched the unmutated
   design in every bench run at four seeds (doc/verification.rst), so no further test catches one.
@@ -62,13 +63,13 @@ timing of the whole block.
 | scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (fourth ECO round) |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 (15 of 20 before the arrays were packed) | runs/function-checks.rst |
-| static IR drop | at most 2.4% at full load | one bump row fed over each pad's footprint: 2.78% VDD and 2.72% VSS by the ir check on the sign-off layout, whose bank power is Liberty's plus the specification's (62.46 mW of banks against 38 mW); at the specification's bank power the own solver reads 2.00% on both rails with one row and 1.23% (VDD) and 1.22% (VSS) with two | runs/signoff.rst and runs/power.rst |
+| static IR drop | at most 2.4% at full load | one bump row fed over each pad's footprint: 2.62% VDD and 2.61% VSS by the ir check on the sign-off layout, whose bank power is Liberty's plus the specification's (62.46 mW of banks against 38 mW); at the specification's bank power the own solver reads 1.86% (VDD) and 1.92% (VSS) with one row and 1.17% and 1.15% with two | runs/signoff.rst and runs/power.rst |
 | idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (sign-off layout, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.5 ps; hold repair stopped at its cap at -47.5 ps on SI pins, which the SI step then brought above 7 ps | runs/clock-tree.rst, third pass |
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 140.8 ps routed (SS) on the sign-off layout; port registers up to 39.9 ps (SS) and 44.9 ps (FF) off the mean | scripts/check_clock_tree.tcl, runs/clock-tree.rst, the clock rule on the split branches |
-| setup and hold, every mode and corner, routed | met | met: setup +2.2 ps (SS), hold +0.4 ps (FF) on the sign-off layout; -4.1 ps and -12.0 ps after the first ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, the clock rule on the split branches, sixth ECO run and fourth pass full run |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 140.6 ps routed (SS) on the sign-off layout; port registers up to 39.9 ps (SS) and 44.9 ps (FF) off the mean | scripts/check_clock_tree.tcl, runs/clock-tree.rst, M8 and M9 at the deck's widest |
+| setup and hold, every mode and corner, routed | met | met: setup +2.0 ps (SS), hold +0.07 ps (FF) on the sign-off layout; -4.1 ps and -12.0 ps after the first ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, M8 and M9 at the deck's widest, sixth ECO run and fourth pass full run |
 
 ## Layout of the repository
 
@@ -111,7 +112,9 @@ extraction of it, no wire changed; RVT serves only in these rounds, as the slow 
 repair). `make eco-fix` (flow variant eco_fix) edits that database for the clock tree and slew,
 routes the changed nets on the kept wires and then every net of the router's violation report
 again, `make eco-fix-ndr` puts the clock rule on the branch nets that its leaf split made and routes
-them again, `make eco-fix-vt` swaps thresholds on the result, and `make eco-fix-final` takes it to fill
+them again, `make eco-fix-grid` rebuilds the power-only M8 and M9 straps at the deck's widest
+(flow/grid_upper.tcl, with flow/grid_check.py holding the moved M7 strap ends against the signal
+wires), `make eco-fix-vt` swaps thresholds on the result, and `make eco-fix-final` takes it to fill
 and GDS: this is the sign-off layout. `make signoff` does all of that and runs every check of
 `signoff` on it; `make signoff-base` runs them on the flow's layout without the ECO (`-D
 variant=base`). `make cts-trial` and `make
