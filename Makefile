@@ -261,11 +261,40 @@ eco-fix-grid: eco-fix-ndr
 	GRID_DB=$(FIX_RESULTS)/5_route.odb GRID_ENDS=build/flow/reports/asap7/lacquer_pmi/$(FIX_VARIANT)/5_grid_m7_ends.txt \
 		openroad -no_init -no_splash -exit -python flow/grid_check.py
 
+# Port registers to the plan's 30 ps of the clock mean at SS and FF, on
+# sign-off's extraction of the grid stage's database: the accumulator's
+# five estimate-port registers stood 40 ps early at SS and 45 ps at FF,
+# just inside the round's 40 ps at SS, and the reset synchronizer's last
+# stage 31 ps early at FF (runs/clock-tree.rst). Buffers go in at their
+# clock pins until each is within 28 ps at both corners, a net that is then
+# a branch gets CLK_2S, and hold is repaired at the round's margin, since
+# the later capture edges took hold at FF from -11.8 to -20.4 ps in a first
+# start. The changed nets are routed on top of the kept wires, then any
+# violations again with the nets they touch. Setup is left to the threshold
+# swaps that follow.
+FIX_PORT_SPEF_OUT = build/signoff_fix
+PORT_SKEW_PS ?= 28
+.PHONY: eco-fix-port-parasitics eco-fix-port
+eco-fix-port-parasitics: eco-fix-grid
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_PORT_SPEF_OUT) -j 4
+
+eco-fix-port: eco-fix-port-parasitics
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_STEPS="port_tap port_early hold" LACQUER_ECO_ROUTE=changed \
+		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_SKEW_PS=$(PORT_SKEW_PS) \
+		LACQUER_PORT_EARLY_CORNERS="slow fast" LACQUER_PORT_EARLY_NDR=1 \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(FIX_PORT_SPEF_OUT)/lacquer_pmi/parasitics $(FIX_PORT_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_8_port run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
+		RUN_LOG_NAME_STEM=5_8_port_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
+
 # Threshold swaps on the rerouted database, timed on sign-off's extraction
 # of it, for the misses that the new wires and clock edges leave
-FIX_VT_SPEF_OUT = build/signoff_fix
+FIX_VT_SPEF_OUT = build/signoff_port
 .PHONY: eco-fix-vt-parasitics eco-fix-vt
-eco-fix-vt-parasitics: eco-fix-grid
+eco-fix-vt-parasitics: eco-fix-port
 	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_VT_SPEF_OUT) -j 4
 
 eco-fix-vt: eco-fix-vt-parasitics

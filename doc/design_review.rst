@@ -150,7 +150,9 @@ record in runs/.
        ECO run missed by 4.1 ps, and the threshold-swap round's layout meets setup in every mode and
        corner with the skew unchanged at 127.5 ps (runs/signoff, full run of that layout); the
        fourth ECO round's layout meets setup and hold in every mode and corner with 140.8 ps of
-       skew at SS (runs/signoff and runs/clock-tree, fourth ECO round)
+       skew at SS (runs/signoff and runs/clock-tree, fourth ECO round), and so does the sign-off
+       layout after the port step, setup +2.0 ps and hold +1.09 ps with 140.5 ps of skew
+       (runs/signoff and runs/clock-tree, port registers at both corners)
    * - R1
      - The candidate table takes about 520 cycles after layer 1, so layer 2's first score is over
        500 cycles after the winner if only the table is scored.

@@ -126,6 +126,13 @@ mutants 1, 97, 107 and 109. No port differed in any of them. For mutant 108 both
 bit were built, and mutant 90 also with every unit's count held. The copy and its scripts are not
 kept in the repository.
 
+signoff replaces a mutant that its proof shows changes no output, and keeps one as a survivor when
+the proof is undecided. A mutants run with the configuration's patience raised from 4 to 16
+(``signoff run ... --only mutants`` on a build-only copy of signoff/lacquer_pmi.toml, 284 s) gave
+the same 20 control mutants, the same seven survivors and the same one proved equivalent: the
+proofs ran under the same 20 s CPU limit, so patience does not give them longer, and the
+configuration keeps 4.
+
 Known weaknesses
 ----------------
 

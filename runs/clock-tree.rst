@@ -443,3 +443,64 @@ register clock pins on a tree buffer, 1,228 of 1,228 branch nets on CLK_2S, and 
 within 50 ps (worst +47.6 ps), utilization 54.1% (cells 24,080 um2). The grid stage moved no cell,
 so the 0.2 ps change in skew comes from the swaps that ran again or from the extraction; the two
 were not separated.
+
+Port registers at both corners
+------------------------------
+
+The check above read the clk port registers up to -39.9 ps (SS) and -44.9 ps (FF) off the mean.
+A build-only listing of every port register's arrival on that layout (its 6_final.odb and the
+flow's 6_final.spef) found the five estimate-port registers of the accumulator (in_valid,
+port_first, acc_busy, writer_pending, est_ready_q), the only loads of their clock net clk_acc_regs,
+at -39.6 to -39.9 ps (SS) and -44.6 to -44.8 ps (FF), just inside the fourth ECO round's 40 ps at
+SS; u_rst_clk/q2 at -18.2 ps (SS) and -31.2 ps (FF); and 64 registers of the report unit
+(rpt_data and skid_data) at -28 to -29.6 ps at SS, inside 30 ps by less than 2 ps. The round's
+port step measured SS alone.
+
+flow/port_early.tcl now takes the corners to hold (LACQUER_PORT_EARLY_CORNERS, each against its
+own corner's mean; the fourth round's default of slow alone is unchanged) and, with
+LACQUER_PORT_EARLY_NDR, puts CLK_2S on a clock net that its buffers turn into a branch. ``make
+eco-fix-port`` runs it with 28 ps at SS and FF on sign-off's extraction of the grid stage's
+database, between the grid stage and the threshold swaps. Its own lines (5_8_port.log)::
+
+    port early: u_gram_accumulator/port_first$_SDFFE_PN1P_ on est_valid from -44.9 ps (fast) to -26.3 ps (fast) with 2 buffers at its clock pin
+    port early: u_rst_clk/q2$_DFF_PN0_ on rpt_valid from -30.3 ps (fast) to -20.9 ps (fast) with 1 buffers at its clock pin
+    port early: u_rank_report/rpt_data\[10\]$_DFFE_PP_ on rpt_data[10] from -28.0 ps (slow) to -10.3 ps (slow) with 1 buffers at its clock pin
+    port early: 75 buffers, 0 registers still early (held at slow, fast)
+
+Ten nets became branches and took CLK_2S (clk_acc_regs' five buffer chains and four of the report
+unit's leaf nets among them). The first start ran the port step alone: the later capture edges took
+hold at FF from -11.8 to -20.4 ps on the extraction with the new nets unrouted, and the start was
+stopped before its route ended. The second start adds hold repair at the round's 1 ps margin (8
+endpoints, 12 buffers, hold +1.1 ps): 87 cells added and 109 nets routed on top of the kept wires,
+76 violations after the router's first round and none after its fourth, none for the second route
+step, no antenna violation. The threshold swaps that follow then needed 12 swaps (setup -16.5 to
++2.0 ps at SS, hold +1.1 ps at FF), against 30 on the grid stage's database before.
+
+``make check-clock-tree CHECK_CLOCK_STAGE=6_final`` with CHECK_CLOCK_DB and CHECK_CLOCK_SPEF naming
+the new eco_fix 6_final.odb and the flow's 6_final.spef, in build/clock_check_port: 7 passed and
+6 failed.
+
+=============================================  =====================  ===================  ========
+item                                           slow                   fast                 target
+=============================================  =====================  ===================  ========
+clk insertion, mean (min to max)               820.8 (743 to 884)     560.0 (494 to 629)   none
+clk skew over all registers                    140.5                  134.3                50
+clk skew on register paths                     -80.3 (u_rst_clk q1    -95.2                50
+                                               to q2)
+clk port registers off the mean                -27.7                  -27.2                30
+pclk port registers off the mean               -9.2                   -5.8                 30
+RAM clock pins off the clk mean                worst +47.6            n/a                  50
+=============================================  =====================  ===================  ========
+
+The clk port registers now pass at both corners, and 1,239 of 1,239 branch clock nets carry
+CLK_2S. Skew over all registers and on register paths, the five register clock pins on a gate's
+output and the trunk item fail as before. The skew comes from the tree itself (the listing before
+the step; the check reads the same 5th and 95th percentiles after it): 90% of the clk
+register clock pins lie within 60 ps (792 to 852 ps at SS), the three earliest are the reset
+synchronizers that the reset tap clocks from the root's leaf on purpose (743 ps), and the latest
+are the five Gram-bank read registers that the leaf split of the fourth round moved to a buffer of
+their own (884 ps). Meeting 50 ps needs the tree built again, not an ECO on the routed database.
+
+On the same layout scripts/scan_shift.py reported ``SCAN SHIFT PASS: 17 chains, 23707 flops, every
+bit at scan_out after exactly its chain's length`` (clk chains within 0.1% in length), and
+scripts/vt_share.py 11.7% SLVT cells (19,044 SLVT, 47 RVT).

@@ -407,3 +407,20 @@ over 2.4%, so the ir item stays open. M8 and M9 now take all the metal their rul
 the grid changes that the routed layout admits; the halved M5 pitch (2.33% on the third pass's tree
 at the specification's bank power, against 2.58%) needs the flow run again from the floorplan and
 has not been run.
+
+The sign-off layout after the port step
+---------------------------------------
+
+The port step (runs/signoff.rst, section Port registers at both corners) added 87 buffers and left
+the grid as it was. Its full sign-off run read in the ir check 2.6167% (VDD, 18.3 mV at the Gram
+bank a2's macro) and 2.6119% (VSS), against 2.6166% and 2.6117% before, and 103.33 mW at full load.
+``make power-ratios POWER_WORK=build/power_port`` on that run's export read idle 4.8% and partial
+23.7% of full-load standard-cell power (POWER RATIOS PASS). ``make ir-two-rows
+POWER_WORK=build/power_port``, with the specification's bank power (cells 41.98 mW, banks
+38.00 mW), read the same drops as before::
+
+    one_row   VDD        96      13.03     1.86  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.5300)
+    one_row   VSS       112      13.43     1.92  u_gram_banks/u_bank_a1/u_macro_clk_buf (192.9150, 118.2600)
+    two_rows  VDD       200       8.19     1.17  u_gram_banks/u_bank_a1/u_macro_clk_buf (192.9150, 117.9900)
+    two_rows  VSS       208       8.07     1.15  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.8000)
+    IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)

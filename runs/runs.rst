@@ -45,6 +45,9 @@ ECO fourth round, rule      7 clock nets again    n/a       n/a        n/a      
 ECO fourth round, swaps 2   swaps, fill, GDS      +2.2      0.0        +0.4      n/a       0        24,080
 ECO fourth round, grid      M8, M9 at 2.0 um      n/a       n/a        n/a       n/a       n/a      24,080
 ECO fourth round, swaps 3   swaps, fill, GDS      +2.0      0.0        +0.07     n/a       0        24,080
+ECO port step, first start  port buffers, stop    -16.5     0.043      -20.4     n/a       n/a      n/a
+ECO port step               75 port, 12 hold buf  -16.5     0.043      +1.1      n/a       0        n/a
+ECO fourth round, swaps 4   swaps, fill, GDS      +2.0      0.0        +1.09     n/a       0        24,086
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff.

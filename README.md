@@ -15,22 +15,26 @@ threshold-swap round turned cells between RVT, LVT and SLVT, which share outline
 no wire changed (eco_vt), and a fourth round split the slow clock leaves, delayed the early reset
 synchronizer's clock, added two slew repeaters, routed its changed nets and the nets they touched,
 put the clock rule on the seven branch nets that its split had made, rebuilt the power-only M8 and
-M9 straps at the widest the deck allows, and swapped thresholds once more (eco_fix, the sign-off
-layout shown above). The whole of `signoff run signoff/lacquer_pmi.toml --record` judged that layout
-(runs/signoff.rst, M8 and M9 at the deck's widest):
+M9 straps at the widest the deck allows, delayed the clock pins of the port registers that stood
+more than 28 ps before the clk mean at SS or FF, and swapped thresholds once more (eco_fix, the
+sign-off layout shown above). The whole of `signoff run signoff/lacquer_pmi.toml --record` judged
+that layout (runs/signoff.rst, section Port registers at both corners):
 SIGNOFF OPEN, 26 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure, crossings,
 placement, grid, routing, drc, lvs, power, sdc, exceptions, slack, clocks and electrical, and the two
 misses stand in signoff/pending with their figures and causes: ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What is open:
 
 - Timing, slew and clocks: met in every mode and corner on the sign-off layout (setup +2.0 ps at SS,
-  hold +0.07 ps at FF, no pin over the slew limit, no register clock pin over 60 ps at TT, u_rst_clk/q2
-  within 39.8 ps of the port registers' mean). The first ECO stage alone read -4.1 ps setup and
+  hold +1.09 ps at FF, no pin over the slew limit, no register clock pin over 60 ps at TT, clk port
+  registers within 27.7 ps of their mean at SS and 39.9 ps at FF against the specification's 55.6 ps). The first ECO stage alone read -4.1 ps setup and
   -12.0 ps hold, and the layout without it -113.3 ps and -82.9 ps. A second ECO round that routed
   every net again lost more than it repaired and was not taken.
-- Own clock-tree check: skew within clk is 140.6 ps at SS and 134.3 ps at FF against the plan's
-  50 ps, port registers are up to 39.9 ps off the mean against the plan's 30 ps (the
-  specification's 55.6 ps is met), and the trunk and five register clock pins off a tree buffer
-  fail as before (runs/clock-tree.rst). Every branch clock net now carries the double-spacing rule.
+- Own clock-tree check (7 passed, 6 failed): skew within clk is 140.5 ps at SS and 134.3 ps at FF
+  against the plan's 50 ps (register paths -80.3 and -95.2 ps), and the trunk and five register
+  clock pins off a tree buffer fail as before; meeting the skew needs the tree built again
+  (runs/clock-tree.rst). The clk port registers that the check holds are now within the plan's
+  30 ps at both corners (-27.7 ps at SS, -27.2 ps at FF), though sign-off's wider set of port
+  registers has the layer update's capacity[12] 39.9 ps late at FF. Every branch clock net carries
+  the double-spacing rule.
 - Static IR drop with one bump row: 2.62% on VDD and 2.61% on VSS against 2.4% (ir check, each
   pad feeding the M9 straps under its footprint; 2.78% and 2.72% with the floorplan's 1.6 um M8 and
   M9 straps). The check loads the banks with their Liberty power
@@ -58,7 +62,7 @@ timing of the whole block.
 | control outputs after reset | never unknown, every reset order | known in 5 orders | scripts/reset_xsim.py on the synthesized netlist |
 | setup at SS, func, placed | WNS at or above -56 ps before RTL freeze | -13.7 ps | runs/placement.rst, second run |
 | setup at SS, shift, placed | met | +972 ps | runs/placement.rst, second run |
-| SLVT share | at most 35% of cells | 17.1% at synthesis, 11.8% after the tree (third pass), 11.7% on the sign-off layout (40 RVT cells) | scripts/vt_share.py |
+| SLVT share | at most 35% of cells | 17.1% at synthesis, 11.8% after the tree (third pass), 11.7% on the sign-off layout (19,044 SLVT and 47 RVT cells) | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis (third pass) | scripts/gating_share.py |
 | scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts | scripts/scan_shift.py on the sign-off layout's final database (fourth ECO round) |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, third run |
@@ -68,8 +72,8 @@ timing of the whole block.
 | setup and hold after the clock tree, flow SDC, both corners | met | setup +0.5 ps; hold repair stopped at its cap at -47.5 ps on SI pins, which the SI step then brought above 7 ps | runs/clock-tree.rst, third pass |
 | global routing | no overflow | no overflow, 1,451 mm | runs/routing.rst, fourth pass |
 | detailed routing | no violation | none after six rounds | runs/routing.rst, fourth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 140.6 ps routed (SS) on the sign-off layout; port registers up to 39.9 ps (SS) and 44.9 ps (FF) off the mean | scripts/check_clock_tree.tcl, runs/clock-tree.rst, M8 and M9 at the deck's widest |
-| setup and hold, every mode and corner, routed | met | met: setup +2.0 ps (SS), hold +0.07 ps (FF) on the sign-off layout; -4.1 ps and -12.0 ps after the first ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, M8 and M9 at the deck's widest, sixth ECO run and fourth pass full run |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 140.5 ps routed (SS) on the sign-off layout; port registers up to 27.7 ps (SS) and 27.2 ps (FF) off the mean | scripts/check_clock_tree.tcl, runs/clock-tree.rst, port registers at both corners |
+| setup and hold, every mode and corner, routed | met | met: setup +2.0 ps (SS), hold +1.09 ps (FF) on the sign-off layout; -4.1 ps and -12.0 ps after the first ECO alone; -113.3 ps and -82.9 ps before it | runs/signoff.rst, port registers at both corners, sixth ECO run and fourth pass full run |
 
 ## Layout of the repository
 
@@ -114,7 +118,9 @@ routes the changed nets on the kept wires and then every net of the router's vio
 again, `make eco-fix-ndr` puts the clock rule on the branch nets that its leaf split made and routes
 them again, `make eco-fix-grid` rebuilds the power-only M8 and M9 straps at the deck's widest
 (flow/grid_upper.tcl, with flow/grid_check.py holding the moved M7 strap ends against the signal
-wires), `make eco-fix-vt` swaps thresholds on the result, and `make eco-fix-final` takes it to fill
+wires), `make eco-fix-port` delays the clock pins of early port registers at SS and FF and routes
+the changed nets (flow/port_early.tcl, on `signoff`'s extraction of the grid stage's database),
+`make eco-fix-vt` swaps thresholds on the result, and `make eco-fix-final` takes it to fill
 and GDS: this is the sign-off layout. `make signoff` does all of that and runs every check of
 `signoff` on it; `make signoff-base` runs them on the flow's layout without the ECO (`-D
 variant=base`). `make cts-trial` and `make
