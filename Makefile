@@ -69,12 +69,23 @@ check-clock-tree:
 .PHONY: cts-trial clock-pin-slew
 CTS_TRIAL ?= ctstrial
 CTS_TRIAL_ARGS ?= -distance_between_buffers 25
+CTS_TRIAL_CLOCK_RC ?=
+CTS_TRIAL_CORES ?= 3
 cts-trial:
 	@case "$(CTS_TRIAL)" in base|eco|"") echo "cts-trial: CTS_TRIAL must name a trial variant, not '$(CTS_TRIAL)'"; exit 1;; esac
 	rm -rf build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)
 	mkdir -p build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc build/flow/results/asap7/lacquer_pmi/$(CTS_TRIAL)/
-	$(ORFS) NUM_CORES=3 FLOW_VARIANT=$(CTS_TRIAL) LACQUER_CTS_ARGS_EXTRA="$(CTS_TRIAL_ARGS)" do-4_1_cts
+	$(ORFS) NUM_CORES=$(CTS_TRIAL_CORES) FLOW_VARIANT=$(CTS_TRIAL) LACQUER_CTS_ARGS_EXTRA="$(CTS_TRIAL_ARGS)" \
+		LACQUER_CLOCK_WIRE_RC="$(CTS_TRIAL_CLOCK_RC)" do-4_1_cts
+
+# A trial tree routed and extracted, for its skew on the routed layout
+.PHONY: cts-trial-route cts-trial-extract
+cts-trial-route:
+	$(ROUTE_ENV) $(ORFS) NUM_CORES=12 FLOW_VARIANT=$(CTS_TRIAL) LACQUER_CLOCK_WIRE_RC="$(CTS_TRIAL_CLOCK_RC)" do-4_cts do-route
+
+cts-trial-extract:
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(CTS_TRIAL) -D stage=5_route --out build/signoff_$(CTS_TRIAL)
 
 clock-pin-slew:
 	$(ORFS) NUM_CORES=1 FLOW_VARIANT=$(CTS_TRIAL) CORNERS="slow fast typ" RUN_LOG_NAME_STEM=clock_pin_slew \
@@ -379,6 +390,34 @@ FINAL_PICTURE ?= runs/6_final
 picture-final:
 	convert $(REPORTS)/final_routing.webp.png -resize 1600x $(FINAL_PICTURE).png
 	convert $(REPORTS)/final_congestion.webp.png -resize 1600x $(FINAL_PICTURE)_congestion.png
+
+# Hand-off views of the sign-off layout
+# GDS from the flow, SPEF from the sign-off run's extraction, and from that
+# run's export the LEF abstract, the netlist, and a Liberty timing model and
+# SDC for each mode at each corner, each in an OpenROAD session of its own.
+# Needs make signoff first.
+.PHONY: views
+VIEWS = build/views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow-SS typ-TT fast-FF
+VIEW_TARGETS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),view-$(mode)-$(corner)))
+
+views:
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
+	$(MAKE) -j6 $(VIEW_TARGETS)
+	cp $(FIX_RESULTS)/6_final.gds $(VIEWS)/lacquer_pmi.gds
+	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/lacquer_pmi_$$corner.spef; done
+	python3 scripts/check_views.py --views $(VIEWS) --def $(SIGNOFF_OUT)/layout/final.def
+
+# view-MODE-CORNER-LABEL, the corner as the flow names it and as the views do
+view-%:
+	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=1 ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		VIEW_MODE=$(word 1,$(subst -, ,$*)) CORNERS=$(word 2,$(subst -, ,$*)) VIEW_CORNER=$(word 3,$(subst -, ,$*)) \
+		VIEW_LAYOUT=$(if $(filter func-slow-SS,$*),1,0) \
+		VIEW_DB=$(CURDIR)/$(SIGNOFF_OUT)/layout/final.odb \
+		VIEW_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$(word 3,$(subst -, ,$*)).spef \
+		VIEW_OUT=$(CURDIR)/$(VIEWS) LOG_DIR=$(CURDIR)/$(VIEWS)/logs \
+		RUN_LOG_NAME_STEM=views_$* run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
 # Idle and partial-load power against full load, and static IR drop with two
 # bump rows. Both take a sign-off run's export of the final layout and its TT

@@ -29,11 +29,12 @@ Either reset can be used alone. The block's behaviour in each case is given in t
 section Reset and clock domains. Every crossing between clk and pclk is inside the block, so the
 chip's timing needs no exception between the two clocks beyond what the block's SDC states.
 
-The block's clock tree starts at the clk pin. After the third pass's tree its registers are
-reached between 675 and 791 ps after the pin at SS (mean 738 ps) and between 435 and 505 ps at FF
-(mean 473 ps), with placement parasitics (runs/clock-tree). The block's port budgets count from that
-mean, so a chip that balances its own tree to the block should take the latency from the block's
-final views, not from these figures.
+The block's clock tree starts at the clk pin. On the sign-off layout its registers are reached
+between 743 and 884 ps after the pin at SS (mean 821 ps) and between 494 and 629 ps at FF (mean
+560 ps), with the sign-off extraction (runs/clock-tree.rst, section Port registers at both
+corners). The block's port budgets count from that mean, so a chip that balances its own tree to
+the block should take the latency from the timing models, which carry it as the clock pin's
+clock-tree path, and not from these figures.
 
 Sign-off level
 --------------
@@ -79,6 +80,47 @@ drop limit of the block's requirements (3% at 1.25 times full-load power) is the
 bump to cell, so a chip that adds drop above the bumps must take it from a budget of its own. The
 block's figures assume that each bump's 16 um pad lands on the M9 straps under it over its whole
 footprint.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the sign-off layout into build/views, once ``make
+signoff`` has run, and scripts/check_views.py then holds them against one another.
+
+========================================  ===============================================================
+file                                      contents
+========================================  ===============================================================
+lacquer_pmi.gds                           the layout, with fill, from the flow's merge through the
+                                          platform's layer map
+lacquer_pmi.lef                           abstract: outline 479.52 x 119.88 um, signal pins on M4 and M5,
+                                          VDD and VSS on the M9 straps, every used layer obstructed
+lacquer_pmi.v                             netlist, without supply ports
+lacquer_pmi_SS.spef, _TT, _FF             parasitics of the sign-off extraction
+lacquer_pmi_func_SS.lib, _TT, _FF         timing models of functional mode
+lacquer_pmi_shift_SS.lib, _TT, _FF        timing models of shift mode
+lacquer_pmi_func_SS.sdc and the others    the block's constraints for that mode and corner, as OpenSTA
+                                          writes them out
+========================================  ===============================================================
+
+The timing models come from OpenSTA's write_timing_model, one OpenROAD session for each mode and
+corner, since with several corners loaded every model would get the slow corner's clock-to-output
+delays. clk and pclk carry no driving cell in those sessions, because the model would otherwise
+count that cell's delay into every arc while the chip drives them from its own tree. The models'
+VDD and VSS pins are turned into power and ground pins after they are written. Arcs are measured
+from the clock pin, so the setup times of the estimate inputs are negative. At SS in functional
+mode est_data[0] needs -571 ps of setup and 628 ps of hold, and rpt_valid follows the clk edge by
+1,270 ps. Shift mode holds scan_en and test_mode at 1, so its models have arcs only on the ports
+that shift mode times.
+
+The written SDC files replace the block's port budgets, which the block's own SDC sets against the
+register nearest the mean clock arrival, by that register's clock pin as the reference pin of
+each input and output delay, and the chosen register can differ between corners. They also lack
+the driving cell on clk and pclk.
+
+The views check reads every file (the GDS for its top cell and extent), compares the LEF's size
+with the die of the sign-off layout and the pins of the LEF, the netlist and each model by name and
+direction, and wants clk and pclk as clock pins and VDD and VSS as supply pins. It does not
+compare a model's arcs with the timing of the layout, and nothing reads the LEF's obstructions.
 
 Memories
 --------

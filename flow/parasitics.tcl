@@ -6,6 +6,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
 # at 19 ohm/um.
 set_wire_rc -clock -layer M5
+# LACQUER_CLOCK_WIRE_RC gives the clock wires' resistance and capacitance per
+# um in its place, for a clock tree trial in a flow variant of its own
+# (unset in the flow)
+if {[info exists ::env(LACQUER_CLOCK_WIRE_RC)] && $::env(LACQUER_CLOCK_WIRE_RC) ne ""} {
+    lassign $::env(LACQUER_CLOCK_WIRE_RC) clock_r clock_c
+    set_wire_rc -clock -resistance $clock_r -capacitance $clock_c
+    puts "parasitics: clock wires at $clock_r kohm/um and $clock_c fF/um"
+}
 
 # Power-only layers
 # The platform gives M8 and M9 no resistance, which stops the power grid

@@ -50,4 +50,4 @@ ECO port step               75 port, 12 hold buf  -16.5     0.043      +1.1     
 ECO fourth round, swaps 4   swaps, fill, GDS      +2.0      0.0        +1.09     n/a       0        24,086
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
-Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff.
+Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.

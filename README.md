@@ -124,7 +124,9 @@ the changed nets (flow/port_early.tcl, on `signoff`'s extraction of the grid sta
 and GDS: this is the sign-off layout. `make signoff` does all of that and runs every check of
 `signoff` on it; `make signoff-base` runs them on the flow's layout without the ECO (`-D
 variant=base`). `make cts-trial` and `make
-clock-pin-slew` build and measure trial clock trees in flow variants of their own. `make picture` draws a stage's layout.
+clock-pin-slew` build and measure trial clock trees in flow variants of their own. `make views` writes the hand-off views of the sign-off layout (GDS, LEF abstract, netlist, SPEF,
+and a Liberty timing model and SDC for each mode at SS, TT and FF) into build/views once `make
+signoff` has run (doc/integration.rst, section Views). `make picture` draws a stage's layout.
 The `resume-cts`, `resume-route` and `resume-final` targets run a later stage on the databases
 already built. Misses that are known stand in signoff/pending with their figures and causes.
 
@@ -139,4 +141,5 @@ The project's own checks cover what `signoff` does not measure:
 | scripts/scan_shift.py | every chain shifts on a database's netlist |
 | scripts/reset_xsim.py | no control output is unknown after reset, in each reset order |
 | scripts/gating_share.py, scripts/vt_share.py | clock-gating share and SLVT share |
+| scripts/check_views.py (in make views) | the hand-off views against one another: files, outline, pins, clocks and supplies |
 
