@@ -504,3 +504,73 @@ their own (884 ps). Meeting 50 ps needs the tree built again, not an ECO on the 
 On the same layout scripts/scan_shift.py reported ``SCAN SHIFT PASS: 17 chains, 23707 flops, every
 bit at scan_out after exactly its chain's length`` (clk chains within 0.1% in length), and
 scripts/vt_share.py 11.7% SLVT cells (19,044 SLVT, 47 RVT).
+
+Skew after routing: the estimate against the extraction
+-------------------------------------------------------
+
+The tree builder balances the tree on the placement estimate, so we timed the sign-off layout's
+own database (eco_fix 6_final.odb) again with that estimate in place of the extraction
+(``make check-clock-tree`` with no CHECK_CLOCK_SPEF, build/clock_check_port_est) and set it beside
+the check above, which read the flow's extraction of the same database:
+
+=================================  ===============  ===============  ===============  ===============
+clk register clock pins            estimate, slow   extracted, slow  estimate, fast   extracted, fast
+=================================  ===============  ===============  ===============  ===============
+mean (ps)                          735.1            820.8            471.7            560.0
+5th to 95th percentile (ps)        700.4 to 775.3   792.1 to 851.9   453.1 to 489.1   534.8 to 603.3
+skew over all registers (ps)       113.4            140.5            61.9             134.3
+=================================  ===============  ===============  ===============  ===============
+
+The same cells and wires read 86 ps later at SS and 88 ps later at FF once extracted, and at FF
+the skew doubles. A build-only script (not kept) read the arrival at every clock net's driver and
+loads on the sign-off run's export, once on the estimate and once on its SS extraction. Over the
+3,811 clock nets the drivers' own delay moved by 0.3 ps on average, so the estimate's capacitance
+holds, while the wire delay from driver to farthest load grew by a median factor of 1.41 to 1.47
+in every band of length, with a 10th to 90th percentile of 0.8 to 2.0 on nets over 5 ps. The
+worst were the long nets below the root gates (clk_banks from 30.1 to 77.0 ps, clk_layer from
+26.4 to 62.7 ps, clk_report from 24.7 to 51.7 ps). The difference builds up down the tree: 22 ps
+after the trunk, about 40 ps at 300 to 400 ps of arrival and 92 to 99 ps at the leaves.
+flow/parasitics.tcl estimates clock wires at M5's 19 ohm/um, while the routed clock nets also run
+on M2 to M4 and through the via stacks to their pins, so the wire resistance is underestimated,
+and by a different factor on each net. At FF, where wires are a larger share of the delay, that
+scatter becomes most of the skew.
+
+Two builder trials followed, each in a flow variant of its own from the fourth pass's placement
+(``make cts-trial``).
+
+- ctsbal, with -balance_levels, 3 threads: the builder reports ``[WARNING CTS-0132] -balance_levels
+  is obsolete``, and the tree came out the same as the flow's (skew 97.0 ps at SS and 61.3 ps at
+  FF on the estimate, as for the flow's 4_1_cts.odb). Its latency balancing through the clock
+  gates already runs in every build (``[INFO CTS-0033] Balancing latency for clock clk``, 231
+  delay buffers).
+- ctsrc, with clock wires at 28 ohm/um (1.45 times M5's, the median ratio above) and M5's
+  capacitance (``CTS_TRIAL_CLOCK_RC="0.028 0.1716"``, 8 threads): the tree was then routed
+  (``make cts-trial-route``, global routing without overflow at 1,441,940 um, detailed routing
+  to 3 violations in 1 h 16 min at 12 threads and 25.9 GB) and extracted by ``signoff``'s
+  parasitics check (``make cts-trial-extract``). The flow's routed layout without the ECO
+  (variant base, 5_route.odb) was extracted the same way to compare like with like.
+
+=================================  ===================  ===================
+clk, extracted 5_route             flow's tree (base)   ctsrc
+=================================  ===================  ===================
+mean, slow (ps)                    798.5                828.3
+5th to 95th percentile, slow (ps)  764.6 to 837.0       796.4 to 858.7
+skew over all registers, slow      171.9                206.4
+mean, fast (ps)                    541.9                562.9
+5th to 95th percentile, fast (ps)  506.6 to 592.0       527.5 to 604.5
+skew over all registers, fast      131.2                138.5
+register-path skew, slow / fast    -148.3 / -120.2      -149.0 / -110.9
+=================================  ===================  ===================
+
+With the correlated resistance the trial's tree database, on its own estimate, came within 17 ps
+(SS) and 27 ps (FF) of the routed layout's extracted mean, against 61 and 70 ps for the flow's
+tree, and the middle 90% of the registers
+narrowed by 10 ps at SS and 8 ps at FF. Its repair after the tree met setup (+0.3 ps) and
+stopped at the hold cap at -89.7 ps (on the accumulator's in_data registers) where the flow's tree
+stopped at -40.0 ps, both on the flow SDC with placement estimates (rows in the runs table give
+these figures before the SI step). The extremes grew, though, and the skew over all registers
+rose to 206.4 ps at SS, so the per-net scatter, which no single resistance captures, still
+decides the skew. Neither trial is taken, and the flow keeps its tree. Meeting the plan's 50 ps
+needs a tree whose wires the router cannot stretch per net, for example the upper levels as a
+fixed structure on M6 and M7 built before routing, which was not tried. Both trial databases stay
+in build/ only.

@@ -48,6 +48,8 @@ ECO fourth round, swaps 3   swaps, fill, GDS      +2.0      0.0        +0.07    
 ECO port step, first start  port buffers, stop    -16.5     0.043      -20.4     n/a       n/a      n/a
 ECO port step               75 port, 12 hold buf  -16.5     0.043      +1.1      n/a       0        n/a
 ECO fourth round, swaps 4   swaps, fill, GDS      +2.0      0.0        +1.09     n/a       0        24,086
+tree trial ctsbal           tree, repaired        +0.9      0.0        -40.0     n/a       n/a      n/a
+tree trial ctsrc            routed, extracted     +0.3      0.0        -89.7     0         3        n/a
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.

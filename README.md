@@ -21,7 +21,8 @@ sign-off layout shown above). The whole of `signoff run signoff/lacquer_pmi.toml
 that layout (runs/signoff.rst, section Port registers at both corners):
 SIGNOFF OPEN, 26 checks passed, among them bench, coverage, gatesim, equiv, rtl, structure, crossings,
 placement, grid, routing, drc, lvs, power, sdc, exceptions, slack, clocks and electrical, and the two
-misses stand in signoff/pending with their figures and causes: ir and mutants. The RTL is frozen (doc/spec.rst, section Physical plan). What is open:
+misses stand in signoff/pending with their figures and causes: ir and mutants. The own clock-tree
+check's miss stands there too, under clock_tree. The RTL is frozen (doc/spec.rst, section Physical plan). What is open:
 
 - Timing, slew and clocks: met in every mode and corner on the sign-off layout (setup +2.0 ps at SS,
   hold +1.09 ps at FF, no pin over the slew limit, no register clock pin over 60 ps at TT, clk port
@@ -30,8 +31,12 @@ misses stand in signoff/pending with their figures and causes: ir and mutants. T
   every net again lost more than it repaired and was not taken.
 - Own clock-tree check (7 passed, 6 failed): skew within clk is 140.5 ps at SS and 134.3 ps at FF
   against the plan's 50 ps (register paths -80.3 and -95.2 ps), and the trunk and five register
-  clock pins off a tree buffer fail as before; meeting the skew needs the tree built again
-  (runs/clock-tree.rst). The clk port registers that the check holds are now within the plan's
+  clock pins off a tree buffer fail as before. The same layout on the placement estimate reads
+  113.4 and 61.9 ps: the routed clock nets' wire delays are a median 1.45 times the estimate's,
+  scattered from 0.8 to 2.0 times per net, and the builder balances on the estimate. A trial tree
+  built with the correlated resistance, routed and extracted, narrowed the middle 90% of the
+  registers by 10 ps but read 206.4 ps over all of them, and was not taken (runs/clock-tree.rst,
+  section Skew after routing). The clk port registers that the check holds are now within the plan's
   30 ps at both corners (-27.7 ps at SS, -27.2 ps at FF), though sign-off's wider set of port
   registers has the layer update's capacity[12] 39.9 ps late at FF. Every branch clock net carries
   the double-spacing rule.
