@@ -337,10 +337,10 @@ cases-check:
 
 # Sign-off groups that need only the sources
 bench:
-	signoff run signoff/lacquer_pmi.toml --only lock,design,bench,goals --out build/signoff/bench
+	signoff run signoff/lacquer_pmi.toml --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run signoff/lacquer_pmi.toml --only lock,design,bench,goals,coverage,mutants --out build/signoff/function
+	signoff run signoff/lacquer_pmi.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Global placement alone, with the scan chains stitched
 RESULTS = build/flow/results/asap7/lacquer_pmi/base

@@ -39,8 +39,8 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=reset_clk", "+test=reset_pclk",
-                 "+test=backpressure", "+test=sizes", "+test=configs", "+test=codebook", "+test=apb",
-                 "+test=framing"]
+                 "+test=reset_recommit", "+test=backpressure", "+test=sizes", "+test=configs", "+test=codebook",
+                 "+test=apb", "+test=framing"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pmi_model.py",

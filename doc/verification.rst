@@ -14,30 +14,40 @@ drives both clocks, the estimate stream with random gaps and the APB, compares e
 the case's expected words, and stops with BENCH FAIL on a mismatch, a protocol fault, an unknown
 output after reset or its watchdog.
 
-=============  ===================================================================================
-run            what it checks
-=============  ===================================================================================
-workload       six full-load subbands back to back; prints FIGURE subband_cycles (at the report
-               port) and FIGURE layer_update_cycles (from LAYER_CYCLES)
-partial        two 8-port panels, rank limit 2, one subband every full-load subband period
-idle           engine enabled, no estimates: no report, no event, est_ready high
-reset_clk      rst_n alone with a report half taken and again in mid-search, a beat offered across
-               the release, recommit, FRAME_ERROR for the interrupted subband, then correct reports
-reset_pclk     presetn alone during traffic, an APB access in the first cycle after release,
-               registers to defaults, the subband in progress still reported, no more beats
-backpressure   rpt_ready held high, toggling every cycle, random and held low: each word once, in
-               order, rpt_last on W1
-sizes          S = 1, 4, 8 and 14, the last with full-scale samples
-configs        all eight (Ng, N1, N2) configurations, COMMIT during the previous segment's last
-               subband
-codebook       cases rank1, codebook and corners: rank 1 where the review expects it, rebuilt
-               indices, co-phase ties, late candidates and the stranded rank-3 case
-apb            reset values, access rules, slverr cases, W1C with raise beating clear, interrupt,
-               COMMIT while busy and with an unsupported configuration
-framing        early and missing est_last, with FRAME_ERROR and the interrupt
-=============  ===================================================================================
+==============  ==================================================================================
+run             what it checks
+==============  ==================================================================================
+workload        six full-load subbands back to back; prints FIGURE subband_cycles (at the report
+                port) and FIGURE layer_update_cycles (from LAYER_CYCLES)
+partial         two 8-port panels, rank limit 2, one subband every full-load subband period
+idle            defaults committed and engine enabled, no estimates: no report, no event, est_ready
+                high
+reset_clk       rst_n alone with a report half taken and again in mid-search, a beat offered across
+                the release and not taken for 2,000 cycles with ENABLE set until a COMMIT,
+                FRAME_ERROR for the interrupted subband, then correct reports
+reset_pclk      presetn alone during traffic, an APB access in the first cycle after release,
+                registers to defaults, the subband in progress still reported, no more beats
+reset_recommit  rst_n for 9 cycles late in a subband, with ENABLE set and beats offered back to back,
+                then COMMIT written until it is accepted
+backpressure    rpt_ready held high, toggling every cycle, random and held low: each word once, in
+                order, rpt_last on W1
+sizes           S = 1, 4, 8 and 14, the last with full-scale samples
+configs         all eight (Ng, N1, N2) configurations, COMMIT during the previous segment's last
+                subband
+codebook        cases rank1, codebook and corners: rank 1 where the review expects it, rebuilt
+                indices, co-phase ties, late candidates and the stranded rank-3 case
+apb             reset values, access rules, slverr cases, W1C with raise beating clear, interrupt,
+                COMMIT while busy and with an unsupported configuration
+framing         early and missing est_last, with FRAME_ERROR and the interrupt
+==============  ==================================================================================
 
-All eleven runs together take about 9 s of simulation in Verilator.
+The reset_recommit run streams case recommit, five 256-beat subbands at (4, 4, 1) with S = 8, rank
+limit 2 and a RHO that is not the default. It lowers rst_n once while beat 232 of a subband is
+offered and once four beats before a subband's end. It checks that no beat is taken before the
+accepted COMMIT and that every later report matches the model's word for word, with no extra
+report, so that no subband is searched with the reset defaults.
+
+All twelve runs together take about 7 s of simulation in Verilator.
 
 Coverage and mutants
 --------------------

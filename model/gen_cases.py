@@ -315,6 +315,26 @@ def case_framing():
     return [segment(config, rho_word(2.0, amplitude, config.s), subbands)]
 
 
+# Not the default RHO. At amplitude 140 and S = 8 it is about 4 per unit path.
+RECOMMIT_RHO = 0x0018D64E
+
+
+def case_recommit():
+    """Five subbands at (4, 4, 1), S = 8, rank limit 2, framed in 256 beats as at the defaults."""
+    config = pm.Config(ng=4, n1=4, n2=1, s=8, rank_limit=2)
+    rng = random.Random(1008)
+    amplitude = 140
+    subbands = []
+    for second_db in (-2, -16, -4, -20, -3):
+        l, m = random_grid_beam(config, rng)
+        k = rng.choice(pm.rank_offsets(config, 2))
+        members = [((0, 0), 0), (k, 1)]
+        channel = codeword_channel(config, rng, l, m, rng.randrange(2), random_cophase(config, rng),
+                                   members, [0, second_db], -25)
+        subbands.append(subband_beats(channel.elements(amplitude, -30, config.s)))
+    return [segment(config, RECOMMIT_RHO, subbands)]
+
+
 def tie_elements(config, second):
     """Element 0 of panel 0 in both polarizations, all other ports silent.
 
@@ -400,6 +420,7 @@ CASES = {
     "codebook": case_codebook,
     "framing": case_framing,
     "corners": case_corners,
+    "recommit": case_recommit,
 }
 
 

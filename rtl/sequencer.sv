@@ -78,6 +78,7 @@ module sequencer (
   logic        enable_delayed;
 
   logic        commit_capture;
+  logic        cfg_committed;
   logic [15:0] cfg_fields;
   logic [21:0] cfg_rho_fields;
 
@@ -149,11 +150,16 @@ module sequencer (
     .gated_clk   (gclk_config)
   );
 
+  // After a clk reset no subband starts until a COMMIT has reached this side, so no subband is
+  // searched with the reset defaults of a configuration that software never committed (bench run
+  // reset_recommit). cfg_committed holds acc_enable low until then.
   always_ff @(posedge gclk_config) begin
     if (!srst_n) begin
+      cfg_committed  <= 1'b0;
       cfg_fields     <= config_fields(CONFIG_DEFAULT);
       cfg_rho_fields <= RHO_DEFAULT[21:0];
     end else if (commit_capture) begin
+      cfg_committed  <= 1'b1;
       cfg_fields     <= config_fields(commit_config);
       cfg_rho_fields <= commit_rho[21:0];
     end
@@ -222,7 +228,7 @@ module sequencer (
       layer_busy   <= 1'b0;
     end else begin
       enable_delayed <= enable_sync;
-      acc_enable     <= enable_delayed;
+      acc_enable     <= enable_delayed & cfg_committed;
 
       if (start_ready) begin
         release_seen <= 1'b0;

@@ -749,6 +749,20 @@ module lacquer_pmi_tb;
     clk_cycles(300);
   endtask
 
+  task automatic expect_no_beats(input int cycles, input string what);
+    longint beats;
+    longint words;
+    beats = beats_taken;
+    words = words_taken;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (est_ready !== 1'b0)
+        error($sformatf("%s: est_ready %b", what, est_ready));
+    end
+    if (beats_taken != beats || words_taken != words)
+      error($sformatf("%s: %0d beats and %0d report words taken", what, beats_taken - beats, words_taken - words));
+  endtask
+
   // runs a loaded case; segment 0 is committed by the caller when first_commit is 0
   task automatic run_case(input int id, input bit first_commit, input bit early_commit);
     int s;
@@ -810,6 +824,61 @@ module lacquer_pmi_tb;
     @(posedge clk);
     #(clk_high_ns / 2.0);
     rst_n = 1'b1;
+  endtask
+
+  // rst_n falls in the cycle that offers the given beat
+  task automatic clk_reset_at_beat(input int beat, input string what);
+    bit taken;
+    longint start;
+    start = clk_cycle;
+    do begin
+      @(negedge clk);
+      taken = est_valid && est_ready === 1'b1;
+      if (next_beat + int'(taken) > beat || clk_cycle - start > STALL_LIMIT)
+        fatal($sformatf("%s: beat %0d not seen on the port (at %0d)", what, beat, next_beat));
+    end while (next_beat + int'(taken) != beat);
+    clk_reset_assert();
+    if (next_beat != beat || est_valid !== 1'b1)
+      fatal($sformatf("%s: beat %0d offered as rst_n fell, not %0d", what, next_beat, beat));
+  endtask
+
+  // rst_n is held low for 9 clk cycles, and COMMIT is written back to back from its fall until one
+  // is accepted. No beat may be taken before that write.
+  task automatic clk_reset_recommit(input int beat, input string what);
+    longint beats;
+    longint released;
+    int refused;
+    logic [31:0] rdata;
+    bit slverr;
+    clk_reset_at_beat(beat, what);
+    drop_expected();
+    refused = 0;
+    beats = beats_taken;
+    released = -1;
+    fork
+      begin
+        clk_cycles(9);
+        clk_reset_release();
+        released = clk_cycle;
+      end
+      begin
+        apb_transfer(1'b1, ADDR_COMMIT, 32'h1, rdata, slverr);
+        while (slverr) begin
+          refused++;
+          if (refused > 20)
+            fatal($sformatf("%s: %0d COMMIT writes refused", what, refused));
+          apb_transfer(1'b1, ADDR_COMMIT, 32'h1, rdata, slverr, 1'b1);
+        end
+      end
+    join
+    $display("%s: COMMIT accepted %0d clk cycles after rst_n rose, after %0d refused writes",
+             what, clk_cycle - released, refused);
+    if (refused == 0)
+      error($sformatf("%s: COMMIT written while rst_n was low completed without apb_slverr", what));
+    if (beats_taken != beats)
+      error($sformatf("%s: %0d beats taken after the clk reset before COMMIT was written", what,
+                      beats_taken - beats));
+    wait_status(STATUS_COMMIT_BUSY, 1'b0, {what, ", COMMIT"});
   endtask
 
   task automatic start_up();
@@ -893,6 +962,7 @@ module lacquer_pmi_tb;
   endtask
 
   task automatic test_idle();
+    commit(CONFIG_DEFAULT, RHO_DEFAULT);
     reg_write(ADDR_CTRL, 32'h1);
     wait_status(STATUS_ENGINE_ENABLED, 1'b1, "ENABLE");
     ready_mode = READY_HIGH;
@@ -961,19 +1031,24 @@ module lacquer_pmi_tb;
     ready_mode = READY_HIGH;
     clk_reset_release();
 
-    // rest of subband 3 is dropped at its est_last
-    wait_stream("remainder of subband 3");
-    wait_events(EVENT_FRAME_ERROR, "remainder of subband 3");
-    wait_status(STATUS_CLK_IN_RESET, 1'b0, "clk reset release");
+    // ENABLE is still set, but no beat is taken before a COMMIT
+    expect_no_beats(2000, "after the clk reset, before any COMMIT");
+    reg_expect(ADDR_STATUS, 32'h4, 32'h7, "STATUS after the clk reset, before any COMMIT");
     reg_expect(ADDR_CONFIG, config_word, CONFIG_FIELDS, "CONFIG after clk reset");
-    clk_cycles(2000);
-    if (words_taken != 5)
-      error("report words after the clk reset before any subband");
+    check_events(EVENT_CLK_RESET | EVENT_REPORT, "EVENTS after the clk reset, before any COMMIT");
 
-    // Back at the default CONFIG, one full-load subband is framed and reported. Its RHO is the default,
-    // not the case's, so only the word layout is checked.
+    // a COMMIT of the defaults lets the rest of subband 3 in, which is dropped at its est_last
     if (segment_config[case_segment_base[workload]] != CONFIG_DEFAULT)
       fatal("reset_clk: case workload does not run at the default CONFIG");
+    commit(CONFIG_DEFAULT, RHO_DEFAULT);
+    wait_stream("remainder of subband 3");
+    wait_events(EVENT_FRAME_ERROR, "remainder of subband 3");
+    clk_cycles(500);
+    if (words_taken != 5)
+      error("report words for the remainder of subband 3");
+
+    // One full-load subband is framed and reported at the committed defaults. Its RHO is the default,
+    // not the case's, so only the word layout is checked.
     expect_word(64'h0, 64'hFFFF_FFFF_8000_00FF, "full-load subband at the default configuration, W0");
     expect_word(64'h0, 64'hFFFF_F000_FCC0_C8E0, "full-load subband at the default configuration, W1");
     beat_limit = case_beat_base[workload] + subband_beats(CONFIG_DEFAULT);
@@ -999,15 +1074,61 @@ module lacquer_pmi_tb;
     $display("rst_n asserted in the search of subband 1 and during subband 2");
     clk_cycles(12);
     clk_reset_release();
-    wait_beat(base + 3 * sub, "remainder of subband 2");
-    wait_events(EVENT_FRAME_ERROR | EVENT_CLK_RESET, "second clk reset");
     wait_status(STATUS_CLK_IN_RESET, 1'b0, "clk reset release");
     commit(config_word, rho_word);
+    wait_beat(base + 3 * sub, "remainder of subband 2");
+    wait_events(EVENT_FRAME_ERROR | EVENT_CLK_RESET, "second clk reset");
     expect_reports(id, 3, 1);
     beat_limit = base + 4 * sub;
     wait_stream("subband 3 after the second clk reset");
     wait_reports("subband 3 after the second clk reset");
     check_counters(1'b1);
+  endtask
+
+  // clk resets late in a subband with ENABLE set, each followed by the first COMMIT accepted
+  task automatic test_reset_recommit();
+    int id;
+    int sub;
+    int base;
+    logic [31:0] config_word;
+    logic [31:0] rho_word;
+    load_case("recommit", id);
+    base = case_beat_base[id];
+    config_word = segment_config[case_segment_base[id]];
+    rho_word = segment_rho[case_segment_base[id]];
+    sub = subband_beats(config_word);
+    if (case_segment_count[id] != 1 || case_beat_count[id] < 5 * sub || case_reports(id) < 5)
+      fatal($sformatf("reset_recommit: expected five whole subbands in case %s", case_names[id]));
+
+    // A search at the defaults would frame these subbands alike, so only the reports can tell.
+    if (sub != subband_beats(CONFIG_DEFAULT) || {config_word, rho_word} == {CONFIG_DEFAULT, RHO_DEFAULT})
+      fatal($sformatf("reset_recommit: case %s must differ from the defaults in subbands of their length",
+                      case_names[id]));
+    commit(config_word, rho_word);
+    reg_write(ADDR_CTRL, 32'h1);
+    gap_percent = 0;
+    ready_mode = READY_HIGH;
+
+    // beat 232 of subband 1
+    expect_reports(id, 0, 1);
+    beat_limit = base + 3 * sub;
+    start_stream(base, base + 5 * sub);
+    clk_reset_recommit(base + sub + 232, "clk reset at beat 232 of subband 1");
+    expect_reports(id, 2, 1);
+    wait_beat(base + 3 * sub, "subband 2");
+    wait_reports("subband 2");
+    check_counters(config_word[26:24] >= 2);
+    check_events(EVENT_CLK_RESET | EVENT_FRAME_ERROR | EVENT_REPORT, "EVENTS after subband 2");
+    reg_write(ADDR_EVENTS, 32'hF);
+
+    // four beats before the end of subband 3
+    beat_limit = base + 5 * sub;
+    clk_reset_recommit(base + 4 * sub - 4, "clk reset four beats before the end of subband 3");
+    expect_reports(id, 4, 1);
+    wait_stream("subband 4");
+    wait_reports("subband 4");
+    check_counters(config_word[26:24] >= 2);
+    check_events(EVENT_CLK_RESET | EVENT_FRAME_ERROR | EVENT_REPORT, "EVENTS after subband 4");
   endtask
 
   // pclk reset during traffic after an odd number of COMMITs
@@ -1458,7 +1579,8 @@ module lacquer_pmi_tb;
   endtask
 
   // main
-  localparam string TESTS[11] = '{"workload", "partial", "idle", "reset_clk", "reset_pclk", "backpressure", "sizes", "configs", "codebook", "apb", "framing"};
+  localparam string TESTS[12] = '{"workload", "partial", "idle", "reset_clk", "reset_pclk", "reset_recommit",
+                                   "backpressure", "sizes", "configs", "codebook", "apb", "framing"};
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
 
@@ -1499,6 +1621,14 @@ module lacquer_pmi_tb;
     wait (test_started);
     if (test_name == "reset_pclk") begin
       test_reset_pclk();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_recommit") begin
+      test_reset_recommit();
       test_finished = 1'b1;
     end
   end
