@@ -45,6 +45,13 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
+# The outline is fixed at RTL freeze (doc/spec.rst, section Physical plan):
+# die 479.52 x 119.88 um, core 477.36 x 117.72 um (8,840 sites by 436 rows)
+# inside a margin of 1.08 um, its top edge on the 48 nm M4 track pitch of the
+# SRAM pins. flow/outline.tcl reports the utilization that the netlist gives
+# in it; scripts/check_floorplan.tcl holds die and core to these numbers.
+export DIE_AREA           = 0 0 479.52 119.88
+export CORE_AREA          = 1.08 1.08 478.44 118.80
 export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export MACRO_ROWS_HALO_X  = 1

@@ -78,6 +78,23 @@ set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 check {abs($aspect - 4.0) <= 0.08} [format "die aspect ratio is %.2f, not 4:1" $aspect]
 
+# The outline fixed at RTL freeze (specification, Physical plan), exactly, in
+# the floorplan database and the placed one
+proc outline_um {block box} {
+    return [format "%.3f %.3f %.3f %.3f" [microns $block [$box xMin]] [microns $block [$box yMin]] \
+        [microns $block [$box xMax]] [microns $block [$box yMax]]]
+}
+set frozen_die "0.000 0.000 479.520 119.880"
+set frozen_core "1.080 1.080 478.440 118.800"
+foreach {what file} [list floorplan $floorplan_file placed $placed_file] {
+    set outline_block [load $file]
+    set die_um [outline_um $outline_block [$outline_block getDieArea]]
+    set core_um [outline_um $outline_block [$outline_block getCoreArea]]
+    puts "Outline ($what): die $die_um, core $core_um"
+    check {$die_um eq $frozen_die} "die of the $what database is $die_um, not the frozen $frozen_die"
+    check {$core_um eq $frozen_core} "core of the $what database is $core_um, not the frozen $frozen_core"
+}
+
 # Placed design
 set block [load $placed_file]
 set dbu [$block getDbUnitsPerMicron]
