@@ -25,9 +25,11 @@ rst_n     asynchronous assert, at least 8 clk cycles low; released through a syn
 presetn   asynchronous assert, at least 8 pclk cycles low; released through a synchronizer inside
 ========  ==========================================================================================
 
-Either reset can be used alone. The block's behaviour in each case is given in the specification,
-section Reset and clock domains. Every crossing between clk and pclk is inside the block, so the
-chip's timing needs no exception between the two clocks beyond what the block's SDC states.
+Either reset can be used alone. The block's behaviour in each case, and what software writes
+afterwards, is given in the specification, section Reset and clock domains. After power-on and after
+every clk reset, est_ready stays low until software has written COMMIT. Every crossing between clk
+and pclk is inside the block, so the chip's timing needs no exception between the two clocks beyond
+what the block's SDC states.
 
 The block's clock tree starts at the clk pin. On the sign-off layout its registers are reached
 between 743 and 884 ps after the pin at SS (mean 821 ps) and between 494 and 629 ps at FF (mean

@@ -46,10 +46,11 @@ Estimate stream
 A beat is taken at a rising edge of clk with est_valid and est_ready high. est_data and est_last must
 be stable while est_valid is high and est_ready low. The block may lower est_ready in any cycle, for
 example while the RE buffer waits for a set swap, and never takes a beat while the clk domain is in
-reset, or in the first cycles after it until the synchronizer releases it. A subband is S elements of
-P beats in port order, and est_last marks its last beat. When est_last comes early, or is missing on
-beat P·S − 1, the beats are taken and dropped up to and including the next est_last, no report is
-sent for them and FRAME_ERROR is set.
+reset, or in the first cycles after it until the synchronizer releases it. After a clk reset it also
+waits for a COMMIT (section Configuration and enable). A subband is S elements of P beats in port
+order, and est_last marks its last beat. When est_last comes early, or is missing on beat P·S − 1,
+the beats are taken and dropped up to and including the next est_last, no report is sent for them
+and FRAME_ERROR is set.
 
 Report stream
 ~~~~~~~~~~~~~
@@ -63,7 +64,8 @@ taken is lost.
 ==========  ==========  ================================================================
 word        bits        field
 ==========  ==========  ================================================================
-W0          [7:0]       report sequence number, counting from 0 after a clk reset
+W0          [7:0]       report sequence number, counting reports from 0 after a clk reset (a
+                        discarded subband takes no number)
 W0          [10:8]      rank ν, 1 to 4
 W0          [11]        the subband's G saturated
 W0          [15:12]     gsh, the normalization shift of the subband
@@ -108,10 +110,20 @@ offset   register         access  reset         contents
 0x014    STATUS           RO      0x0000_0000   [0] COMMIT_BUSY, [1] CLK_IN_RESET, [2] ENGINE_ENABLED
 0x018    EVENTS           W1C     0x0000_0000   [0] CLK_RESET, [1] OVERFLOW, [2] FRAME_ERROR, [3] REPORT
 0x01C    IRQ_ENABLE       RW      0x0000_0000   one bit for each EVENTS bit
-0x020    SUBBAND_CYCLES   RO      0x0000_0000   [15:0] cycles between the first words of the last two reports
-0x024    LAYER_CYCLES     RC      0x0000_0000   [7:0] longest layer update latency since reset or last write
+0x020    SUBBAND_CYCLES   RO      0x0000_0000   [15:0] clk cycles between the first words of the last two
+                                                reports
+0x024    LAYER_CYCLES     WC      0x0000_0000   [7:0] longest layer update latency since the clk domain's
+                                                reset or the last write
 0x028    REPORT_COUNT     RO      0x0000_0000   [15:0] reports sent since the clk domain left reset
 =======  ===============  ======  ============  ======================================================
+
+The access codes are:
+
+- RO: read only.
+- RW: read and write.
+- WO: write only. A read returns 0 and completes without error.
+- W1C: a write of 1 to a bit clears it, and a write of 0 leaves it.
+- WC: a write of any value clears the register, and a read leaves it.
 
 Bits that the contents column does not name are reserved. They read as 0, and a write ignores them.
 No register has a field in bits 23, 28, 29 or 31, and ID is 0 there, so apb_rdata is 0 in those bits
@@ -121,25 +133,72 @@ in those bits.
 CONFIG's reset value is the full-load configuration: Ng = 4, N1 = 2, N2 = 2, S = 8, rank limit 4.
 The clk-side configuration has the same defaults, with ρ from RHO's reset value.
 
+Configuration and enable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 COMMIT copies CONFIG and RHO into a holding register and hands it to the clk domain by a handshake.
 STATUS.COMMIT_BUSY is high from the write until the clk side has taken the copy. A COMMIT write
-completes with apb_slverr, and nothing is copied, when COMMIT_BUSY is high, when the clk domain is
-in reset (CLK_IN_RESET), or when CONFIG holds an unsupported configuration. CONFIG and RHO can be
-written at any time. The clk side uses the copy from the first beat of the next subband on, so a
-subband always runs with one whole configuration.
+completes with apb_slverr, and nothing is copied, when COMMIT_BUSY is high, when CLK_IN_RESET is
+high, or when CONFIG holds an unsupported configuration. A write to COMMIT with bit 0 clear does
+nothing and completes without error. CONFIG and RHO can be written at any time. The clk side uses
+the copy from the first beat of the next subband on, so a subband always runs with one whole
+configuration.
 
-A write to CTRL that sets ENABLE while CLK_IN_RESET is high completes with apb_slverr and leaves CTRL
-unchanged. A write that clears ENABLE always completes. ENABLE reaches the clk domain through a
-synchronizer. When it falls, the block finishes the subband in progress and then takes no more beats.
+After a clk reset, power-on included, the clk side takes no first beat of a subband until a COMMIT
+written after that reset has reached it, even for the default configuration, and est_ready stays low
+until then. Software sees the COMMIT arrive as COMMIT_BUSY falling. The software sequences after
+each reset are given in the specification (Lacquer-PMI specification, section Reset and clock
+domains).
 
-EVENTS bits are set by the block and cleared by writing 1. CLK_RESET is set when the clk domain enters
-reset, OVERFLOW when a subband's G saturates, FRAME_ERROR when a subband is discarded, and REPORT when
-a report's last word is taken. An event raised in the same cycle as a write that clears it stays set.
-apb_irq is high while any bit of EVENTS & IRQ_ENABLE is set, from a flop.
+ENABLE reaches the clk domain through a synchronizer. When it falls, the block finishes the subband
+in progress and then takes no more beats. ENABLE belongs to the pclk domain, so rst_n alone leaves it
+set. While CLK_IN_RESET is high, a write to CTRL with bit 0 set completes with apb_slverr and leaves
+CTRL unchanged, whatever ENABLE holds. This includes a write of 1 to an ENABLE that is already 1. A
+write with bit 0 clear always completes.
+
+STATUS.CLK_IN_RESET is high while the clk domain's reset, synchronized to pclk, is asserted.
+STATUS.ENGINE_ENABLED is ENABLE while the clk domain is out of reset (ENABLE and not CLK_IN_RESET).
+It does not show whether the block is still finishing a subband, or whether a COMMIT has reached the
+clk side since its reset.
+
+Events
+~~~~~~
+
+EVENTS bits are set by the block and cleared by writing 1. apb_irq is high while any bit of
+EVENTS & IRQ_ENABLE is set, from a flop.
+
+===  ===========  ==================================================================================
+bit  event        set when
+===  ===========  ==================================================================================
+0    CLK_RESET    the clk domain enters reset while the pclk domain is out of reset
+1    OVERFLOW     a subband's G saturates
+2    FRAME_ERROR  a discard starts, at an early est_last or at beat P·S − 1 when est_last is missing
+                  there
+3    REPORT       a report's last word is taken
+===  ===========  ==================================================================================
+
+A clk reset that begins while the pclk domain is in reset raises no CLK_RESET, so software commits
+again after presetn before it sets ENABLE. FRAME_ERROR is set once for each discard, and a clear
+written while the rest of the subband is being dropped leaves it clear.
+
+OVERFLOW, FRAME_ERROR and REPORT cross from the clk domain together, at most once every 32 clk
+cycles. An event waits at most 32 clk cycles for the crossing and shows in EVENTS at most 4 pclk
+cycles after it, under 76 ns in all at 900 MHz and 100 MHz. An event raised before a write that
+clears it can therefore show after that write, and it then stays set. An event raised in the same
+pclk cycle as the write also stays set. CLK_RESET does not use that crossing.
+
+Counters
+~~~~~~~~
 
 SUBBAND_CYCLES, LAYER_CYCLES and REPORT_COUNT are copied from the clk domain after each report by a
-handshake, so a read returns the values as of a recent report and never a torn value. A write of any
-value to LAYER_CYCLES clears its clk-side maximum and the copy.
+handshake, so a read returns the values as of a recent report and never a torn value. presetn alone
+clears only the copies, and the next report brings back the clk-side values.
+
+SUBBAND_CYCLES counts the clk cycles between the cycles in which the first words (W0) of the last two
+reports were taken. It saturates at 65,535 and reads 0 until the second report after a clk reset.
+
+A write of any value to LAYER_CYCLES clears the copy at once and the clk-side maximum when the clear
+has crossed to the clk domain. A read leaves both.
 
 Requests that meet
 ------------------
@@ -149,18 +208,27 @@ case                                                        outcome
 ==========================================================  ===================================================
 beat offered while the RE buffer waits for a set swap       est_ready low, the beat waits
 beat offered in the clk reset or in the synchronizer delay  est_ready low, the beat waits
+first beat after a clk reset, before a COMMIT arrives       est_ready low, the beat waits
+rest of a subband cut short by a clk reset                  beats dropped through est_last, FRAME_ERROR
 est_last early or missing                                   beats dropped through est_last, FRAME_ERROR
 report word while rpt_ready toggles every cycle             each word taken once, in order
 rst_n asserted with a report word offered                   rpt_valid falls at once, the report is lost
 COMMIT while a subband is accumulating                      takes effect at the next subband's first beat
 COMMIT while COMMIT_BUSY                                    apb_slverr, nothing copied
-COMMIT or ENABLE set while the clk domain is in reset       apb_slverr, no effect
+COMMIT, or CTRL with bit 0 set, while CLK_IN_RESET is high  apb_slverr, no effect, even if ENABLE is already 1
 rst_n alone during traffic                                  subband and report aborted, clk configuration to
-                                                            defaults, CLK_RESET set, no spurious report
+                                                            defaults, CLK_RESET set, no spurious report,
+                                                            ENABLE kept, no first beat until a COMMIT written
+                                                            after the reset reaches the clk side
 presetn alone during traffic                                registers and events to defaults, ENABLE low, the
                                                             subband in progress is reported, then no beats
+rst_n begins while the pclk domain is in reset              no CLK_RESET
 APB access in the first cycle after presetn is released     waits: apb_ready stays low until the synchronizer
                                                             releases the pclk domain
 EVENTS write-1-to-clear in the cycle an event is raised     the event stays set
+event raised in clk shortly before a write-1-to-clear       the event can show after the write and stay set
+FRAME_ERROR cleared while a discarded subband is dropped    FRAME_ERROR stays clear
+LAYER_CYCLES written while a report's copy is crossing      the copy can land after the write and show the
+                                                            earlier maximum until the next report
 two events of one kind before software clears the first     one bit, set
 ==========================================================  ===================================================

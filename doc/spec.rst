@@ -140,7 +140,8 @@ Beams
 ~~~~~
 
 Beam (l, m) has l in [0, 4·N1) and m in [0, 4·N2) when N2 = 2, m = 0 when N2 = 1. Its index is
-β = l·M + m with M = 4 when N2 = 2 and M = 1 otherwise. Its phase at element e, in steps of 2π/32, is
+β = l·M + m with M = 8 (that is, 4·N2) when N2 = 2 and M = 1 otherwise. Its phase at element e, in
+steps of 2π/32, is
 
   φ(l, m, e) = (l·n1·(8 / N1) + m·n2·4) mod 32
 
@@ -405,14 +406,27 @@ While a domain is in reset its ports take no transfer: est_ready and rpt_valid a
 domain is in reset, apb_ready while the pclk domain is. Clock gates are open during reset, so every
 flop behind them sees it.
 
+After a reset of the clk domain, power-on included, the clk side takes no first beat of a subband
+until a COMMIT written after that reset has reached it, and est_ready stays low until then. The
+first subband after that COMMIT uses the committed configuration, so no subband is searched with a
+configuration that software has not committed. Software therefore writes COMMIT once after power-on
+even to use the default configuration.
+
 A reset of clk alone aborts the subband in progress and any report not yet sent, discards a COMMIT in
-flight, and returns the clk-side configuration to its defaults. The pclk side sets the sticky
-CLK_RESET event, and software commits its configuration again. While the clk domain is in reset, a
-write to COMMIT or a write that sets CTRL.ENABLE completes with apb_slverr and has no effect.
+flight, and returns the clk-side configuration to its defaults. CTRL.ENABLE, CONFIG and RHO belong
+to the pclk domain and keep their values, and the pclk side sets the sticky CLK_RESET event.
+Software waits until STATUS.CLK_IN_RESET is low and writes COMMIT. With ENABLE still set, the block
+resumes when the COMMIT reaches the clk side, which software sees as STATUS.COMMIT_BUSY falling.
+The estimator is not reset, so the rest of a subband that the reset cut short is dropped through its
+est_last with FRAME_ERROR (section Timing of a subband). While CLK_IN_RESET is high, COMMIT and a
+write of 1 to CTRL.ENABLE complete with apb_slverr and have no effect.
 
 A reset of pclk alone returns the registers and events to their defaults, so CTRL.ENABLE falls. The
-clk side then finishes the subband in progress, sends its report and takes no new subband. The
-clk-side configuration is kept.
+clk side then finishes the subband in progress, sends its report and takes no new subband. Software
+writes CONFIG and RHO, writes COMMIT and then sets ENABLE, as after power-on. The clk side keeps its
+last committed configuration through a pclk reset, but software does not rely on it. The same
+sequence serves when the two resets overlap. A clk reset that begins while the pclk domain is in
+reset raises no CLK_RESET, so software always commits again after presetn before it sets ENABLE.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -489,19 +503,23 @@ bus to the lanes the next one.
 Physical plan
 -------------
 
-Outline. The block is a 4:1 strip, and the floorplan script computes its outline from the
-synthesized netlist. For the RTL of the second placement (runs/placement), synthesis gives 21,142 um2
-of standard cells, and replacing the 23,830 flops by scan flops adds 1,737 um2. With the macros'
+Outline. The block is a 4:1 strip sized for 52% starting utilization of the synthesized netlist.
+For the RTL of the second placement (runs/placement), synthesis gives 21,142 um2 of standard cells,
+and replacing the 23,830 flops by scan flops adds 1,737 um2. With the macros'
 6,340 um2 that is 29,219 um2, which at 52% utilization needs a core of 56,190 um2: 477.4 x 117.7 um
 at 4:1, and a die of 479.5 x 119.9 um with the 1.08 um core margin. The first estimate, about
 380 x 95 um from 12,500 um2 of cells, was too small because every arithmetic unit came out at about
 three times its cell budget (runs/synthesis). The outline is fixed at RTL freeze.
 
 RTL freeze. The RTL is frozen at the change that packed the register arrays and removed the
-registers that always equal another. Its synthesis in the third pass of the back end gives the
-same outline, a die of 479.52 x 119.88 um (57,485.9 um2) and a core of 477.36 x 117.72 um, at
-51.6% starting utilization (runs/placement, third pass). A later change to the RTL needs a reason
-from a report, a review or a failing test, and names it.
+registers that always equal another. Its synthesis in the third pass of the back end fills the
+same outline, a die of 479.52 x 119.88 um (57,484.9 um2) and a core of 477.36 x 117.72 um, at
+51.6% starting utilization (runs/placement, third pass). These numbers are set in the flow's
+configuration, the floorplan step only reports the utilization that the netlist gives in them, and
+the floorplan check holds die and core to them exactly. A later change to the RTL needs a reason
+from a report, a review or a failing test, and names it. One has been made since: the clk side's
+wait for a COMMIT after a clk reset (section Reset and clock domains), for the bench run
+reset_recommit, which fails without it.
 
 Data flows from west to east.
 

@@ -63,7 +63,7 @@ timing of the whole block.
 | subband interval at full load | at most 8,000 cycles | 5,686 cycles | bench test=workload, FIGURE subband_cycles |
 | layer update latency | at most 24 cycles | 21 cycles | bench test=workload, LAYER_CYCLES |
 | size | about 50,000 cells | 155,440 cells | signoff size, third pass |
-| outline | 4:1 strip, 52% starting utilization | die 479.52 x 119.88 um (57,485.9 um2), 51.6% | runs/placement.rst, third pass |
+| outline | 4:1 strip, 52% starting utilization | die 479.52 x 119.88 um (57,484.9 um2), 51.6% | runs/placement.rst, third pass |
 | control outputs after reset | never unknown, every reset order | known in 5 orders | scripts/reset_xsim.py on the synthesized netlist |
 | setup at SS, func, placed | WNS at or above -56 ps before RTL freeze | -13.7 ps | runs/placement.rst, second run |
 | setup at SS, shift, placed | met | +972 ps | runs/placement.rst, second run |
