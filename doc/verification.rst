@@ -52,12 +52,15 @@ All twelve runs together take about 7 s of simulation in Verilator.
 Coverage and mutants
 --------------------
 
-Coverage and mutants are judged by ``signoff``. In the fifth function checks run (lock, design,
-bench, goals, coverage and mutants, in the function checks record), the bench reaches 98.4% of the
-RTL's lines and 96.0% of its branches. Of the mutants drawn by the default seed, it catches 29 of 30
-over all modules and 13 of 20 in control logic, against bars of 26 and 14. Eight mutants survive.
-The six in the table survived the third run as well (mutant 1 is drawn over all modules, the others
-in control logic) and cannot change an output in functional mode:
+Coverage and mutants are judged by ``signoff``. In the sixth function checks run (lock, design,
+bench, coverage and mutants, in the function checks record), on the RTL with the wait for a COMMIT
+after a clk reset, the bench reaches 98.4% of the RTL's lines and 96.0% of its branches. Of the
+mutants drawn by the default seed, it catches 29 of 30 over all modules and 13 of 20 in control
+logic, against bars of 26 and 14. Eight mutants survive. They are the survivors of the fifth run,
+drawn at the same places, and the last four control mutants are numbered one higher (106 to 109
+there are 107 to 110 here). The six in the table
+survived the third run as well (mutant 1 is drawn over all modules, the others in control logic)
+and cannot change an output in functional mode:
 
 ======  ===============================  ==========================================================
 mutant  survivor                         reason
@@ -67,7 +70,7 @@ mutant  survivor                         reason
                                          the second
 97      layer_mac_lane gate not forced   the accumulator registers have no reset and every program
         open in reset                    writes them with its first operation before any read
-106     sequencer enable_delayed stuck   the accumulator's root gate closes only after the unit has
+107     sequencer enable_delayed stuck   the accumulator's root gate closes only after the unit has
         at 1                             settled idle, so clocking it further changes nothing
 1       layer_update m12 gate forced     m12 only ever loads −v1. It is read only in the rank-4
         open outside reset and not in    hypothesis after the fold of layer 3, whose first
@@ -75,11 +78,11 @@ mutant  survivor                         reason
                                          Nothing else writes v1, so extra loads repeat the value
                                          and a missed load in reset is overwritten before it is
                                          used
-107     layer_update negate_m02 without  m02 then loads −v0 in every cycle with three columns
+108     layer_update negate_m02 without  m02 then loads −v0 in every cycle with three columns
         negate_pending                   chosen. Its reads all follow the fold of layer 3, which
                                          writes v0 and then m02, and v0 is not written again in
                                          that hypothesis, so every read sees the same value
-109     layer_update m12 gate not        m12 has no reset, and the fold of layer 3 writes it
+110     layer_update m12 gate not        m12 has no reset, and the fold of layer 3 writes it
         forced open in reset             before its first read after any reset
 ======  ===============================  ==========================================================
 
@@ -98,14 +101,14 @@ end of the table and the layer update of the first workload subband (425 offsets
 of m02 and m12 are nonzero. The same sweeps on the mutated netlist from three random starts gave
 the same report words with and without each mutant. These sweeps are not part of the bench either.
 
-The other two survivors, mutants 90 and 108, sit on the sequencer's unit_tail, the count that keeps
+The other two survivors, mutants 90 and 109, sit on the sequencer's unit_tail, the count that keeps
 a unit's root clock gate open for a few cycles after the unit goes idle. The draw has landed there
 since the register arrays were declared packed. Mutant 90 inverts bit 0 of the constant in the Gram
 banks' decrement, so their count never falls and their root clock stays on for good once they have
-been woken. signoff names mutant 108 unit_tail[4], which is bit 4 of the packed vector and so bit 0
-of the beam scorer's count, not the report unit's. The mutated netlist confirms this. Held at 1,
-that bit keeps the scorer's root clock running from reset on. Mutant 106 in the table does the same
-to the accumulator.
+been woken. signoff names mutant 109 unit_tail[4], which is bit 4 of the packed vector and so bit 0
+of the beam scorer's count, not the report unit's. The fifth run's mutated netlist confirms this.
+Held at 1, that bit keeps the scorer's root clock running from reset on. Mutant 107 in the table
+does the same to the accumulator.
 
 No test at the ports can catch these three. unit_tail drives only the root gate enables, so no
 start, swap, counter or port timing moves. A unit's gate closes only after the unit has been idle
@@ -119,10 +122,12 @@ takes only in the cycle after a read, goes unused. The specification states when
 not when it closes, and it defines no power figure at the ports, so the extra clocking shows only in
 power.
 
-A further run on the mutated netlist that signoff simulates backs this. A copy of the
-bench that logs every port in every clk and pclk cycle gave the same log with and without each of
-the seven control survivors (90, 91, 97, 106, 107, 108 and 109) in all eleven runs, at the default
-seed and at seeds 2, 3 and 4, rpt_data outside rpt_valid included. Neither the copy nor the
+A further run on the mutated netlist that signoff simulated in the fifth run backs this. A copy of
+the bench that logs every port in every clk and pclk cycle gave the same log with and without each
+of the seven control survivors (numbered there 90, 91, 97, 106, 107, 108 and 109) in all eleven
+runs of that bench, at the default seed and at seeds 2, 3 and 4, rpt_data outside rpt_valid
+included. It was not repeated on the RTL with the wait for a COMMIT, nor with the reset_recommit
+run. Neither the copy nor the
 comparison is part of the bench. The control bar therefore stays one mutant short with this draw,
 and a better bench cannot close it.
 
@@ -132,8 +137,9 @@ copy. It ran the eleven bench runs, random legal stimulus at 12 seeds of 200 us 
 8 to 30 cycles at random phase, pclk resets, ENABLE toggling, COMMITs of all eight configurations
 and random rpt_ready), rst_n falling in and one cycle after the scorer's S_DONE cycle for mutant 91,
 and a clk reset at every offset from 0 to 300 cycles after the layer update leaves idle for
-mutants 1, 97, 107 and 109. No port differed in any of them. For mutant 108 both readings of the
-bit were built, and mutant 90 also with every unit's count held. The copy and its scripts are not
+mutants 1, 97, 108 and 110 (their numbers in this run). No port differed in any of them. For mutant
+109 both readings of the bit were built, and mutant 90 also with every unit's count held. That
+search, too, ran on the RTL before the wait for a COMMIT. The copy and its scripts are not
 kept in the repository.
 
 signoff replaces a mutant that its proof shows changes no output, and keeps one as a survivor when

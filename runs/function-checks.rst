@@ -95,3 +95,23 @@ count, not the report unit's. On that netlist a copy of the bench that logs ever
 cycle gave the same log with and without each of the seven control survivors, in all eleven runs at
 four seeds. This agrees with the verification page, which argues that no test at the ports can
 catch them, so the miss stays in signoff/pending.
+
+Sixth run
+---------
+
+On the RTL with the wait for a COMMIT after a clk reset and the bench with the reset_recommit run
+(12 runs), ``make mutants`` (lock, design, bench, coverage and mutants; goals are left out of these
+groups now that the locked goals include the die outline) gave::
+
+    PASS  bench        16 of 16 items passed, 34 s
+    PASS  coverage     3 of 3 items passed, 40 s
+    OPEN  mutants      1 of 2 items passed, 281 s
+    coverage lines 98.443 % (at least 90), 2655 of 2697 covered
+    coverage branches 95.968 % (at least 90), 952 of 992 covered
+    mutants all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    mutants control 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+The bench figures are unchanged (subband 5,686 cycles, layer update 21). The survivors are the fifth
+run's, at the same places in the RTL, with the last four control mutants numbered one higher
+(90, 91, 97, 107, 108, 109 and 110, and mutant 1 over all modules). The port-trace comparison of
+the fifth run was not repeated on this RTL. The control miss stays in signoff/pending.
