@@ -574,3 +574,29 @@ decides the skew. Neither trial is taken, and the flow keeps its tree. Meeting t
 needs a tree whose wires the router cannot stretch per net, for example the upper levels as a
 fixed structure on M6 and M7 built before routing, which was not tried. Both trial databases stay
 in build/ only.
+
+Fifth pass
+----------
+
+The tree of the fifth pass (RTL with the wait for a COMMIT after a clk reset, the frozen outline)
+ran through the same hooks in 13.7 minutes at 8 threads. Its own lines::
+
+    clock join: CLK_2S on 1245 non-leaf clock nets, 2531 leaf nets on the default rule
+    reset tap: 4 stages from clknet_2_0_0_clk_root_regs to clknet_1_0__leaf_clk_root (arrival 758.3 ps at SS, target 753.4, 48.4 um from the stages, 16 nets near)
+    force tree: 13 pins moved for 237 clock gates
+    port tap: 214 port registers, 213 later than 30.0 ps; 3 gates and 10 registers moved; worst +50.7 ps (u_gram_accumulator/port_first$_SDFFE_PN1P_) before, -29.2 ps (u_rst_clk/q2$_DFF_PN0_) after; mean 753.2 ps at SS
+
+This tree put nearly all port registers late against its mean, so the port step moved the gates of
+the accumulator's estimate port and of the report unit's output and skid registers, which the
+third pass had not needed. Repair after the tree (flow SDC, both corners, placement parasitics):
+
+=========================  ==========================  =================================
+step                       before                      after
+=========================  ==========================  =================================
+setup                      98 endpoints, -48.8 ps      +0.2 ps, 61 cells resized, 2 buffers
+hold, capped at 1.7%       1,762 endpoints             -62.8 ps, -7.1 ns, 2,771 buffers
+SI pins alone              141 pins, -58.5 ps          none under the 10 ps margin, 262 buffers
+=========================  ==========================  =================================
+
+scripts/scan_shift.py on this tree database shifts every chain (17 chains, 23,708 flops). The own
+clock-tree check was not run on this database.

@@ -105,3 +105,25 @@ stand where they stood. Global placement took 14.5 minutes at 8 threads and the 
 23,707 scan flops in 17 chains with 517 clock-branch changes. The placement stage as a whole took 20
 minutes. scripts/scan_shift.py on the tree database (with the model change recorded in runs/clock-tree)
 shifts every chain: 16 clk chains of 1,471 or 1,472 flops and one pclk chain of 161.
+
+Fifth pass
+----------
+
+The fifth pass builds the RTL with the wait for a COMMIT after a clk reset, in the frozen outline,
+which the flow now takes as fixed numbers. Synthesis took 6 minutes, and the floorplan hook reports
+what the netlist fills of the core::
+
+    Outline: cells 20862.6 um2, scan growth 1731.4 um2 (23751 flops), macros 6340.2 um2
+    Outline: die 0 0 479.52 119.88, core 1.08 1.08 478.44 118.80, utilization 51.5%
+
+make check-floorplan counts the taps too and reads 51.9% at the floorplan. It holds the floorplan
+and placed databases to the frozen die and core and passed (363,459 items). Global placement took
+9.3 minutes at 8 threads, and the stitching put 23,708 scan flops in 17 chains (16 of 1,471 or
+1,472 clk flops and one of 161 pclk flops) with 510 clock-branch changes. make timing-place on the
+placed database::
+
+    func   worst slack max  -13.1   tns max  -48.2   worst slack min -14.2
+    shift  worst slack max  972.6   tns max    0.0   worst slack min  15.8
+
+signoff --early on the globally placed database passed (lock, placement, exceptions, constrained,
+sdc; 96,990 timed endpoints).
