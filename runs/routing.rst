@@ -336,3 +336,34 @@ round  minutes     violations  flow's route (violations)
 The stage now writes its database before its closing extraction, and the DEF written from that
 5_route.odb holds 293,706 min-area patch rectangles (290,158 on the flow's route; none on the fifth
 run's database, runs/signoff.rst).
+
+Fifth pass
+----------
+
+The fifth pass routes the RTL with the wait for a COMMIT after a clk reset, in the frozen outline,
+with the fourth pass's flow. Global routing (12 threads, jemalloc) took 6 minutes 31 seconds with
+no overflow::
+
+    M2              836886        419523           50.13%             0 /  0 /  0
+    Total          7066853       1986870           28.12%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1451925 um
+
+Detailed routing (12 threads, jemalloc, six rounds as set) took 1 hour 24 minutes, part of it beside
+a CI run on a clean clone, peaked at 25.3 GB and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1150491 um.
+    Total number of vias = 1753086.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+=====  ==========  ==========  ==========================
+round  minutes     violations  fourth pass (violations)
+=====  ==========  ==========  ==========================
+1      23          49,777      50,099
+2      29          6,206       6,585
+3      20          4,695       4,428
+4      9           169         191
+5      1.7         20          8
+6      0.5         0           0
+=====  ==========  ==========  ==========================

@@ -50,6 +50,11 @@ ECO port step               75 port, 12 hold buf  -16.5     0.043      +1.1     
 ECO fourth round, swaps 4   swaps, fill, GDS      +2.0      0.0        +1.09     n/a       0        24,086
 tree trial ctsbal           tree, repaired        +0.9      0.0        -40.0     n/a       n/a      n/a
 tree trial ctsrc            routed, extracted     +0.3      0.0        -89.7     0         3        n/a
+synthesis (fifth pass)      synthesis             n/a       n/a        n/a       n/a       n/a      20,863
+placement (fifth pass)      detailed placement    -13.1     -0.05      -14.2     n/a       n/a      22,457
+clock tree (fifth pass)     tree, repaired        +0.2      0.0        -62.8     n/a       n/a      23,867
+global route (fifth)        global routing        n/a       n/a        n/a       0         n/a      n/a
+detail route (fifth)        six rounds            n/a       n/a        n/a       n/a       0        23,867
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.

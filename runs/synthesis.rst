@@ -85,3 +85,17 @@ ties) and 23,776 flops; the same count on the synthesis of the second pass gives
 netlist (1_synth.odb) the rtl check proved all 23,960 next states and all 102 outputs, in 198
 seconds, and equiv passed. Timing of the new OR gate after the APB read flops and of the negation
 moved into the twiddle slot stage has not been run.
+
+Fifth pass
+----------
+
+The RTL with the wait for a COMMIT after a clk reset (one flop and one AND gate more in the
+sequencer) synthesized in 6 minutes with the flow's settings. signoff's size check on it::
+
+    PASS  size         2 of 2 items passed, 51 s
+    figures: synth_cells=1.5462e+05
+    1.4477e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+
+The 154,621 cells hold 23,777 registers. scripts/reset_xsim.py on this netlist found no control
+output unknown in the five reset orders, scripts/gating_share.py reads 99.7% of flops behind a
+clock gate and scripts/vt_share.py 16.2% SLVT cells.
