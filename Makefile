@@ -382,6 +382,17 @@ picture:
 	openroad -no_init -exit build/picture/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/$(PICTURE_STAGE).def -rd png_file=$(PICTURE) -rd width=1200
 
+# Routed layout of a stage's database before the flow's final report, drawn
+# as that report draws it (runs/5_route_fifth.png: PICTURE_STAGE=5_route
+# ROUTE_PICTURE=runs/5_route_fifth.png)
+.PHONY: picture-route
+ROUTE_PICTURE ?= runs/$(PICTURE_STAGE)_route.png
+picture-route:
+	mkdir -p build/picture
+	PICTURE_DB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_IMAGE=$(CURDIR)/build/picture/$(PICTURE_STAGE)_route.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/route_picture.tcl
+	convert build/picture/$(PICTURE_STAGE)_route.png -resize 1600x $(ROUTE_PICTURE)
+
 # Routed layout and congestion, from the images of the flow's final report
 FINAL_VARIANT ?= base
 REPORTS = build/flow/reports/asap7/lacquer_pmi/$(FINAL_VARIANT)

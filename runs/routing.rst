@@ -367,3 +367,7 @@ round  minutes     violations  fourth pass (violations)
 5      1.7         20          8
 6      0.5         0           0
 =====  ==========  ==========  ==========================
+
+The routed database, drawn by ``make picture-route`` (signal nets, supplies hidden):
+
+.. image:: 5_route_fifth.png
