@@ -55,6 +55,8 @@ placement (fifth pass)      detailed placement    -13.1     -0.05      -14.2    
 clock tree (fifth pass)     tree, repaired        +0.2      0.0        -62.8     n/a       n/a      23,867
 global route (fifth)        global routing        n/a       n/a        n/a       0         n/a      n/a
 detail route (fifth)        six rounds            n/a       n/a        n/a       n/a       0        23,867
+ECO (fifth pass)            all nets, routed      -5.7      0.006      -5.0      n/a       0        n/a
+swaps (fifth), stopped      4 hold endpoints      +2.8      n/a        -40.5     n/a       0        n/a
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.
