@@ -194,6 +194,13 @@ VT_VARIANT = eco_vt
 VT_RESULTS = build/flow/results/asap7/lacquer_pmi/$(VT_VARIANT)
 VT_CORES ?= 8
 VT_STEPS ?= setup hold slew clock
+# On the fifth pass the first swap round found its hold misses on the
+# estimate port's inputs (up to -28.5 ps at SS on sign-off's timing, 47 of
+# 60 endpoints), which need delay that swaps cannot give, and its trials on
+# their capture clock buffers took four endpoints in 30 minutes. This round
+# therefore leaves hold to the buffers of the eco_fix round's hold step and
+# to the swaps after it (eco-fix-vt, VT_STEPS).
+VT_FIRST_STEPS ?= setup slew clock
 VT_FLAVOURS = LVT SLVT RVT
 # With a hold margin of 2 ps the hold step spent minutes on each endpoint
 # under it, most of them already met, and the run was stopped; it takes
@@ -205,7 +212,7 @@ eco-vt: eco2-parasitics
 	rm -rf $(VT_RESULTS) && mkdir -p $(VT_RESULTS)
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(VT_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
-		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
+		LACQUER_VT_STEPS="$(VT_FIRST_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO2_SPEF_OUT)/lacquer_pmi/parasitics $(ECO2_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_5_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
 

@@ -11,30 +11,14 @@
 # routed database before it stays as 5_route_pre_eco.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
-
-set ::clock_tree_built 1
-read_sdc $::env(LACQUER_SDC)
-set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/signoff_load.tcl
+# The sign-off extraction, one SPEF a corner. Without it the ECO does not
+# run: the flow's own estimates missed the routed hold by 100 ps and more.
+lacquer_signoff_load eco {slow SS fast FF typ TT}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Parasitics
-# The sign-off extraction, one SPEF a corner. Without it the ECO does not
-# run: the flow's own estimates missed the routed hold by 100 ps and more.
-if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
-    error "eco: ECO_SPEF_DIR is not set (the sign-off parasitics of 5_route.odb)"
-}
-foreach {corner name} {slow SS fast FF typ TT} {
-    set spef [file join $::env(ECO_SPEF_DIR) $name.spef]
-    if {![file exists $spef]} {
-        error "eco: no $spef"
-    }
-    read_spef -corner $corner $spef
-}
 set ::lacquer_eco_spef 1
 source $::env(PROJECT_DIR)/flow/parasitics_update.tcl
 

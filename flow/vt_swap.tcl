@@ -37,13 +37,8 @@
 # swapped are listed in the stage's reports (vt_swaps.txt).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
-
-set ::clock_tree_built 1
-read_sdc $::env(LACQUER_SDC)
-set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/signoff_load.tcl
+lacquer_signoff_load "vt swap" {slow SS fast FF typ TT}
 
 set vt_block [ord::get_db_block]
 set vt_db [ord::get_db]
@@ -56,17 +51,6 @@ if {[$vt_db findMaster INVx1_ASAP7_75t_R] eq "NULL"} {
         error "vt swap: RVT is not among the flow's flavours (ASAP7_USE_VT = $::env(ASAP7_USE_VT))"
     }
     read_lef -library $rvt_lef
-}
-
-if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
-    error "vt swap: ECO_SPEF_DIR is not set (the sign-off parasitics of 5_route.odb)"
-}
-foreach {corner name} {slow SS fast FF typ TT} {
-    set spef [file join $::env(ECO_SPEF_DIR) $name.spef]
-    if {![file exists $spef]} {
-        error "vt swap: no $spef"
-    }
-    read_spef -corner $corner $spef
 }
 
 # Targets, ps: the specification's slew limits (0.32 ns on signal pins at
