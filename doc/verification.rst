@@ -26,7 +26,8 @@ reset_clk       rst_n alone with a report half taken and again in mid-search, a 
                 the release and not taken for 2,000 cycles with ENABLE set until a COMMIT,
                 FRAME_ERROR for the interrupted subband, then correct reports
 reset_pclk      presetn alone during traffic, an APB access in the first cycle after release,
-                registers to defaults, the subband in progress still reported, no more beats
+                registers to defaults, the subband in progress still reported, no more beats;
+                then rst_n overlapping presetn in both orders (below)
 reset_recommit  rst_n for 9 cycles late in a subband, with ENABLE set and beats offered back to back,
                 then COMMIT written until it is accepted
 backpressure    rpt_ready held high, toggling every cycle, random and held low: each word once, in
@@ -46,6 +47,17 @@ limit 2 and a RHO that is not the default. It lowers rst_n once while beat 232 o
 offered and once four beats before a subband's end. It checks that no beat is taken before the
 accepted COMMIT and that every later report matches the model's word for word, with no extra
 report, so that no subband is searched with the reset defaults.
+
+The second part of the reset_pclk run takes the same case through a clk reset that overlaps a
+pclk reset, the estimator not reset. In the first order rst_n falls at beat 128 of a subband,
+presetn falls inside it and is released last. In the second presetn falls late in a subband and
+rst_n falls and rises inside it, four beats before the subband's end. After each, software writes
+CONFIG, RHO and COMMIT as soon as the block accepts them and then ENABLE. The run checks that no
+beat is taken before the accepted COMMIT, that the reports after the resets match the model's,
+and that EVENTS holds FRAME_ERROR and REPORT only. It also passes on the RTL before the wait for
+a COMMIT, because presetn clears ENABLE and software sets it only after the COMMIT. It guards the
+overlap case, but it is no evidence for the wait itself, which rests on reset_recommit. The part
+sits in reset_pclk because sign-off takes twelve runs at most.
 
 All twelve runs together take about 7 s of simulation in Verilator.
 

@@ -826,6 +826,19 @@ module lacquer_pmi_tb;
     rst_n = 1'b1;
   endtask
 
+  task automatic pclk_reset_assert();
+    @(posedge pclk);
+    #2.0;
+    presetn = 1'b0;
+  endtask
+
+  // presetn rises 1 ns after a pclk edge, where an access started at once has its setup phase
+  task automatic pclk_reset_release();
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+  endtask
+
   // rst_n falls in the cycle that offers the given beat
   task automatic clk_reset_at_beat(input int beat, input string what);
     bit taken;
@@ -1129,6 +1142,150 @@ module lacquer_pmi_tb;
     wait_reports("subband 4");
     check_counters(config_word[26:24] >= 2);
     check_events(EVENT_CLK_RESET | EVENT_FRAME_ERROR | EVENT_REPORT, "EVENTS after subband 4");
+  endtask
+
+  // Software's steps after presetn, each access started as soon as the one before ends. COMMIT is
+  // written again while it is refused, and ENABLE follows the accepted COMMIT without waiting for
+  // COMMIT_BUSY to fall.
+  task automatic overlap_recommit(input logic [31:0] config_word, input logic [31:0] rho_word,
+                                  input longint beats, input string what);
+    longint released;
+    int refused;
+    logic [31:0] rdata;
+    bit slverr;
+    released = clk_cycle;
+    apb_wait_limit = 6;
+    apb_transfer(1'b1, ADDR_CONFIG, config_word, rdata, slverr, 1'b1);
+    apb_wait_limit = 1;
+    if (slverr)
+      fatal($sformatf("%s: CONFIG write in the first cycle after presetn rose completed with apb_slverr", what));
+    apb_transfer(1'b1, ADDR_RHO, rho_word, rdata, slverr, 1'b1);
+    if (slverr)
+      fatal($sformatf("%s: RHO write after presetn completed with apb_slverr", what));
+
+    refused = 0;
+    apb_transfer(1'b1, ADDR_COMMIT, 32'h1, rdata, slverr, 1'b1);
+    while (slverr) begin
+      refused++;
+      if (refused > 20)
+        fatal($sformatf("%s: %0d COMMIT writes refused after presetn", what, refused));
+      apb_transfer(1'b1, ADDR_COMMIT, 32'h1, rdata, slverr, 1'b1);
+    end
+    if (beats_taken != beats)
+      fatal($sformatf("%s: %0d beats taken after the resets before COMMIT was written", what, beats_taken - beats));
+
+    apb_transfer(1'b1, ADDR_CTRL, 32'h1, rdata, slverr, 1'b1);
+    if (slverr)
+      fatal($sformatf("%s: ENABLE refused right after an accepted COMMIT", what));
+    $display("%s: COMMIT accepted after %0d refused writes, ENABLE set %0d clk cycles after presetn rose",
+             what, refused, clk_cycle - released);
+    wait_status(STATUS_COMMIT_BUSY, 1'b0, {what, ", COMMIT"});
+  endtask
+
+  task automatic check_overlap_result(input int errors_before, input string what);
+    logic [31:0] data;
+    if (errors != errors_before)
+      fatal($sformatf("%s: a report after the resets differs from the committed configuration's", what));
+    reg_read(ADDR_EVENTS, data);
+    if (data[3:0] !== (EVENT_FRAME_ERROR | EVENT_REPORT))
+      fatal($sformatf("%s: EVENTS %h, expected FRAME_ERROR and REPORT only (no CLK_RESET after presetn)",
+                      what, data[3:0]));
+  endtask
+
+  // clk reset overlapping a pclk reset during traffic, in both orders, the estimator not reset
+  // (second part of the reset_pclk run, since sign-off takes twelve runs at most)
+  task automatic test_reset_overlap();
+    int id;
+    int sub;
+    int base;
+    int errors_before;
+    longint beats;
+    longint clk_fall;
+    longint pclk_fall;
+    longint clk_rise;
+    realtime pclk_fall_time;
+    logic [31:0] config_word;
+    logic [31:0] rho_word;
+    load_case("recommit", id);
+    base = case_beat_base[id];
+    config_word = segment_config[case_segment_base[id]];
+    rho_word = segment_rho[case_segment_base[id]];
+    sub = subband_beats(config_word);
+    if (case_segment_count[id] != 1 || case_beat_count[id] < 5 * sub || case_reports(id) < 5)
+      fatal($sformatf("reset_overlap: expected five whole subbands in case %s", case_names[id]));
+    if (sub != subband_beats(CONFIG_DEFAULT) || {config_word, rho_word} == {CONFIG_DEFAULT, RHO_DEFAULT})
+      fatal($sformatf("reset_overlap: case %s must differ from the defaults in subbands of their length",
+                      case_names[id]));
+    commit(config_word, rho_word);
+    reg_write(ADDR_CTRL, 32'h1);
+    gap_percent = 0;
+    ready_mode = READY_HIGH;
+
+    // rst_n first, at beat 128 of subband 1
+    expect_reports(id, 0, 1);
+    beat_limit = base + 3 * sub;
+    start_stream(base, base + 5 * sub);
+    clk_reset_at_beat(base + sub + 128, "rst_n first");
+    clk_fall = clk_cycle;
+    drop_expected();
+    beats = beats_taken;
+    wait_events(EVENT_CLK_RESET, "rst_n first, before presetn");
+
+    // presetn falls inside rst_n and is released last
+    pclk_reset_assert();
+    pclk_fall = clk_cycle;
+    pclk_cycles(2);
+    clk_reset_release();
+    clk_rise = clk_cycle;
+    pclk_cycles(7);
+    pclk_reset_release();
+    $display("rst_n first, at beat 128 of subband 1: presetn fell %0d clk cycles later", pclk_fall - clk_fall);
+    $display("rst_n first: rst_n rose %0d and presetn %0d clk cycles after rst_n fell", clk_rise - clk_fall,
+             clk_cycle - clk_fall);
+    errors_before = errors;
+    overlap_recommit(config_word, rho_word, beats, "rst_n first");
+
+    // rest of subband 1 dropped, subband 2 at the committed configuration
+    expect_reports(id, 2, 1);
+    wait_beat(base + 3 * sub, "rst_n first, subband 2");
+    wait_reports("rst_n first, subband 2");
+    check_overlap_result(errors_before, "rst_n first");
+    check_counters(config_word[26:24] >= 2);
+    reg_write(ADDR_EVENTS, 32'hF);
+
+    // presetn first, late in subband 3
+    beat_limit = base + 5 * sub;
+    wait_beat(base + 4 * sub - 24, "presetn first, subband 3");
+    pclk_reset_assert();
+    pclk_fall = clk_cycle;
+    pclk_fall_time = $realtime;
+    if (next_beat >= base + 4 * sub - 4)
+      fatal($sformatf("presetn first: beat %0d of subband 3 offered as presetn fell", next_beat - base - 3 * sub));
+
+    // rst_n four beats before the end of subband 3, released first
+    clk_reset_at_beat(base + 4 * sub - 4, "presetn first");
+    clk_fall = clk_cycle;
+    drop_expected();
+    beats = beats_taken;
+    clk_cycles(9);
+    clk_reset_release();
+    clk_rise = clk_cycle;
+    while ($realtime - pclk_fall_time < 90.0)
+      @(posedge pclk);
+    pclk_reset_release();
+    $display("presetn first: rst_n fell %0d clk cycles later, four beats before the end of subband 3",
+             clk_fall - pclk_fall);
+    $display("presetn first: rst_n rose %0d and presetn %0d clk cycles after presetn fell", clk_rise - pclk_fall,
+             clk_cycle - pclk_fall);
+    errors_before = errors;
+    overlap_recommit(config_word, rho_word, beats, "presetn first");
+
+    // rest of subband 3 dropped, subband 4 at the committed configuration
+    expect_reports(id, 4, 1);
+    wait_stream("presetn first, subband 4");
+    wait_reports("presetn first, subband 4");
+    check_overlap_result(errors_before, "presetn first");
+    check_counters(config_word[26:24] >= 2);
   endtask
 
   // pclk reset during traffic after an odd number of COMMITs
@@ -1621,6 +1778,7 @@ module lacquer_pmi_tb;
     wait (test_started);
     if (test_name == "reset_pclk") begin
       test_reset_pclk();
+      test_reset_overlap();
       test_finished = 1'b1;
     end
   end
