@@ -115,3 +115,20 @@ The bench figures are unchanged (subband 5,686 cycles, layer update 21). The sur
 run's, at the same places in the RTL, with the last four control mutants numbered one higher
 (90, 91, 97, 107, 108, 109 and 110, and mutant 1 over all modules). The port-trace comparison of
 the fifth run was not repeated on this RTL. The control miss stays in signoff/pending.
+
+Seventh run
+-----------
+
+With the reset_pclk run extended by a clk reset overlapping presetn in both orders (doc/verification.rst),
+``signoff run signoff/lacquer_pmi.toml --only lock,design,bench,coverage,mutants -j 4`` gave::
+
+    PASS  bench        16 of 16 items passed, 61 s
+    PASS  coverage     3 of 3 items passed, 68 s
+    OPEN  mutants      1 of 2 items passed, 574 s
+    coverage lines 98.443 %, branches 95.968 %
+    mutants all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    mutants control 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+The figures and survivors are the sixth run's. The overlap part caught no further mutant. It ran
+beside the flow's ECO round, which explains the longer times. A first try as a thirteenth run
+of its own failed sign-off's design check (twelve runs at most), so it became part of reset_pclk.
