@@ -10,7 +10,8 @@
 # in this order (LACQUER_VT_STEPS):
 #
 #   setup  the cells of each path under the setup margin at SS, and the
-#          buffers of its launch clock path, go one flavour faster
+#          buffers of its launch clock path, go one flavour faster, twice
+#          at most (RVT to LVT to SLVT)
 #   hold   the data cells of each path under the hold margin at FF, TT or
 #          SS go one flavour slower, twice at most (SLVT to LVT to RVT),
 #          and the LVT buffers of its capture clock path go to SLVT, leaf
@@ -455,10 +456,14 @@ proc vt_setup_step {} {
             incr earlier
             continue
         }
-        foreach inst $cands {
-            if {[vt_flavour [[$inst getMaster] getName]] ne "L"} continue
-            vt_try $inst $goal setup faster
-            if {[uplevel #0 $goal] >= $::vt_setup_target} break
+        # RVT cells on the path are hold buffers of earlier rounds, so each
+        # cell may go two flavours faster (RVT to LVT to SLVT).
+        foreach pass {1 2} {
+            foreach inst $cands {
+                if {[uplevel #0 $goal] >= $::vt_setup_target} break
+                if {[vt_flavour [[$inst getMaster] getName]] ni {R L}} continue
+                vt_try $inst $goal setup faster
+            }
         }
         set after [uplevel #0 $goal]
         puts [format "vt swap: setup %s from %.1f to %.1f ps" $name $slack $after]
