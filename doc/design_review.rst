@@ -126,7 +126,10 @@ record in runs/.
        (runs/signoff and runs/power, M8 and M9 at the deck's widest). Three grid attempts
        were made for one row (narrow M9 straps, which the deck's spacing rule forbids; the
        pads' footprint as feed points; the widest M8 and M9 straps), so the one-row figure
-       stays listed at its best, 2.62%; a halved M5 pitch has not been run
+       stayed listed at its best, 2.62%; a halved M5 pitch has not been run. On the fifth
+       pass's sign-off layout signoff ir reads 2.90% (VDD) and 2.82% (VSS), open, and the own
+       script 2.30% with one row and 1.48% with two at the specification's bank power (runs/signoff
+       and runs/power, fifth pass); the rise at the same grid has not been traced
    * - B4
      - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
      - moderate

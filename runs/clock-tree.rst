@@ -600,3 +600,39 @@ SI pins alone              141 pins, -58.5 ps          none under the 10 ps marg
 
 scripts/scan_shift.py on this tree database shifts every chain (17 chains, 23,708 flops). The own
 clock-tree check was not run on this database.
+
+On the fifth pass's sign-off layout (flow variant eco_fix, after the fourth round's port step and
+swaps), ``make check-clock-tree CHECK_CLOCK_STAGE=6_final`` with CHECK_CLOCK_DB and
+CHECK_CLOCK_SPEF naming its 6_final.odb and the flow's 6_final.spef (build/clock_check_p5) gave
+6 passed and 7 failed::
+
+    clk  slow insertion over 23569 clock pins: min 759.0, mean 825.4, max 897.7, p5 786.5, p50 824.1, p95 862.4 ps (no limit)
+    FAIL  register clock pins on a tree buffer         23734 of 23744                     limit all
+    FAIL  clk skew over all registers, slow            138.7 ps                           limit 50.0 ps
+    FAIL  clk skew on register paths, slow             +103.4 ps over 46767 pairs         limit 50.0 ps
+    PASS  clk port registers off the mean, slow        -17.4 ps over 214 registers        limit 30.0 ps
+    PASS  clk port registers off the mean, fast        -27.8 ps over 214 registers        limit 30.0 ps
+    FAIL  clk trunk in order and untouched             BUFx16f_ASAP7_75t_L, x = 59.8 to 239.8 um limit west pin to middle, held
+    FAIL  RAM clock pins on own buffers, near the clk mean 2 of 10 RAMs, worst +72.3 ps       limit 10 of 10 within 50.0 ps
+    PASS  CLK_2S on non-leaf clock nets                1252 of 1252 nets                  limit all, at least one
+
+=============================================  =====================  ===================  ========
+item                                           fifth pass             fourth pass          target
+=============================================  =====================  ===================  ========
+clk skew over all registers, SS / FF           138.7 / 119.2          140.5 / 134.3        50
+clk skew on register paths, SS / FF            +103.4 / +92.7         -80.3 / -95.2        50
+clk port registers off the mean, SS / FF       -17.4 / -27.8          -27.7 / -27.2        30
+pclk port registers off the mean, SS / FF      -10.8 / -7.5           -9.2 / -5.8          30
+RAM clock pins off the clk mean, SS            worst +72.3 (8 over)   worst +47.6          50
+register clock pins not on a tree buffer       10                     5                    0
+=============================================  =====================  ===================  ========
+
+The port registers pass at both corners and every branch net carries CLK_2S. The eight Gram banks'
+RAM clock pins stand 50 to 72 ps after the mean at SS (29 to 45 ps at FF), behind the banks' gates
+and the own buffer of each RAM, where the fourth pass's tree had them within 47.6 ps. The skew
+items, the trunk and the register clock pins on a gate's output (now ten, in the layer update) fail
+as before. Sign-off's clocks check on the same layout (runs/signoff.rst, section Fifth pass) passed
+14 of 16 items. It counts 230 clk port registers, the scan inputs' first flops among them, and
+u_beam_scorer/n1_log[1] on scan_in[14] stands 60.7 ps after the mean at TT and 66.3 ps at FF against
+the specification's 55.6 ps. The own set of 214 does not hold that register. The fourth round's
+leaf split had moved it onto a buffer of its own.

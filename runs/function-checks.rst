@@ -130,5 +130,5 @@ With the reset_pclk run extended by a clk reset overlapping presetn in both orde
     mutants control 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
 
 The figures and survivors are the sixth run's. The overlap part caught no further mutant. It ran
-beside the flow's ECO round, which explains the longer times. A first try as a thirteenth run
+beside the flow's ECO round. A first try as a thirteenth run
 of its own failed sign-off's design check (twelve runs at most), so it became part of reset_pclk.

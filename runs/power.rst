@@ -424,3 +424,40 @@ POWER_WORK=build/power_port``, with the specification's bank power (cells 41.98 
     two_rows  VDD       200       8.19     1.17  u_gram_banks/u_bank_a1/u_macro_clk_buf (192.9150, 117.9900)
     two_rows  VSS       208       8.07     1.15  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.8000)
     IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)
+
+The fifth pass's sign-off layout
+--------------------------------
+
+On the export and TT extraction of the fifth pass's full sign-off run (runs/signoff.rst, section
+Fifth pass), ``make power-ratios POWER_WORK=build/power_p5`` read::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.952        16.679      0.3925    42.023   100.0%
+    partial        25268        5.720         3.807      0.4423     9.970    23.7%    45%
+    idle           13332        1.131         0.350      0.5519     2.033     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load
+
+The idle run now commits the defaults and sets ENABLE before it waits, as the block takes no
+subband before a COMMIT after reset, and the ratio is unchanged. ``make ir-two-rows
+POWER_WORK=build/power_p5``, with the specification's bank power (cells 42.03 mW, banks 38.00 mW)::
+
+    one_row   VDD        96      16.11     2.30  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.5300)
+    one_row   VSS       112      15.47     2.21  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.2600)
+    two_rows  VDD       200      10.38     1.48  delaybuf_124_clk (193.3200, 118.5300)
+    two_rows  VSS       208      10.83     1.55  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.2600)
+    worst row position: at_0 VDD, 16.11 mV (2.30%); sign-off row (first bump VDD at 0 um): 16.11 mV
+    IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)
+
+=============================  ===================  ===================
+figure                         fifth pass           fourth pass
+=============================  ===================  ===================
+one row, own solver            2.30% / 2.21%        1.86% / 1.92%
+two rows, own solver           1.48% / 1.55%        1.17% / 1.15%
+one row, sign-off's ir check   2.905% / 2.820%      2.617% / 2.612%
+idle, partial                  4.8%, 23.7%          4.8%, 23.7%
+=============================  ===================  ===================
+
+(VDD / VSS.) Every drop rose by about a quarter at the same cell power, the same feed points and
+the same straps (flow/grid_check.py read the same 44 grown M7 ends), and the worst node is again in
+the top row at the bank a2's clock buffer. The cause has not been traced. The two-row
+figure meets 2.4%, and the one-row figure of sign-off's check stays open (signoff/pending).

@@ -57,6 +57,11 @@ global route (fifth)        global routing        n/a       n/a        n/a      
 detail route (fifth)        six rounds            n/a       n/a        n/a       n/a       0        23,867
 ECO (fifth pass)            all nets, routed      -5.7      0.006      -5.0      n/a       0        n/a
 swaps (fifth), stopped      4 hold endpoints      +2.8      n/a        -40.5     n/a       0        n/a
+swaps (fifth), first        setup, slew, clock    +2.8      0.0        -28.0     n/a       0        n/a
+ECO fourth round (fifth)    115 cells, 229 nets   n/a       n/a        n/a       n/a       0        n/a
+ECO port step (fifth)       29 port, 32 hold buf  +1.3      0.0        -32.5     n/a       0        n/a
+swaps (fifth), LVT only     swaps, redone         -42.6     -0.043     +0.6      n/a       0        n/a
+swaps (fifth), two steps    swaps, fill, GDS      +2.6      0.0        +0.03     n/a       0        24,132
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.

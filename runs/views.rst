@@ -57,3 +57,14 @@ and, with one SDC file removed as well, stopped at its first item::
 
 The models' arcs were not compared with the layout's timing, and no chip-level run has read the
 views.
+
+Fifth pass
+----------
+
+``make views`` on the fifth pass's sign-off layout (its full sign-off run's export and extraction,
+runs/signoff.rst, section Fifth pass) wrote every view again, and the check read::
+
+    PASS  LEF pins against the netlist: 320 pins
+    PASS  Liberty func SS arcs: 461 timing groups
+    PASS  GDS extent: (0,0;479.52,119.88) inside the die (479.52, 119.88)
+    Views check: 53 passed, 0 failed

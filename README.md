@@ -7,56 +7,52 @@ precoder of every rank from 1 to 4, and reports the rank and its i1 and i2 indic
 ASAP7 block with ten SRAMs at 900 MHz, placed in a 4:1 strip between the channel estimator and the
 CSI encoder.
 
-![Routed layout of the fifth pass before its ECO rounds](runs/5_route_fifth.png)
+![Routed sign-off layout (fifth pass, flow variant eco_fix)](runs/6_final_fifth.png)
 
-The design is **not signed off**. After a reset of clk alone the block now takes no subband until
-a COMMIT written after that reset has reached the clk side, so no subband is searched with the
-reset defaults of a configuration that software never committed (bench run reset_recommit, which
-fails on the RTL without the change). The flow takes the outline frozen with the RTL as fixed
-numbers, and make check-floorplan holds die and core to them exactly.
+The design is **not signed off**. After a reset of clk alone the block takes no subband until a
+COMMIT written after that reset has reached the clk side, so no subband is searched with the reset
+defaults of a configuration that software never committed (bench run reset_recommit, which fails
+on the RTL without the change). The flow takes the outline frozen with the RTL as fixed numbers,
+and make check-floorplan holds die and core to them exactly.
 
-The layout is being built again for this RTL (the fifth pass of the back end). It is routed
-without violation (flow variant base), and the ECO stage has repaired it and routed every net again
-without violation (eco). The threshold-swap round on that database (eco_vt) found 144 hold
-endpoints under 0 ps on sign-off's extraction, worst -40.5 ps, and took four of them in 30 minutes,
-none to 0 ps, so it was stopped. 129 of them are the estimate port's registers, whose clock arrives
-about 110 ps later at SS than the register nearest the clk mean. Only a change to their clock can
-mend that, and the ECO rounds as they stand move no late port register (runs/signoff.rst, section
-Fifth pass). The later rounds,
-fill and GDS have not been run on this RTL, and no layout of it has been judged by the whole of
-`signoff` yet. On the routed database signoff's gatesim (the reset_recommit run included), equiv,
-rtl, structure and crossings pass. On the RTL bench and coverage pass, and mutants misses the
-control bar by one mutant as before (runs/function-checks.rst, sixth run).
+The layout of this RTL (the fifth pass of the back end) was built with `make signoff`'s chain:
+the flow to a clean detailed route (flow variant base), the ECO stage with every net routed again
+(eco), a threshold-swap round (eco_vt), and the fourth round (eco_fix) that splits slow clock
+leaves, delays early port registers, adds a slew repeater, repairs hold with buffers, puts the
+clock rule on the new branch nets, rebuilds the power-only M8 and M9 straps at the deck's widest,
+delays the port registers that stand more than 28 ps before the clk mean, and swaps thresholds once more. Every
+timing round reads the constraints after `signoff`'s own extraction, so that the port budgets count
+from the register that sign-off picks (runs/signoff.rst, section Fifth pass). The whole of
+`signoff` then judged the eco_fix layout:
 
-The last whole sign-off run judged the fourth pass's sign-off layout, built from the RTL before the
-change, which has one flop and one gate fewer: SIGNOFF OPEN, 26 checks passed, with ir and mutants
-open (runs/signoff.rst, section Port registers at both corners). Its ECO rounds are the ones that
-`make signoff` runs on the fifth pass: a repair of the routed database with every net routed again
-(flow variant eco), a threshold-swap round (eco_vt), and a fourth round (eco_fix) that splits slow
-clock leaves, delays early port registers, adds slew repeaters, puts the clock rule on the branch
-nets that its split made, rebuilds the power-only M8 and M9 straps at the widest the deck allows and
-swaps thresholds once more. The figures below that name the fourth pass are that layout's, and they
-stand until the fifth pass has its own. What was open on it:
+    SIGNOFF FAIL lacquer_pmi (not signed off): 25 passed; failed: clocks; open: mutants, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- Own clock-tree check (7 passed, 6 failed, fourth pass): skew within clk is 140.5 ps at SS and
-  134.3 ps at FF against the plan's 50 ps (register paths -80.3 and -95.2 ps), and the trunk and
-  five register clock pins off a tree buffer fail. The same layout on the placement estimate reads
-  113.4 and 61.9 ps: the routed clock nets' wire delays are a median 1.45 times the estimate's,
-  scattered from 0.8 to 2.0 times per net, and the builder balances on the estimate. A trial tree
-  built with the correlated resistance, routed and extracted, read 206.4 ps over all registers and
-  was not taken (runs/clock-tree.rst, section Skew after routing). The clk port registers were
-  within the plan's 30 ps at both corners (-27.7 ps at SS, -27.2 ps at FF).
-- Static IR drop with one bump row (fourth pass): 2.62% on VDD and 2.61% on VSS against 2.4% (ir
-  check, each pad feeding the M9 straps under its footprint). The check loads the banks with their
-  Liberty power plus the specification's 4 and 3 mW (62.46 mW of banks), where the specification
-  takes 4 and 3 mW alone (38 mW), so the limit's bank power misstates the specification as the check
-  reads it. At the specification's bank power the project's solver reads 1.86% (VDD) and 1.92% (VSS)
-  with one row and 1.17% and 1.15% with two (runs/power.rst). M8 and M9 are at the widest the deck
-  allows.
-- Control mutants: 13 of 20 are caught against a bar of 14, on this RTL as on the one before. The
-  survivors are the Gram banks' and the beam scorer's clock tails and five others, which the
-  verification notes argue cannot change a port.
-- Size: 154,621 cells at synthesis, about three times the requirement's 50,000.
+Slack passes in both modes at every corner (setup +2.6 ps at SS, hold +0.03 ps at FF), as do
+electrical, routing, drc, lvs, gatesim (the reset_recommit run included), equiv, crossings and the
+rest (runs/signoff.rst, section Fifth pass). Three checks stay open, and each stands in
+signoff/pending with its figure and cause:
+
+- Clocks: one port register, the first flop of scan chain 14 (u_beam_scorer/n1_log[1] on
+  scan_in[14]), is clocked 60.7 ps after the clk mean at TT and 66.3 ps at FF against the
+  specification's 55.6 ps. The fourth round's leaf split moved it onto a buffer of its own, and the
+  rounds measure late port registers at SS only and leave the scan inputs out. It needs one more
+  ECO step and the whole run again, which have not been done. The run above ended in
+  FAIL because the row was added after it.
+- Static IR drop with one bump row: 2.90% on VDD and 2.82% on VSS against 2.4% (ir check, each pad
+  feeding the M9 straps under its footprint), up from 2.62% and 2.61% on the fourth pass at the
+  same grid and feed points. The cause of the rise has not been traced. The check loads the banks
+  with their Liberty power plus the specification's 4 and 3 mW (62.47 mW of banks), where the
+  specification takes 4 and 3 mW alone (38 mW), so the limit's bank power misstates the
+  specification as the check reads it. The project's solver at the specification's bank power is
+  in the targets table below. M8 and M9 are at the widest the deck allows.
+- Control mutants: 13 of 20 are caught against a bar of 14. The survivors are the Gram banks' and
+  the beam scorer's clock tails and five others, which the verification notes argue cannot change a
+  port.
+
+The own clock-tree check fails on skew (138.7 ps at SS against the plan's 50 ps), on eight Gram-bank
+RAM clock pins up to 72.3 ps after the mean, on the trunk and on ten register clock pins behind a
+gate's output (runs/clock-tree.rst, section Fifth pass). The size is 154,621 cells at synthesis,
+about three times the requirement's 50,000.
 
 This block is one flat level: it has no hardened sub-blocks, so its sign-off timing is already flat
 timing of the whole block.
@@ -72,18 +68,18 @@ timing of the whole block.
 | control outputs after reset | never unknown, every reset order | known in 5 orders | scripts/reset_xsim.py on the fifth pass's synthesized netlist |
 | setup at SS, func, placed | WNS at or above -56 ps before RTL freeze | -13.1 ps | runs/placement.rst, fifth pass |
 | setup at SS, shift, placed | met | +972.6 ps | runs/placement.rst, fifth pass |
-| SLVT share | at most 35% of cells | 16.2% at synthesis (fifth pass); 11.7% on the fourth pass's sign-off layout (19,044 SLVT and 47 RVT cells) | scripts/vt_share.py |
+| SLVT share | at most 35% of cells | 10.9% on the fifth pass's sign-off layout (17,862 SLVT, 145,406 LVT and 138 RVT cells); 16.2% at synthesis | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis (fifth pass) | scripts/gating_share.py |
-| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk, every chain shifts on the fifth pass's tree database and on the fourth pass's sign-off layout | scripts/scan_shift.py |
+| scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk; every chain shifts on the fifth pass's sign-off layout (23,708 flops) | scripts/scan_shift.py |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, sixth run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 | runs/function-checks.rst, sixth run |
-| static IR drop | at most 2.4% at full load | fourth pass: one bump row fed over each pad's footprint, 2.62% VDD and 2.61% VSS by the ir check on the sign-off layout, whose bank power is Liberty's plus the specification's (62.46 mW of banks against 38 mW); at the specification's bank power the own solver reads 1.86% (VDD) and 1.92% (VSS) with one row and 1.17% and 1.15% with two | runs/signoff.rst and runs/power.rst |
-| idle and partial-load power | at most 15% and 45% of full load | fourth pass: 4.8% and 23.7% (sign-off layout, sign-off's TT extraction) | runs/power.rst, scripts/power_ratios.py |
+| static IR drop | at most 2.4% at full load | fifth pass's sign-off layout, one bump row fed over each pad's footprint: 2.90% VDD and 2.82% VSS by the ir check, whose bank power is Liberty's plus the specification's (62.47 mW of banks against 38 mW); at the specification's bank power the own solver reads 2.30% (VDD) and 2.21% (VSS) with one row and 1.48% and 1.55% with two | runs/signoff.rst and runs/power.rst, fifth pass |
+| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (fifth pass's sign-off layout, sign-off's TT extraction, the idle run with the defaults committed) | runs/power.rst, scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | fifth pass: setup +0.2 ps; hold repair stopped at its cap at -62.8 ps, and no SI pin is under the 10 ps margin after the SI step | runs/clock-tree.rst, fifth pass |
 | global routing | no overflow | no overflow, 1,452 mm (fifth pass) | runs/routing.rst, fifth pass |
-| detailed routing | no violation | none after six rounds (fifth pass) | runs/routing.rst, fifth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | fourth pass: 140.5 ps routed (SS) on the sign-off layout; port registers up to 27.7 ps (SS) and 27.2 ps (FF) off the mean | scripts/check_clock_tree.tcl, runs/clock-tree.rst, port registers at both corners |
-| setup and hold, every mode and corner, routed | met | fourth pass: setup +2.0 ps (SS), hold +1.09 ps (FF) on the sign-off layout; fifth pass before its ECO: -160.5 ps and -80.8 ps on sign-off's extraction | runs/signoff.rst |
+| detailed routing | no violation | none on the fifth pass's sign-off layout (routing, drc and lvs pass) | runs/routing.rst and runs/signoff.rst, fifth pass |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 138.7 ps routed (SS) on the fifth pass's sign-off layout; the own set of port registers up to 17.4 ps (SS) and 27.8 ps (FF) off the mean; sign-off's wider set has one register 66.3 ps (FF) off it against the specification's 55.6 ps | scripts/check_clock_tree.tcl, runs/clock-tree.rst, fifth pass |
+| setup and hold, every mode and corner, routed | met | setup +2.6 ps (SS), hold +0.03 ps (FF) on the fifth pass's sign-off layout | runs/signoff.rst, fifth pass |
 
 ## Layout of the repository
 
@@ -136,7 +132,15 @@ the changed nets (flow/port_early.tcl, on `signoff`'s extraction of the grid sta
 and GDS: this is the sign-off layout. `make signoff` does all of that and runs every check of
 `signoff` on it; `make signoff-base` runs them on the flow's layout without the ECO (`-D
 variant=base`). `make cts-trial` and `make
-clock-pin-slew` build and measure trial clock trees in flow variants of their own. `make views` writes the hand-off views of the sign-off layout (GDS, LEF abstract, netlist, SPEF,
+clock-pin-slew` build and measure trial clock trees in flow variants of their own.
+
+Some targets stay in the Makefile for the record, outside `make signoff` and CI, since the fifth
+pass's layout does not need them. Each was last run at the commit named here, on the fourth pass's
+RTL: `make eco2` and `make eco2-final` (a second ECO round that split clock nets and routed every
+net again, commit 1e1c9a4), `make eco-final` and `make signoff-base` (the ECO stage's and the flow's
+layouts taken to GDS and judged alone, commit edfc582), `make eco-vt-final` (the threshold-swap
+round taken to GDS, commit aade800), and `make cts-trial`, `make cts-trial-route`, `make
+cts-trial-extract` and `make clock-pin-slew` (trial trees, commit b5ad251). `make views` writes the hand-off views of the sign-off layout (GDS, LEF abstract, netlist, SPEF,
 and a Liberty timing model and SDC for each mode at SS, TT and FF) into build/views once `make
 signoff` has run (doc/integration.rst, section Views). `make picture` draws a stage's layout, and `make picture-route` its routing as the flow's final
 report draws it.
