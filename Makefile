@@ -324,6 +324,62 @@ eco-fix-vt: eco-fix-vt-parasitics
 eco-fix-final:
 	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
 
+# Fifth round (flow variant eco_late) on the fourth round's swapped
+# database, timed on sign-off's extraction of it: port registers later than
+# 40 ps after the clk mean at SS, TT or FF, over the registers that the
+# functional mode puts on clk port paths (scan ports included), move to a
+# clock net above them within 20 um, with buffers at their clock pin where
+# that brings every corner nearer the mean (flow/port_late.tcl). On the
+# fifth pass the first flop of scan chain 14 stood 66.3 ps late at FF on
+# the fourth round's layout, which only held SS and the estimate and report
+# ports. A register that moves earlier loses setup on the paths into it
+# (the scan input of chain 14 carried hold buffers for its late clock), so
+# setup and then hold are repaired at the fourth round's margins, the changed nets are
+# routed on top of the kept wires and any violations again, the chains'
+# inner nets get the clock rule (eco-late-ndr), and threshold swaps on
+# sign-off's extraction of the result take the setup and hold misses that
+# are left.
+LATE_SPEF_OUT = build/signoff_late
+LATE_VARIANT = eco_late
+LATE_RESULTS = build/flow/results/asap7/lacquer_pmi/$(LATE_VARIANT)
+LATE_VT_SPEF_OUT = build/signoff_late_vt
+PORT_LATE_PS ?= 40
+.PHONY: eco-late-parasitics eco-late eco-late-vt-parasitics eco-late-vt eco-late-final
+eco-late-parasitics: eco-fix-vt
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(LATE_SPEF_OUT) -j 4
+
+eco-late: eco-late-parasitics
+	rm -rf $(LATE_RESULTS) && mkdir -p $(LATE_RESULTS)
+	cp $(FIX_RESULTS)/5_route.odb $(FIX_RESULTS)/5_route.sdc $(LATE_RESULTS)/
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_STEPS="port_tap port_late setup hold" LACQUER_ECO_ROUTE=changed \
+		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_LATE_PS=$(PORT_LATE_PS) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(LATE_SPEF_OUT)/lacquer_pmi/parasitics $(LATE_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_9_late run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
+		RUN_LOG_NAME_STEM=5_9_late_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
+
+# The buffer chains' inner nets, branches of the tree, on the clock rule
+.PHONY: eco-late-ndr
+eco-late-ndr: eco-late
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
+		RUN_LOG_NAME_STEM=5_9_ndr run RUN_SCRIPT=$(CURDIR)/flow/clock_ndr.tcl
+
+eco-late-vt-parasitics: eco-late-ndr
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(LATE_VARIANT) -D stage=5_route --out $(LATE_VT_SPEF_OUT) -j 4
+
+eco-late-vt: eco-late-vt-parasitics
+	$(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(LATE_VT_SPEF_OUT)/lacquer_pmi/parasitics $(LATE_VT_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_9_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
+
+eco-late-final:
+	$(ORFS) FLOW_VARIANT=$(LATE_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
+
 resume-final:
 	$(ORFS) do-finish do-gds
 
@@ -369,10 +425,10 @@ CI_CHECKS = model-test cases-check mutants early check-global-place
 ci:
 	$(MAKE) -j3 $(CI_CHECKS)
 
-# Every check, on the sign-off layout: the fourth ECO round's (flow
-# variant eco_fix) after its threshold swaps, on the threshold-swap round's
-# routed database, itself on the ECO stage's
-signoff: eco-fix-vt eco-fix-final
+# Every check, on the sign-off layout: the fifth ECO round's (flow variant
+# eco_late) after its threshold swaps, on the fourth round's (eco_fix),
+# itself on the threshold-swap round's and the ECO stage's
+signoff: eco-late-vt eco-late-final
 	signoff run signoff/lacquer_pmi.toml
 
 # Every check, on the flow's layout without the ECO stage (flow variant base)
@@ -423,13 +479,13 @@ VIEW_TARGETS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),vie
 views:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	$(MAKE) -j6 $(VIEW_TARGETS)
-	cp $(FIX_RESULTS)/6_final.gds $(VIEWS)/lacquer_pmi.gds
+	cp $(LATE_RESULTS)/6_final.gds $(VIEWS)/lacquer_pmi.gds
 	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/lacquer_pmi_$$corner.spef; done
 	python3 scripts/check_views.py --views $(VIEWS) --def $(SIGNOFF_OUT)/layout/final.def
 
 # view-MODE-CORNER-LABEL, the corner as the flow names it and as the views do
 view-%:
-	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=1 ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=1 ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		VIEW_MODE=$(word 1,$(subst -, ,$*)) CORNERS=$(word 2,$(subst -, ,$*)) VIEW_CORNER=$(word 3,$(subst -, ,$*)) \
 		VIEW_LAYOUT=$(if $(filter func-slow-SS,$*),1,0) \
 		VIEW_DB=$(CURDIR)/$(SIGNOFF_OUT)/layout/final.odb \
@@ -456,10 +512,10 @@ power-ratios:
 
 # Bump feed points for sign-off, with the row at its worst position (first
 # VDD bump at x = 0, make ir-two-rows), on the M9 straps of the sign-off
-# layout (its grid stage rebuilt them, make eco-fix-grid)
+# layout (the fourth round's grid stage rebuilt them, make eco-fix-grid)
 .PHONY: power-sources
 power-sources:
-	BUMP_X0=0 BUMP_FIRST=VDD POWER_DB=$(FIX_RESULTS)/6_final.odb \
+	BUMP_X0=0 BUMP_FIRST=VDD POWER_DB=$(LATE_RESULTS)/6_final.odb \
 		openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 # IR_POWER may name signoff's power/instances.tsv of a full run instead

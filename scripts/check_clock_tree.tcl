@@ -247,10 +247,16 @@ foreach corner $corners {
 }
 
 # Port registers
-# Registers on the paths of the estimate, report and APB ports, each against
-# its clock's mean at every corner.
+# Registers on the paths of the estimate, report, APB and scan ports, each
+# against its clock's mean at every corner, as the functional constraints
+# trace them (test_mode and scan_en held low). The scan ports joined the set
+# on the fifth pass, where the first flop of scan chain 14 stood 66.3 ps
+# after the clk mean at FF on sign-off's measure and outside the set of the
+# estimate, report and APB ports. The reset ports stay out: their paths are
+# bounded without clock latency (set_max_delay -ignore_clock_latency), so no
+# budget of theirs counts from the mean.
 set port_registers {}
-foreach port [get_ports {est_* rpt_* apb_*}] {
+foreach port [get_ports {est_* rpt_* apb_* scan_in[*] scan_out[*]}] {
     if {[get_property $port direction] eq "input"} {
         set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
     } else {
