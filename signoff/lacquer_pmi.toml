@@ -2,14 +2,14 @@ include = ["signoff/lacquer_pmi.limits.toml", "signoff/power_sources.toml", "sig
 design = "design.json"
 patience = 4
 
-# The sign-off layout is the fourth ECO round's (flow variant eco_fix), on
-# the threshold-swap round's routed database (eco_vt), itself on the ECO
-# stage's (eco); the others are judged with -D variant=eco_vt, eco or
-# base, and the ECO rounds extract the routed database before them
-# (-D stage=5_route)
+# The sign-off layout is the fifth ECO round's (flow variant eco_late), on
+# the fourth round's routed database (eco_fix), on the threshold-swap
+# round's (eco_vt), itself on the ECO stage's (eco); the others are judged
+# with -D variant=eco_fix, eco_vt, eco or base, and the ECO rounds extract
+# the routed database before them (-D stage=5_route)
 [vars]
 stage = "6_final"
-variant = "eco_fix"
+variant = "eco_late"
 
 [files]
 synth = "build/flow/results/asap7/lacquer_pmi/base/1_2_yosys.v"
