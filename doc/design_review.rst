@@ -129,7 +129,10 @@ record in runs/.
        stayed listed at its best, 2.62%; a halved M5 pitch has not been run. On the fifth
        pass's sign-off layout signoff ir reads 2.90% (VDD) and 2.82% (VSS), open, and the own
        script 2.30% with one row and 1.48% with two at the specification's bank power (runs/signoff
-       and runs/power, fifth pass); the rise at the same grid has not been traced
+       and runs/power, fifth pass); the fifth ECO round's layout reads the same. All 41 VDD
+       nodes over 2.4% lie in the top two rows of the channels between the Gram banks, where
+       the cells draw little, so the drop is the grid's near the top edge beside bank a2; what
+       moved it at the same grid since the fourth pass has not been traced
    * - B4
      - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
      - moderate

@@ -636,3 +636,60 @@ as before. Sign-off's clocks check on the same layout (runs/signoff.rst, section
 u_beam_scorer/n1_log[1] on scan_in[14] stands 60.7 ps after the mean at TT and 66.3 ps at FF against
 the specification's 55.6 ps. The own set of 214 does not hold that register. The fourth round's
 leaf split had moved it onto a buffer of its own.
+
+Fifth pass, fifth round
+~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/check_clock_tree.tcl now takes the registers of the scan ports too, each traced with the
+functional constraints (test_mode and scan_en held low). A first version also took the reset ports;
+on the eco_fix layout above (build/clock_check_p5w) it then failed at SS on the clk-side presetn
+synchronizer (u_rst_pclk_in_clk/q2, 59.9 ps early), a path bounded without clock latency, so the
+reset ports were taken out again. The same run failed at FF on n1_log[1] (+66.3 ps over 233
+registers), the register that sign-off had found, where the old set of 214 had passed.
+
+The fifth round (flow variant eco_late, runs/signoff.rst, section Fifth pass: the fifth ECO round)
+moved n1_log[1] to its gate's output behind ten buffers. ``make check-clock-tree
+CHECK_CLOCK_STAGE=6_final`` on that layout with the flow's 6_final.spef (build/clock_check_p5b), before the
+clock rule went on the buffers' inner nets, gave 4 passed and 9 failed::
+
+    FAIL  clk skew on register paths, slow             -83.1 ps over 46767 pairs          limit 50.0 ps
+    FAIL  clk port registers off the mean, slow        +33.3 ps over 230 registers        limit 30.0 ps
+          u_beam_scorer/n1_log\[1\]$_DFF_P_ on scan_in[14]
+    PASS  clk port registers off the mean, fast        -27.9 ps over 230 registers        limit 30.0 ps
+    FAIL  CLK_2S on non-leaf clock nets                1252 of 1261 nets                  limit all, at least one
+          without it: port_late_net_2 port_late_net_3 port_late_net_4 port_late_net_5 port_late_net_6
+
+n1_log[1] is within the specification's 55.6 ps but over the plan's 30 ps at SS on the flow's
+extraction (sign-off's read 33.3 ps too). The nine inner nets of the buffer chain are branches
+without CLK_2S, which ``make eco-late-ndr`` then gave them.
+
+On the sign-off layout (eco_late after ``make eco-late-ndr`` and its swaps, fill and GDS), the same
+check with its 6_final.spef (build/clock_check_p5c) gave 5 passed and 8 failed::
+
+    clk  slow insertion over 23569 clock pins: min 759.0, mean 825.3, max 897.7, p5 786.5, p50 823.9, p95 862.4 ps (no limit)
+    clk  fast insertion over 23569 clock pins: min 510.4, mean 562.0, max 629.6, p5 538.7, p50 558.3, p95 607.6 ps (no limit)
+    FAIL  register clock pins on a tree buffer         23734 of 23744                     limit all
+    FAIL  clk skew over all registers, slow            138.7 ps                           limit 50.0 ps
+    FAIL  clk skew on register paths, slow             -83.1 ps over 46767 pairs          limit 50.0 ps
+    FAIL  clk port registers off the mean, slow        +33.0 ps over 230 registers        limit 30.0 ps
+    PASS  clk port registers off the mean, fast        -27.9 ps over 230 registers        limit 30.0 ps
+    FAIL  clk trunk in order and untouched             BUFx16f_ASAP7_75t_L, x = 59.8 to 239.8 um limit west pin to middle, held
+    FAIL  RAM clock pins on own buffers, near the clk mean 2 of 10 RAMs, worst +72.4 ps       limit 10 of 10 within 50.0 ps
+    PASS  CLK_2S on non-leaf clock nets                1261 of 1261 nets                  limit all, at least one
+
+=============================================  =====================  =====================  ========
+item                                           fifth round (eco_late) fourth round (eco_fix) target
+=============================================  =====================  =====================  ========
+clk skew over all registers, SS / FF           138.7 / 119.2          138.7 / 119.2          50
+clk skew on register paths, SS / FF            -83.1 / -80.8          +103.4 / +92.7         50
+clk port registers off the mean, SS / FF       +33.0 / -27.9 (230)    -17.4 / -27.8 (214)    30
+RAM clock pins off the clk mean, SS            worst +72.4 (8 over)   worst +72.3 (8 over)   50
+register clock pins not on a tree buffer       10                     10                     0
+CLK_2S on branch nets                          1261 of 1261           1252 of 1252           all
+=============================================  =====================  =====================  ========
+
+The port registers meet the specification's 55.6 ps at every corner (sign-off's clocks check,
+runs/signoff.rst), and n1_log[1] stays 3.0 ps over the plan's 30 ps at SS on the flow's extraction.
+The largest register-path skew changed sign because the pairs launched from n1_log[1] no longer
+lead; the skew over all registers, the RAM clock pins, the trunk and the registers on a gate's
+output are as on the fourth round.

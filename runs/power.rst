@@ -461,3 +461,28 @@ idle, partial                  4.8%, 23.7%          4.8%, 23.7%
 the same straps (flow/grid_check.py read the same 44 grown M7 ends), and the worst node is again in
 the top row at the bank a2's clock buffer. The cause has not been traced. The two-row
 figure meets 2.4%, and the one-row figure of sign-off's check stays open (signoff/pending).
+
+The fifth round's layout
+------------------------
+
+On the export and TT extraction of the full sign-off run of the fifth round's layout (flow variant
+eco_late, runs/signoff.rst, section Fifth pass: the fifth ECO round), ``make power-ratios
+POWER_WORK=build/power_p5c`` read::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.952        16.678      0.3926    42.023   100.0%
+    partial        25268        5.721         3.808      0.4424     9.971    23.7%    45%
+    idle           13332        1.131         0.350      0.5520     2.033     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load
+
+``make ir-two-rows POWER_WORK=build/power_p5c``, with the specification's bank power (cells 42.03 mW,
+banks 38.00 mW)::
+
+    one_row   VDD        96      16.11     2.30  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.5300)
+    one_row   VSS       112      15.47     2.21  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.2600)
+    two_rows  VDD       200      10.38     1.48  delaybuf_124_clk (193.3200, 118.5300)
+    two_rows  VSS       208      10.83     1.55  u_gram_banks/u_bank_a2/u_macro_clk_buf (245.3490, 118.2600)
+    worst row position: at_0 VDD, 16.11 mV (2.30%); sign-off row (first bump VDD at 0 um): 16.11 mV
+    IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)
+
+Both figures are as on the fourth round's layout; the fifth round changed no supply shape.

@@ -62,6 +62,10 @@ ECO fourth round (fifth)    115 cells, 229 nets   n/a       n/a        n/a      
 ECO port step (fifth)       29 port, 32 hold buf  +1.3      0.0        -32.5     n/a       0        n/a
 swaps (fifth), LVT only     swaps, redone         -42.6     -0.043     +0.6      n/a       0        n/a
 swaps (fifth), two steps    swaps, fill, GDS      +2.6      0.0        +0.03     n/a       0        24,132
+ECO fifth round (fifth)     2 port, 12 hold buf   +2.1      0.0        +1.5      n/a       0        n/a
+swaps (fifth round)         none, fill, GDS       +2.1      0.0        +0.72     n/a       0        24,134
+clock rule (fifth round)    9 clock nets again    n/a       n/a        n/a       n/a       0        n/a
+swaps after the rule        none, fill, GDS       +2.1      0.0        +0.72     n/a       0        24,134
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.

@@ -68,3 +68,17 @@ runs/signoff.rst, section Fifth pass) wrote every view again, and the check read
     PASS  Liberty func SS arcs: 461 timing groups
     PASS  GDS extent: (0,0;479.52,119.88) inside the die (479.52, 119.88)
     Views check: 53 passed, 0 failed
+
+Fifth pass, fifth round
+-----------------------
+
+``make views`` on the fifth round's layout (flow variant eco_late, the export and extraction of its
+full sign-off run, runs/signoff.rst, section Fifth pass: the fifth ECO round) wrote every view
+again, and the check read::
+
+    PASS  GDS extent: (0,0;479.52,119.88) inside the die (479.52, 119.88)
+    Views check: 53 passed, 0 failed
+
+In the functional SS model est_data[0] has 654 ps of hold and -598 ps of setup, and rpt_valid
+follows the clk edge by 1,234 ps at the first entry of its rising delay table, as in the views of
+the fourth round's layout.
