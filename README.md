@@ -113,7 +113,7 @@ rule was limited to M4 to M7); `make route` preloads the machine's jemalloc wher
 This runs the reference model's tests, checks that the committed cases are up to date, runs the
 testbench, coverage and mutants through `signoff`, takes the flow through global placement, runs
 `signoff --early` on that database, and checks the floorplan and scan targets. The mutants run beside
-the flow. A clean clone with an empty HOME took 21 minutes 43 seconds on 15 cores with nothing beside it, and 18 minutes (1,078 s) at commit 8f331a9 beside the sign-off layout's extraction, swap and fill stages. `make place` takes the
+the flow. A clean clone with an empty HOME took 17 minutes 55 seconds on 15 cores with nothing beside it at commit b4b47ce (21 minutes 43 seconds on an earlier commit). `make place` takes the
 flow through detailed placement, `make cts` and `make route` go on through the clock tree and
 routing, and `make final` takes the routed database to fill and GDS (flow variant base). `make eco`
 copies the routed database into a flow variant of its own (eco), times it on `signoff`'s extraction
