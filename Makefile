@@ -380,6 +380,60 @@ eco-late-vt: eco-late-vt-parasitics
 eco-late-final:
 	$(ORFS) FLOW_VARIANT=$(LATE_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
 
+# Sixth round (flow variant eco_clk) on the fifth round's swapped database,
+# timed on sign-off's extraction of it. The fifth pass's tree had put four
+# BUFx16f delay buffers on each branch of the Gram banks' gated clock: the
+# eight banks' clock pins stood 50 to 72 ps after the clk mean at SS, and the
+# buffers sat at the one-side-fed ends of the top rows beside banks a1 and
+# a2, where the static IR drop peaked. The round takes out as many of them
+# as brings the RAMs nearest the mean (flow/ram_clock.tcl), puts registers
+# clocked straight from a gate's output behind a buffer where they stay
+# within 25 ps of the mean (flow/gate_buffer.tcl), moves port registers
+# later than 28 ps at SS, TT or FF to a net above them with no buffer added
+# (flow/port_late.tcl; the first flop of scan chain 14 stood 33 ps late at
+# SS behind the fifth round's ten buffers, which the timer had put 25 ps
+# earlier before their nets had wires, so only nets that carry wires are
+# tried), takes out buffers left without a load (flow/unloaded.tcl), and
+# delays the early register of each pair over 78 ps of register-path skew
+# at SS (flow/pair_skew.tcl). Setup and
+# hold are then repaired at the fourth round's margins, the changed nets
+# routed on top of the kept wires, and threshold swaps on sign-off's
+# extraction of the result take what is left. The steps put CLK_2S on the
+# nets they turn into branches.
+CLK_SPEF_OUT = build/signoff_clk
+CLK_VARIANT = eco_clk
+CLK_RESULTS = build/flow/results/asap7/lacquer_pmi/$(CLK_VARIANT)
+CLK_VT_SPEF_OUT = build/signoff_clk_vt
+CLK_PORT_LATE_PS ?= 28
+.PHONY: eco-clk-parasitics eco-clk eco-clk-vt-parasitics eco-clk-vt eco-clk-final
+eco-clk-parasitics: eco-late-vt
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(LATE_VARIANT) -D stage=5_route --out $(CLK_SPEF_OUT) -j 4
+
+eco-clk: eco-clk-parasitics
+	rm -rf $(CLK_RESULTS) && mkdir -p $(CLK_RESULTS)
+	cp $(LATE_RESULTS)/5_route.odb $(LATE_RESULTS)/5_route.sdc $(CLK_RESULTS)/
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_STEPS="ram_clock gate_buffer port_tap port_late unloaded pair_skew setup hold" LACQUER_ECO_ROUTE=changed \
+		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_LATE_PS=$(CLK_PORT_LATE_PS) LACQUER_PORT_LATE_BUFFERS=0 \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_10_clk run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
+		RUN_LOG_NAME_STEM=5_10_clk_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
+
+eco-clk-vt-parasitics: eco-clk
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(CLK_VARIANT) -D stage=5_route --out $(CLK_VT_SPEF_OUT) -j 4
+
+eco-clk-vt: eco-clk-vt-parasitics
+	$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_VT_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_VT_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_10_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
+
+eco-clk-final:
+	$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
+
 resume-final:
 	$(ORFS) do-finish do-gds
 
@@ -425,10 +479,10 @@ CI_CHECKS = model-test cases-check mutants early check-global-place
 ci:
 	$(MAKE) -j3 $(CI_CHECKS)
 
-# Every check, on the sign-off layout: the fifth ECO round's (flow variant
-# eco_late) after its threshold swaps, on the fourth round's (eco_fix),
-# itself on the threshold-swap round's and the ECO stage's
-signoff: eco-late-vt eco-late-final
+# Every check, on the sign-off layout: the sixth ECO round's (flow variant
+# eco_clk) after its threshold swaps, on the fifth round's (eco_late), the
+# fourth round's (eco_fix), the threshold-swap round's and the ECO stage's
+signoff: eco-clk-vt eco-clk-final
 	signoff run signoff/lacquer_pmi.toml
 
 # Every check, on the flow's layout without the ECO stage (flow variant base)
@@ -479,13 +533,13 @@ VIEW_TARGETS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),vie
 views:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	$(MAKE) -j6 $(VIEW_TARGETS)
-	cp $(LATE_RESULTS)/6_final.gds $(VIEWS)/lacquer_pmi.gds
+	cp $(CLK_RESULTS)/6_final.gds $(VIEWS)/lacquer_pmi.gds
 	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/lacquer_pmi_$$corner.spef; done
 	python3 scripts/check_views.py --views $(VIEWS) --def $(SIGNOFF_OUT)/layout/final.def
 
 # view-MODE-CORNER-LABEL, the corner as the flow names it and as the views do
 view-%:
-	$(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=1 ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=1 ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		VIEW_MODE=$(word 1,$(subst -, ,$*)) CORNERS=$(word 2,$(subst -, ,$*)) VIEW_CORNER=$(word 3,$(subst -, ,$*)) \
 		VIEW_LAYOUT=$(if $(filter func-slow-SS,$*),1,0) \
 		VIEW_DB=$(CURDIR)/$(SIGNOFF_OUT)/layout/final.odb \
@@ -515,7 +569,7 @@ power-ratios:
 # layout (the fourth round's grid stage rebuilt them, make eco-fix-grid)
 .PHONY: power-sources
 power-sources:
-	BUMP_X0=0 BUMP_FIRST=VDD POWER_DB=$(LATE_RESULTS)/6_final.odb \
+	BUMP_X0=0 BUMP_FIRST=VDD POWER_DB=$(CLK_RESULTS)/6_final.odb \
 		openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 # IR_POWER may name signoff's power/instances.tsv of a full run instead

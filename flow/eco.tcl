@@ -59,13 +59,14 @@ remove_fillers
 global_route -start_incremental
 
 # LACQUER_ECO_STEPS names the steps that run, in this order: clock_slew,
-# clock_leaf_split, port_tap, port_early, port_late, slew_repeat, design
-# (slew and capacitance), setup, hold, si_hold.
+# clock_leaf_split, ram_clock, gate_buffer, port_tap, port_early,
+# port_late, unloaded, pair_skew, slew_repeat, design (slew and
+# capacitance), setup, hold, si_hold.
 set eco_steps [expr {[info exists ::env(LACQUER_ECO_STEPS)] ? $::env(LACQUER_ECO_STEPS) :
     "clock_slew port_tap port_early design setup hold si_hold"}]
 puts "eco: steps $eco_steps"
 foreach step $eco_steps {
-    if {$step ni {clock_slew clock_leaf_split port_tap port_early port_late slew_repeat design setup hold si_hold}} {
+    if {$step ni {clock_slew clock_leaf_split ram_clock gate_buffer port_tap port_early port_late unloaded pair_skew slew_repeat design setup hold si_hold}} {
         error "eco: unknown step $step"
     }
 }
@@ -74,6 +75,12 @@ if {"clock_slew" in $eco_steps} {
 }
 if {"clock_leaf_split" in $eco_steps} {
     source $::env(PROJECT_DIR)/flow/clock_leaf_split.tcl
+}
+if {"ram_clock" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/ram_clock.tcl
+}
+if {"gate_buffer" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/gate_buffer.tcl
 }
 if {"port_tap" in $eco_steps} {
     source $::env(PROJECT_DIR)/flow/port_tap.tcl
@@ -86,6 +93,12 @@ if {"port_late" in $eco_steps} {
         error "eco: port_late needs port_tap before it"
     }
     source $::env(PROJECT_DIR)/flow/port_late.tcl
+}
+if {"unloaded" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/unloaded.tcl
+}
+if {"pair_skew" in $eco_steps} {
+    source $::env(PROJECT_DIR)/flow/pair_skew.tcl
 }
 if {"slew_repeat" in $eco_steps} {
     source $::env(PROJECT_DIR)/flow/slew_repeat.tcl

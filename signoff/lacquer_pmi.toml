@@ -2,14 +2,15 @@ include = ["signoff/lacquer_pmi.limits.toml", "signoff/power_sources.toml", "sig
 design = "design.json"
 patience = 4
 
-# The sign-off layout is the fifth ECO round's (flow variant eco_late), on
-# the fourth round's routed database (eco_fix), on the threshold-swap
-# round's (eco_vt), itself on the ECO stage's (eco); the others are judged
-# with -D variant=eco_fix, eco_vt, eco or base, and the ECO rounds extract
-# the routed database before them (-D stage=5_route)
+# The sign-off layout is the sixth ECO round's (flow variant eco_clk), on
+# the fifth round's routed database (eco_late), the fourth round's
+# (eco_fix), the threshold-swap round's (eco_vt) and the ECO stage's (eco);
+# the others are judged with -D variant=eco_late, eco_fix, eco_vt, eco or
+# base, and the ECO rounds extract the routed database before them
+# (-D stage=5_route)
 [vars]
 stage = "6_final"
-variant = "eco_late"
+variant = "eco_clk"
 
 [files]
 synth = "build/flow/results/asap7/lacquer_pmi/base/1_2_yosys.v"
