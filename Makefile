@@ -381,25 +381,22 @@ eco-late-final:
 	$(ORFS) FLOW_VARIANT=$(LATE_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
 
 # Sixth round (flow variant eco_clk) on the fifth round's swapped database,
-# timed on sign-off's extraction of it. The fifth pass's tree had put four
-# BUFx16f delay buffers on each branch of the Gram banks' gated clock: the
-# eight banks' clock pins stood 50 to 72 ps after the clk mean at SS, and the
-# buffers sat at the one-side-fed ends of the top rows beside banks a1 and
-# a2, where the static IR drop peaked. The round takes out as many of them
-# as brings the RAMs nearest the mean (flow/ram_clock.tcl), puts registers
-# clocked straight from a gate's output behind a buffer where they stay
-# within 25 ps of the mean (flow/gate_buffer.tcl), moves port registers
-# later than 28 ps at SS, TT or FF to a net above them with no buffer added
-# (flow/port_late.tcl; the first flop of scan chain 14 stood 33 ps late at
-# SS behind the fifth round's ten buffers, which the timer had put 25 ps
-# earlier before their nets had wires, so only nets that carry wires are
-# tried), takes out buffers left without a load (flow/unloaded.tcl), and
-# delays the early register of each pair over 78 ps of register-path skew
-# at SS (flow/pair_skew.tcl). Setup and
-# hold are then repaired at the fourth round's margins, the changed nets
-# routed on top of the kept wires, and threshold swaps on sign-off's
+# timed on sign-off's extraction of it. It takes out the tree builder's
+# delay buffers above the Gram banks' clock pins as far as brings those
+# pins nearest the clk mean, and moves the buffers on those clock paths that
+# stand at a channel's one-side-fed end beyond the first M5 straps
+# (flow/ram_clock.tcl); puts registers clocked straight from a gate's
+# output behind a buffer where they stay within 25 ps of the mean
+# (flow/gate_buffer.tcl); moves port registers later than 28 ps at SS, TT
+# or FF to a net above them with no buffer added, since the timer sees no
+# wire on a new buffer's nets (flow/port_late.tcl); takes out buffers left
+# without a load (flow/unloaded.tcl); and delays the early register of each
+# pair over 78 ps of register-path skew at SS (flow/pair_skew.tcl). Setup
+# and hold are then repaired at the fourth round's margins, the changed
+# nets routed on top of the kept wires, and threshold swaps on sign-off's
 # extraction of the result take what is left. The steps put CLK_2S on the
-# nets they turn into branches.
+# nets they turn into branches (runs/signoff.rst, section Fifth pass: the
+# sixth ECO round).
 CLK_SPEF_OUT = build/signoff_clk
 CLK_VARIANT = eco_clk
 CLK_RESULTS = build/flow/results/asap7/lacquer_pmi/$(CLK_VARIANT)
@@ -430,6 +427,36 @@ eco-clk-vt: eco-clk-vt-parasitics
 		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_VT_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_VT_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_10_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
+
+# Hold left by the swaps: the buffers that the round moved include the Gram
+# banks' root clock buffer, which also clocks the accumulator's read-data
+# registers, and once routed their paths into the beam scorer's scan inputs
+# missed hold at FF by up to 26.4 ps, which the swaps took only to -2.4 ps
+# (runs/signoff.rst, section Fifth pass: the sixth ECO round). Hold is
+# repaired with buffers at the fourth round's margin on sign-off's
+# extraction of the swapped database (the swaps change no wire), the
+# changed nets are routed, and the swaps run once more on the result.
+CLK_HOLD_SPEF_OUT = build/signoff_clk_hold
+.PHONY: eco-clk-hold eco-clk-hold-parasitics eco-clk-hold-vt
+eco-clk-hold: eco-clk-vt
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_STEPS="hold" LACQUER_ECO_ROUTE=changed \
+		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_VT_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_VT_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_10_hold run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
+		RUN_LOG_NAME_STEM=5_10_hold_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
+
+eco-clk-hold-parasitics: eco-clk-hold
+	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(CLK_VARIANT) -D stage=5_route --out $(CLK_HOLD_SPEF_OUT) -j 4
+
+eco-clk-hold-vt: eco-clk-hold-parasitics
+	$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_HOLD_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_HOLD_SPEF_OUT)/parasitics)) \
+		RUN_LOG_NAME_STEM=5_10_hold_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
 
 eco-clk-final:
 	$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
@@ -482,7 +509,7 @@ ci:
 # Every check, on the sign-off layout: the sixth ECO round's (flow variant
 # eco_clk) after its threshold swaps, on the fifth round's (eco_late), the
 # fourth round's (eco_fix), the threshold-swap round's and the ECO stage's
-signoff: eco-clk-vt eco-clk-final
+signoff: eco-clk-hold-vt eco-clk-final
 	signoff run signoff/lacquer_pmi.toml
 
 # Every check, on the flow's layout without the ECO stage (flow variant base)

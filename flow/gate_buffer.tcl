@@ -1,17 +1,14 @@
 # Registers clocked straight from a clock gate's output (sourced by
 # flow/eco.tcl)
 #
-# The plan hangs every register clock pin on a tree buffer. The fifth pass's
-# tree left ten registers on a gate's output (five in the layer update, five
-# in the report unit's control gate), where the fourth pass's had five. For
-# each clock gate whose output drives register clock pins, those registers
-# are put behind one buffer (LACQUER_GATE_BUFFER_CELL, an SLVT BUFx4, the
-# fastest of its size) at their centroid. The buffer stays only if every
-# register it clocks then lies within LACQUER_GATE_BUFFER_PS (25 ps, the
-# plan's 30 ps for port registers less a margin for the new net's wire,
-# which the timer does not see until the next extraction) of the clk mean
-# at SS, TT and FF. The five layer-update registers already stand 38 to
-# 53 ps late, and a buffer would take them further from the mean. A gate
+# The plan hangs every register clock pin on a tree buffer. For each clock
+# gate whose output drives register clock pins, those registers are put
+# behind one buffer (LACQUER_GATE_BUFFER_CELL, an SLVT BUFx4, the fastest of
+# its size) at their centroid. The buffer stays only if every register it
+# clocks then lies within LACQUER_GATE_BUFFER_PS (25 ps: the plan's 30 ps
+# for port registers less a margin for the new net's wire, which the timer
+# does not see until the next extraction) of the clk mean at SS, TT and FF;
+# registers that already stand later than that stay on their gate. A gate
 # output left driving only tree cells is a branch and gets CLK_2S.
 
 source $::env(PROJECT_DIR)/flow/clock_common.tcl

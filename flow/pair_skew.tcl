@@ -3,22 +3,17 @@
 # The plan bounds the clock skew between the two clk registers of a timing
 # path. The own clock-tree check takes, for each endpoint, the worst setup
 # path into it and the launching register of that path, and reads launch
-# less capture arrival at SS and FF. On the fifth pass's sign-off layout the
-# worst pairs at SS were fourteen table registers of the beam scorer into
-# the layer update's write-data registers (-80.5 to -83.1 ps) and one
-# control register of the scorer into three select registers of lane 4
-# (+81.4 to +82.3 ps).
+# less capture arrival at SS and FF; pairs are taken here the same way.
 #
-# Pairs are taken as the check takes them, at SS and FF. The register on
-# the early side of each pair over LACQUER_PAIR_SKEW_PS (78 ps) at SS (the
-# launch where the skew is negative, the capture where it is positive) gets
-# one buffer (BUFx2) at its clock pin, if it is earlier than the clk mean at
-# both SS and FF, so that the buffer brings it toward the mean. SS alone
-# chooses: at FF the worst pair (-80.8 ps) is within the fourth pass's
-# figure (-95.2 ps), and its early register is a reset synchronizer's
+# The register on the early side of each pair over LACQUER_PAIR_SKEW_PS
+# (78 ps) at SS (the launch where the skew is negative, the capture where it
+# is positive) gets one buffer (BUFx2) at its clock pin, if it is earlier
+# than the clk mean at both SS and FF, so that the buffer brings it toward
+# the mean. SS alone chooses: the worst pair at FF is a reset synchronizer's
 # second stage, which the reset tap clocks early on purpose. The buffers
 # stand only if the worst pair skew then falls at SS and does not rise at
-# FF; otherwise they are all taken out again.
+# FF; otherwise they are all taken out again. A clock net left driving only
+# buffers gets CLK_2S.
 
 source $::env(PROJECT_DIR)/flow/clock_common.tcl
 

@@ -1,25 +1,32 @@
-# RAM clock pins back toward the clk mean (sourced by flow/eco.tcl)
+# RAM clock pins toward the clk mean, and their buffers off the channels'
+# one-side-fed ends (sourced by flow/eco.tcl)
 #
 # The plan hangs each RAM's clock pin on a buffer of its own within 50 ps of
-# the clk mean. On the fifth pass the tree builder's latency balancing put a
-# chain of four BUFx16f delay buffers on each of the two branches of the
-# Gram banks' gated clock (delaybuf_123 to 126 above banks a0, a1, b0 and
-# b1, delaybuf_127 to 130 above a2, a3, b2 and b3), and the eight banks'
-# clock pins stood 50 to 72 ps after the clk mean at SS. The chains sit in
-# the top two rows at the west ends of the channels beside banks a1 and a2,
-# whose rails only one M5 strap feeds, and they drew enough there to raise
-# the static IR drop of those rows by up to 5 mV above the rows below them
-# (runs/power.rst, section The sixth round's layout).
+# the clk mean. The tree builder's latency balancing can put chains of delay
+# buffers (delaybuf_*, one load each) above those buffers; on the Gram
+# banks' clock they made the pins late and loaded the rails at the channels'
+# ends (runs/power.rst and runs/clock-tree.rst, sections on the sixth
+# round).
 #
-# Every chain of the builder's delay buffers (delaybuf_*, one load each)
-# above a RAM clock pin on clk is found by walking up from the pin through
-# buffers. For k = 0 to the chain's length, each RAM's offset from the clk
-# mean at SS, TT and FF is predicted with the k buffers nearest the RAMs
-# taken out, from each buffer's own stage delay (the next cell's input less
-# its own input arrival; the cells are alike, so the driver above sees the
-# same load). The k with the smallest worst offset over the chain's RAMs
-# and the three corners is taken, the larger k where two lie within 0.5 ps.
-# A buffer is taken out by moving its loads to its input net.
+# Every such chain above a RAM clock pin on clk is found by walking up from
+# the pin through buffers. For k = 0 to the chain's length, each RAM's
+# offset from the clk mean at SS, TT and FF is predicted with the k buffers
+# nearest the RAMs taken out, from each buffer's own stage delay (the next
+# cell's input less its own input arrival; the cells are alike, so the
+# driver above sees the same load). The k with the smallest worst offset
+# over the chain's RAMs and the three corners is taken, the larger k where
+# two lie within 0.5 ps. A buffer is taken out by moving its loads to its
+# input net.
+#
+# The rows of each channel between the banks start 1 um from a bank's edge,
+# and the M5 straps nearest that edge lie over the bank or its halo, where
+# no rail runs, so the rails between the edge and the first strap of each
+# rail inside the channel are fed from one side only (runs/power.rst,
+# section Drop by layer on the third pass's tree). After the removals, every
+# buffer on a clock path from a clock gate down to a Gram bank's clock pin
+# that stands in such an end moves along its row to the first free site
+# LACQUER_RAM_CLOCK_CLEAR_UM (1.0 um) or more beyond both rails' first
+# straps.
 
 source $::env(PROJECT_DIR)/flow/clock_common.tcl
 
@@ -128,6 +135,153 @@ dict for {top chain} $rc_chains {
     puts [format "ram clock: %d of the %d delay buffers from %s taken out (worst %.1f ps predicted)" \
         $best_k [llength $chain] $top $best_cost]
 }
+
+# Buffers on the Gram banks' clock paths at the one-side-fed channel ends
+set rc_clear [expr {[info exists ::env(LACQUER_RAM_CLOCK_CLEAR_UM)] ? $::env(LACQUER_RAM_CLOCK_CLEAR_UM) : 1.0}]
+set rc_dbu [$cc_block getDbUnitsPerMicron]
+foreach net {VDD VSS} {
+    set rc_straps($net) {}
+    foreach swire [[$cc_block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            lappend rc_straps($net) [expr {([$box xMin] + [$box xMax]) / 2.0 / $rc_dbu}]
+        }
+    }
+    set rc_straps($net) [lsort -real -unique $rc_straps($net)]
+    if {[llength $rc_straps($net)] == 0} {
+        error "ram clock: no M5 strap of $net"
+    }
+}
+set rc_macros {}
+foreach inst [$cc_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend rc_macros [list [expr {[$box xMin] / double($rc_dbu)}] [expr {[$box xMax] / double($rc_dbu)}] \
+            [expr {[$box yMin] / double($rc_dbu)}] [expr {[$box yMax] / double($rc_dbu)}]]
+    }
+}
+set rc_path_cells [dict create]
+foreach inst [$cc_block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_gram_banks/* [$inst getName]]} continue
+    set net [[$inst findITerm clk] getNet]
+    for {set hops 0} {$hops < 32 && $net ne "NULL"} {incr hops} {
+        set driver [lacquer_cc_driver $net]
+        if {$driver eq ""} break
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+        dict set rc_path_cells [$driver_inst getName] 1
+        set net [[$driver_inst findITerm A] getNet]
+    }
+}
+# The first free site in an instance's row from x onward (direction 1 east,
+# -1 west), on the row's site grid, in database units; "" where none
+proc lacquer_rc_free_site {inst x direction} {
+    global cc_block
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set row ""
+    foreach candidate [$cc_block getRows] {
+        lassign [$candidate getOrigin] ox oy
+        set candidate_box [$candidate getBBox]
+        if {$oy == $y && [$candidate_box xMin] <= [$box xMin] && [$candidate_box xMax] >= [$box xMax]} {
+            set row $candidate
+            break
+        }
+    }
+    if {$row eq ""} {
+        return ""
+    }
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set busy {}
+    foreach other [$cc_block getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= $y || [$other_box yMin] >= $y + [$box getDY]} continue
+        if {[$other_box xMax] < [$row_box xMin] || [$other_box xMin] > [$row_box xMax]} continue
+        lappend busy [list [$other_box xMin] [$other_box xMax]]
+    }
+    set x [expr {[$row_box xMin] + int(round(double($x - [$row_box xMin]) / $site)) * $site}]
+    for {set step 0} {$step < 400} {incr step} {
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+            return ""
+        }
+        set clash 0
+        foreach span $busy {
+            lassign $span bx0 bx1
+            if {$bx0 < $x + $width && $bx1 > $x} {
+                set clash 1
+                break
+            }
+        }
+        if {!$clash} {
+            return $x
+        }
+        set x [expr {$x + $direction * $site}]
+    }
+    return ""
+}
+
+set rc_moved 0
+foreach name [lsort [dict keys $rc_path_cells]] {
+    set inst [$cc_block findInst $name]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($rc_dbu)}]
+    set x1 [expr {[$box xMax] / double($rc_dbu)}]
+    set y0 [expr {[$box yMin] / double($rc_dbu)}]
+    set target ""
+    foreach macro $rc_macros {
+        lassign $macro mx0 mx1 my0 my1
+        if {$y0 < $my0 || $y0 > $my1} continue
+        # A bank to the west: the first strap of each rail past its halo
+        if {$mx1 <= $x0 && $x0 - $mx1 < 10.0} {
+            set first {}
+            foreach net {VDD VSS} {
+                foreach x $rc_straps($net) {
+                    if {$x > $mx1 + 1.0} {
+                        lappend first $x
+                        break
+                    }
+                }
+            }
+            set edge [tcl::mathfunc::max {*}$first]
+            if {$x0 < $edge} {
+                set target [expr {$edge + $rc_clear}]
+            }
+        }
+        # A bank to the east: the last strap of each rail before its halo
+        if {$mx0 >= $x1 && $mx0 - $x1 < 10.0} {
+            set last {}
+            foreach net {VDD VSS} {
+                set found ""
+                foreach x $rc_straps($net) {
+                    if {$x < $mx0 - 1.0} {
+                        set found $x
+                    }
+                }
+                lappend last $found
+            }
+            set edge [tcl::mathfunc::min {*}$last]
+            if {$x1 > $edge} {
+                set target [expr {$edge - $rc_clear - ($x1 - $x0)}]
+            }
+        }
+    }
+    if {$target eq ""} continue
+    set direction [expr {$target > $x0 ? 1 : -1}]
+    set placed [lacquer_rc_free_site $inst [expr {int(round($target * $rc_dbu))}] $direction]
+    if {$placed eq ""} {
+        puts [format "ram clock: %s at x = %.3f um stays, no free site in its row" $name $x0]
+        continue
+    }
+    $inst setLocation $placed [$box yMin]
+    set target [expr {$placed / double($rc_dbu)}]
+    incr rc_moved
+    puts [format "ram clock: %s moved from x = %.3f to %.3f um (row at y = %.2f um), off the channel's one-side-fed end" \
+        $name $x0 $target $y0]
+}
+puts "ram clock: $rc_moved buffers on the Gram banks' clock paths moved off the channels' one-side-fed ends"
 
 sta::find_timing
 set rc_means [lacquer_cc_means]
