@@ -129,10 +129,14 @@ record in runs/.
        stayed listed at its best, 2.62%; a halved M5 pitch has not been run. On the fifth
        pass's sign-off layout signoff ir reads 2.90% (VDD) and 2.82% (VSS), open, and the own
        script 2.30% with one row and 1.48% with two at the specification's bank power (runs/signoff
-       and runs/power, fifth pass); the fifth ECO round's layout reads the same. All 41 VDD
-       nodes over 2.4% lie in the top two rows of the channels between the Gram banks, where
-       the cells draw little, so the drop is the grid's near the top edge beside bank a2; what
-       moved it at the same grid since the fourth pass has not been traced
+       and runs/power, fifth pass); the fifth ECO round's layout reads the same, with all 41
+       VDD nodes over 2.4% in the top two rows of the channels between the Gram banks. The sixth
+       ECO round traced the rise to the tree builder's delay
+       buffers on the Gram banks' clock, which stood with the banks' clock buffers at the
+       channels' west ends, where the rails are fed from one side; it took three of each four
+       out and moved the banks' clock buffers beyond the first M5 straps, and signoff ir on its
+       layout reads 2.61% (VDD) and 2.60% (VSS), open, at or below the fourth pass's 2.62% and
+       2.61% (runs/signoff and runs/power, the sixth round)
    * - B4
      - The accumulator and lanes come to 57,000 to 61,000 cells at LANES = 8.
      - moderate
@@ -185,7 +189,9 @@ record in runs/.
        from the nearest one, so a grid that passes at one position can fail at another.
      - serious
      - Sign-off feeds the grid at the worst row position that the bump pitch allows.
-     - signoff ir with the worst-position sources (not run yet)
+     - make ir-two-rows, which runs the one-row drop at every position that the pitch allows
+       and fails unless the sign-off row is the worst of them; signoff/power_sources.toml holds
+       that row (first VDD bump at x = 0), and signoff ir reads it (runs/power, runs/signoff)
    * - R5
      - A subband that starts between two register writes runs with a mixture of old and new
        configuration, and S changing from 7 to 8 can be captured as 0 or 15.

@@ -32,8 +32,8 @@ and pclk is inside the block, so the chip's timing needs no exception between th
 what the block's SDC states.
 
 The block's clock tree starts at the clk pin. On the sign-off layout its registers are reached
-between 759 and 898 ps after the pin at SS (mean 825 ps) and between 510 and 630 ps at FF (mean
-562 ps), with the flow's extraction (runs/clock-tree.rst, section Fifth pass, fifth round). The block's port budgets count from that mean, so a chip that balances its own tree to
+between 751 and 882 ps after the pin at SS (mean 818 ps) and between 504 and 628 ps at FF (mean
+559 ps), with the flow's extraction (runs/clock-tree.rst, section Sixth round). The block's port budgets count from that mean, so a chip that balances its own tree to
 the block should take the latency from the timing models, which carry it as the clock pin's
 clock-tree path, and not from these figures.
 
@@ -109,8 +109,8 @@ delays. clk and pclk carry no driving cell in those sessions, because the model 
 count that cell's delay into every arc while the chip drives them from its own tree. The models'
 VDD and VSS pins are turned into power and ground pins after they are written. Arcs are measured
 from the clock pin, so the setup times of the estimate inputs are negative. At SS in functional
-mode est_data[0] needs -598 ps of setup and 654 ps of hold, and rpt_valid follows the clk edge by
-about 1,240 ps at a light load, in the views of the sign-off layout (runs/views.rst, section Fifth pass, fifth round). Shift mode holds scan_en and test_mode at 1, so its models have arcs only on the ports
+mode est_data[0] needs -594 ps of setup and 650 ps of hold, and rpt_valid follows the clk edge by
+about 1,240 ps at a light load, in the views of the sign-off layout (runs/views.rst, section Fifth pass, sixth round). Shift mode holds scan_en and test_mode at 1, so its models have arcs only on the ports
 that shift mode times.
 
 The written SDC files replace the block's port budgets, which the block's own SDC sets against the

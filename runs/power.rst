@@ -486,3 +486,107 @@ banks 38.00 mW)::
     IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)
 
 Both figures are as on the fourth round's layout; the fifth round changed no supply shape.
+
+The sixth round's layout
+------------------------
+
+What raised the drop
+~~~~~~~~~~~~~~~~~~~~
+
+The fourth pass's databases are no longer on the machine, so the two layouts could not be set side
+by side; the fifth pass's was read instead. The voltage file that ``make ir-two-rows`` wrote for the
+sign-off row on the fifth round's layout (build/power_p5c/ir/one_row.VDD.voltage.csv, specification
+bank power) gives every instance's drop. In the channel between banks a2 and b2 (x 244 to 262 um),
+the worst instance of each row:
+
+==============  ==================  =========================================================
+row (y, um)     worst VDD drop      at
+==============  ==================  =========================================================
+102.87 to       10.8 to 11.6 mV     anywhere in the channel
+117.45
+117.99          14.26 mV            delaybuf_127_clk and delaybuf_128_clk, x = 245.75 um
+118.53          16.11 mV            u_gram_banks/u_bank_a2/u_macro_clk_buf, x = 245.35 um
+==============  ==================  =========================================================
+
+The rows below the top two all lie within 1 mV of each other; only the top two rows' west ends rise,
+by 3 to 5 mV, over the first 2 um of the channel. There stand the bank's own clock buffer
+(12.7 uW) and four BUFx16f delay buffers, delaybuf_127 to 130 (7.7 to 8.1 uW each), whose rail the
+nearest M5 strap feeds from 4.5 um east (section Drop by layer on the third pass's tree). The same
+four-buffer chain, delaybuf_123 to 126, stands at the west end of the a1/b1 channel (x = 192.7 um),
+where the next worst instances lie (14.68 mV). The eight buffers are the tree builder's latency
+balancing on the Gram banks' gated clock (clk_banks), one chain on each of its two branches, and
+the same chains put the eight banks' clock pins 50 to 72 ps after the clk mean at SS
+(runs/clock-tree.rst, section Sixth round). The fourth pass's RAM clock pins stood within 47.6 ps of
+the mean, which chains of 61 to 72 ps at SS would not have allowed, so its tree cannot have had
+chains of that length on those branches. The rise of the drop and the late RAM clock pins therefore have one cause, the
+delay buffers that the fifth pass's tree put at the one-side-fed ends of the top rows; the grid,
+the feed points and the cell power are the same on both passes.
+
+The sixth round (flow/ram_clock.tcl, runs/signoff.rst, section Fifth pass: the sixth ECO round)
+takes three of the four buffers out of each chain, the number that brings the eight RAM clock pins
+nearest the clk mean, and leaves delaybuf_123 and delaybuf_127.
+
+Trials before the round was settled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first version of the round took the six buffers out and moved nothing, and was routed (0
+violations). A run-time copy of ``scripts/ir_two_rows.tcl`` that skips the instance power of the
+cells the round removed and gives its 32 new cells (30 pair-skew buffers, the gate buffer and one
+hold buffer) no power, with the fifth round's instance power (build/power_p5c, specification bank
+power) and the sign-off row alone, read that database and two edited copies of it in memory:
+
+==============================================  ===============  ===============
+database                                        one row          two rows
+==============================================  ===============  ===============
+fifth round (make ir-two-rows, as above)        2.30% / 2.21%    1.48% / 1.55%
+six delay buffers out                           1.92% / 1.96%    1.29% / 1.35%
+and the two kept ones moved 6 um east           1.91% / 1.83%    1.14% / 1.35%
+and 10 to 12 rows down
+and bank a2's own clock buffer 12 rows down     1.92% / 1.86%    1.14% / 1.35%
+at the same x
+fourth pass's sign-off layout (as above)        1.86% / 1.92%    1.17% / 1.15%
+==============================================  ===============  ===============
+
+(VDD / VSS.) Taking the buffers out removed most of the rise; the kept delay buffer at the west end of
+the a1/b1 channel was then the worst VSS node (13.72 mV), and moving it and its twin east beyond the
+first M5 straps mended that. Bank a2's own clock buffer, moved down at the same x, read 13.45 mV at
+its new row: the channel's west end is fed from one side on every row, not only the top two. The
+round therefore moves each buffer on the banks' clock paths that stands between a bank's edge and
+the first strap of either rail along its row to the first free site 1 um beyond both straps.
+
+On the sign-off layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the export and TT extraction of the full sign-off run of the sixth round's layout (flow variant
+eco_clk, runs/signoff.rst, section Fifth pass: the sixth ECO round), ``make power-ratios
+POWER_WORK=build/power_p5d`` read::
+
+    run        window_ns  internal_mw  switching_mw  leakage_mw  total_mw  of_full  limit
+    workload       42892       24.921        16.666      0.3932    41.981   100.0%
+    partial        25268        5.709         3.803      0.4431     9.955    23.7%    45%
+    idle           13332        1.132         0.350      0.5527     2.035     4.8%    15%
+    POWER RATIOS PASS: idle 4.8%, partial 23.7% of full load
+
+``make ir-two-rows POWER_WORK=build/power_p5d``, with the specification's bank power (cells 41.98 mW,
+banks 38.00 mW)::
+
+    one_row   VDD        96      12.72     1.82  delaybuf_123_clk (198.9360, 118.5300)
+    one_row   VSS       112      13.29     1.90  delaybuf_123_clk (198.9360, 118.8000)
+    two_rows  VDD       200       8.41     1.20  delaybuf_123_clk (198.9360, 118.5300)
+    two_rows  VSS       208       7.55     1.08  u_gram_banks/u_bank_a2/u_macro (235.6680, 97.5840)
+    worst row position: at_0 VSS, 13.29 mV (1.90%); sign-off row (first bump VDD at 0 um): 13.29 mV
+    IR TWO ROWS PASS: the two-row drop is within 2.4% on both rails and the sign-off row is at the worst position (the one-row figure is judged by sign-off)
+
+=============================  ===================  ===================  ===================
+figure                         sixth round          fifth round          fourth pass
+=============================  ===================  ===================  ===================
+one row, own solver            1.82% / 1.90%        2.30% / 2.21%        1.86% / 1.92%
+two rows, own solver           1.20% / 1.08%        1.48% / 1.55%        1.17% / 1.15%
+one row, sign-off's ir check   2.610% / 2.602%      2.905% / 2.820%      2.617% / 2.612%
+idle, partial                  4.8%, 23.7%          4.8%, 23.7%          4.8%, 23.7%
+=============================  ===================  ===================  ===================
+
+(VDD / VSS.) Every one-row figure is at or below the fourth pass's; the two-row VDD figure is
+0.03 points above it and within 2.4%. The kept delay buffer of the a1/b1 branch (delaybuf_123, now
+at x = 198.9 um, beyond the first straps) is still the solver's worst node, in the top row. The ir
+check's one row stays over 2.4% and open (signoff/pending).

@@ -66,6 +66,11 @@ ECO fifth round (fifth)     2 port, 12 hold buf   +2.1      0.0        +1.5     
 swaps (fifth round)         none, fill, GDS       +2.1      0.0        +0.72     n/a       0        24,134
 clock rule (fifth round)    9 clock nets again    n/a       n/a        n/a       n/a       0        n/a
 swaps after the rule        none, fill, GDS       +2.1      0.0        +0.72     n/a       0        24,134
+ECO sixth round, first      6 out, routed         +2.1      0.0        +1.0      n/a       0        n/a
+ECO sixth round             47 cells, 61 nets     +2.1      0.0        -26.4     n/a       0        n/a
+swaps (sixth round)         85 swaps              +2.1      0.0        -2.4      n/a       0        n/a
+hold (sixth round)          20 hold buffers       +2.1      0.0        +1.0      n/a       0        n/a
+swaps after hold            none, fill, GDS       +2.1      0.0        +1.0      n/a       0        24,136
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.

@@ -82,3 +82,16 @@ again, and the check read::
 In the functional SS model est_data[0] has 654 ps of hold and -598 ps of setup, and rpt_valid
 follows the clk edge by 1,234 ps at the first entry of its rising delay table, as in the views of
 the fourth round's layout.
+
+Fifth pass, sixth round
+-----------------------
+
+``make views`` on the sixth round's layout (flow variant eco_clk, the export and extraction of its
+full sign-off run, runs/signoff.rst, section Fifth pass: the sixth ECO round) wrote every view
+again, and the check read::
+
+    PASS  GDS extent: (0,0;479.52,119.88) inside the die (479.52, 119.88)
+    Views check: 53 passed, 0 failed
+
+In the functional SS model est_data[0] has 650 ps of hold and -594 ps of setup, and rpt_valid
+follows the clk edge by 1,234 ps at the first entry of its rising delay table.

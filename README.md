@@ -7,7 +7,7 @@ precoder of every rank from 1 to 4, and reports the rank and its i1 and i2 indic
 ASAP7 block with ten SRAMs at 900 MHz, placed in a 4:1 strip between the channel estimator and the
 CSI encoder.
 
-![Routed sign-off layout (fifth pass, flow variant eco_late)](runs/6_final_late.png)
+![Routed sign-off layout (fifth pass, flow variant eco_clk)](runs/6_final_clk.png)
 
 The design is **not signed off**. After a reset of clk alone the block takes no subband until a
 COMMIT written after that reset has reached the clk side, so no subband is searched with the reset
@@ -15,46 +15,46 @@ defaults of a configuration that software never committed (bench run reset_recom
 on the RTL without the change). The flow takes the outline frozen with the RTL as fixed numbers,
 and make check-floorplan holds die and core to them exactly.
 
-The layout of this RTL (the fifth pass of the back end) was built with `make signoff`'s chain:
-the flow to a clean detailed route (flow variant base), the ECO stage with every net routed again
-(eco), a threshold-swap round (eco_vt), the fourth round (eco_fix) that splits slow clock leaves,
-delays early port registers, adds a slew repeater, repairs hold with buffers, puts the clock rule
-on the new branch nets, rebuilds the power-only M8 and M9 straps at the deck's widest, delays the
-port registers that stand more than 28 ps before the clk mean and swaps thresholds once more, and
-the fifth round (eco_late) that measures every register on a clk port path, the scan ports' among
-them, at SS, TT and FF and moves the late ones to a clock net above them with buffers at their
-clock pin. Every timing round reads the constraints after `signoff`'s own extraction, so that the
-port budgets count from the register that sign-off picks (runs/signoff.rst, sections Fifth pass and
-Fifth pass: the fifth ECO round). The whole of `signoff` then judged the eco_late layout:
+The sign-off layout of this RTL (the fifth pass of the back end) is built by `make signoff`'s
+chain: the flow to a clean detailed route (flow variant base), the ECO stage with every net routed
+again (eco), a threshold-swap round (eco_vt), the fourth round (eco_fix: clock leaf split, early
+port registers delayed, slew repeater, hold buffers, the clock rule on new branch nets, M8 and M9
+rebuilt at the deck's widest, swaps), the fifth round (eco_late: late port registers moved up their
+branch, the clock rule on the new chain, swaps) and the sixth round (eco_clk: the tree builder's
+delay buffers above the Gram banks' clock pins taken out as far as the round's estimate brought
+those pins to the clk mean, the banks' clock buffers moved off the channels' one-side-fed rail ends, registers on a
+gate's output buffered where they stay near the mean, n1_log[1] moved up its chain, the early
+register of each pair over 78 ps of skew delayed, hold buffers, swaps). Every timing round reads
+the constraints after `signoff`'s own extraction, so that the port budgets count from the register
+that sign-off picks (runs/signoff.rst, sections Fifth pass to Fifth pass: the sixth ECO round).
+The whole of `signoff` judged the eco_clk layout:
 
     SIGNOFF OPEN lacquer_pmi (not signed off): 26 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Slack passes in both modes at every corner (setup +2.1 ps at SS, hold +0.72 ps at FF), as do
-clocks (every one of the 230 clk port registers within 33.0 ps of the mean at SS, 24.3 ps at TT and
-27.8 ps at FF, against 55.6 ps), electrical, routing, drc, lvs, gatesim (the reset_recommit run
-included), equiv, crossings and the rest (runs/signoff.rst, section Fifth pass: the fifth ECO
-round). The fourth round's layout had failed clocks on the first flop of scan chain 14, 66.3 ps
-after the mean at FF, which no round had measured; the fifth round moved it. Two checks stay open,
-and each stands in signoff/pending with its figure and cause:
+Slack passes in both modes at every corner (setup +2.1 ps at SS, hold +0.012 ps at FF), as do
+clocks (every one of the 230 clk port registers within 23.4 ps of the mean at SS, 24.4 ps at TT and
+27.5 ps at FF, against 55.6 ps), electrical, routing, drc, lvs, gatesim (the reset_recommit run
+included), equiv, crossings and the rest (runs/signoff.rst, section Fifth pass: the sixth ECO
+round). Two checks stay open, and each stands in signoff/pending with its figure and cause:
 
-- Static IR drop with one bump row: 2.90% on VDD and 2.82% on VSS against 2.4% (ir check, each pad
-  feeding the M9 straps under its footprint), up from 2.62% and 2.61% on the fourth pass at the
-  same grid and feed points. All 41 VDD nodes over 2.4% lie in the top two rows of the channels
-  between the Gram banks, where the cells draw little, so the drop is the grid's near the top edge
-  beside bank a2; what moved it since the fourth pass has not been traced. The check loads the
-  banks with their Liberty power plus the specification's 4 and 3 mW (62.47 mW of banks), where the
-  specification takes 4 and 3 mW alone (38 mW), so the limit's bank power misstates the
+- Static IR drop with one bump row: 2.61% on VDD and 2.60% on VSS against 2.4% (ir check, each pad
+  feeding the M9 straps under its footprint), worst at the Gram banks' macros. The check loads the
+  banks with their Liberty power plus the specification's 4 and 3 mW (62.47 mW of banks), where
+  the specification takes 4 and 3 mW alone (38 mW), so the limit's bank power misstates the
   specification as the check reads it. The project's solver at the specification's bank power is
   in the targets table below. M8 and M9 are at the widest the deck allows.
 - Control mutants: 13 of 20 are caught against a bar of 14. The survivors are the Gram banks' and
   the beam scorer's clock tails and five others, which the verification notes argue cannot change a
   port.
 
-The own clock-tree check fails on skew (138.7 ps at SS against the plan's 50 ps), on eight Gram-bank
-RAM clock pins up to 72.4 ps after the mean, on the trunk, on ten register clock pins behind a
-gate's output, and on the plan's 30 ps for port registers, which n1_log[1] misses by 3.0 ps at SS on
-the flow's extraction (runs/clock-tree.rst, section Fifth pass, fifth round). The size is 154,621 cells at synthesis,
-about three times the requirement's 50,000.
+The own clock-tree check passes the port registers (within 23.4 ps at SS and 27.6 ps at FF on the
+flow's extraction, against the plan's 30 ps) and the clock rule, and fails on skew (130.8 ps at SS
+against the plan's 50 ps), on register-path skew (-77.9 ps), on the trunk, on five layer-update
+registers clocked from a gate's output, and on six Gram-bank RAM clock pins up to 67.3 ps before
+the mean at SS (runs/clock-tree.rst, section Sixth round). The same check's timing on the flow's
+extraction reads setup -40.6 ps where sign-off's reads +2.1 ps, which has not been traced.
+
+The size is 154,621 cells at synthesis, about three times the requirement's 50,000.
 
 This block is one flat level: it has no hardened sub-blocks, so its sign-off timing is already flat
 timing of the whole block.
@@ -70,18 +70,18 @@ timing of the whole block.
 | control outputs after reset | never unknown, every reset order | known in 5 orders | scripts/reset_xsim.py on the fifth pass's synthesized netlist |
 | setup at SS, func, placed | WNS at or above -56 ps before RTL freeze | -13.1 ps | runs/placement.rst, fifth pass |
 | setup at SS, shift, placed | met | +972.6 ps | runs/placement.rst, fifth pass |
-| SLVT share | at most 35% of cells | 10.9% on the fifth pass's sign-off layout (17,866 SLVT, 145,413 LVT and 150 RVT cells); 16.2% at synthesis | scripts/vt_share.py |
+| SLVT share | at most 35% of cells | 10.9% on the fifth pass's sign-off layout (17,878 SLVT, 145,351 LVT and 244 RVT cells); 16.2% at synthesis | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 99.7% at synthesis (fifth pass) | scripts/gating_share.py |
 | scan | 17 chains, one domain each, balanced | 16 x 1,471 or 1,472 clk and 1 x 161 pclk; every chain shifts on the fifth pass's sign-off layout (23,708 flops) | scripts/scan_shift.py |
 | coverage | 90% of lines and branches | 98.4% and 96.0% | runs/function-checks.rst, sixth run |
 | mutants | sign-off bars (26 of 30, 14 of 20) | 29 of 30 and 13 of 20 | runs/function-checks.rst, sixth run |
-| static IR drop | at most 2.4% at full load | fifth pass's sign-off layout, one bump row fed over each pad's footprint: 2.90% VDD and 2.82% VSS by the ir check, whose bank power is Liberty's plus the specification's (62.47 mW of banks against 38 mW); at the specification's bank power the own solver reads 2.30% (VDD) and 2.21% (VSS) with one row and 1.48% and 1.55% with two | runs/signoff.rst, fifth pass: the fifth ECO round; runs/power.rst, section The fifth round's layout |
-| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (fifth pass's sign-off layout, sign-off's TT extraction, the idle run with the defaults committed) | runs/power.rst, section The fifth round's layout; scripts/power_ratios.py |
+| static IR drop | at most 2.4% at full load | fifth pass's sign-off layout, one bump row fed over each pad's footprint: 2.61% VDD and 2.60% VSS by the ir check, whose bank power is Liberty's plus the specification's (62.47 mW of banks against 38 mW); at the specification's bank power the own solver reads 1.82% (VDD) and 1.90% (VSS) with one row and 1.20% and 1.08% with two | runs/signoff.rst, fifth pass: the sixth ECO round; runs/power.rst, section The sixth round's layout |
+| idle and partial-load power | at most 15% and 45% of full load | 4.8% and 23.7% (fifth pass's sign-off layout, sign-off's TT extraction, the idle run with the defaults committed) | runs/power.rst, section The sixth round's layout; scripts/power_ratios.py |
 | setup and hold after the clock tree, flow SDC, both corners | met | fifth pass: setup +0.2 ps; hold repair stopped at its cap at -62.8 ps, and no SI pin is under the 10 ps margin after the SI step | runs/clock-tree.rst, fifth pass |
 | global routing | no overflow | no overflow, 1,452 mm (fifth pass) | runs/routing.rst, fifth pass |
 | detailed routing | no violation | none on the fifth pass's sign-off layout (routing, drc and lvs pass) | runs/routing.rst and runs/signoff.rst, fifth pass |
-| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 138.7 ps routed (SS) on the fifth pass's sign-off layout; the 230 port registers, scan ports' included, up to 33.0 ps (SS) and 27.9 ps (FF) off the mean on the flow's extraction, within the specification's 55.6 ps on sign-off's | scripts/check_clock_tree.tcl, runs/clock-tree.rst, fifth pass, fifth round |
-| setup and hold, every mode and corner, routed | met | setup +2.1 ps (SS), hold +0.72 ps (FF) on the fifth pass's sign-off layout | runs/signoff.rst, fifth pass: the fifth ECO round |
+| clock skew within clk | at most 50 ps, port registers within 30 ps of the mean | 130.8 ps routed (SS) on the fifth pass's sign-off layout; the 230 port registers, scan ports' included, up to 23.4 ps (SS) and 27.6 ps (FF) off the mean on the flow's extraction, within the specification's 55.6 ps on sign-off's | scripts/check_clock_tree.tcl, runs/clock-tree.rst, section Sixth round |
+| setup and hold, every mode and corner, routed | met | setup +2.1 ps (SS), hold +0.012 ps (FF) on the fifth pass's sign-off layout | runs/signoff.rst, fifth pass: the sixth ECO round |
 
 ## Layout of the repository
 
@@ -113,7 +113,7 @@ rule was limited to M4 to M7); `make route` preloads the machine's jemalloc wher
 This runs the reference model's tests, checks that the committed cases are up to date, runs the
 testbench, coverage and mutants through `signoff`, takes the flow through global placement, runs
 `signoff --early` on that database, and checks the floorplan and scan targets. The mutants run beside
-the flow. A clean clone with an empty HOME took 17 minutes 55 seconds on 15 cores with nothing beside it at commit b4b47ce (21 minutes 43 seconds on an earlier commit). `make place` takes the
+the flow. A clean clone with an empty HOME took 17 minutes 55 seconds on 15 cores with nothing beside it at commit b4b47ce, and 28 minutes 43 seconds at commit fa88e6b at the lowest priority beside a sign-off run. `make place` takes the
 flow through detailed placement, `make cts` and `make route` go on through the clock tree and
 routing, and `make final` takes the routed database to fill and GDS (flow variant base). `make eco`
 copies the routed database into a flow variant of its own (eco), times it on `signoff`'s extraction
@@ -132,15 +132,28 @@ and `make eco-fix-vt` swaps thresholds on the result. `make eco-late` (flow vari
 flow/port_late.tcl) measures every register on a clk port path at SS, TT and FF on `signoff`'s
 extraction of that database, moves each one later than 40 ps to a clock net above it whose driver
 is within 20 um, with buffers at its clock pin, repairs setup and hold and routes the changed
-nets, `make eco-late-ndr` puts the clock rule on the buffer chains' inner nets, `make eco-late-vt`
-swaps thresholds, and `make eco-late-final` takes it to fill and GDS: this is the sign-off layout.
+nets, `make eco-late-ndr` puts the clock rule on the buffer chains' inner nets, and `make
+eco-late-vt` swaps thresholds. `make eco-clk` (flow variant eco_clk) takes out the tree builder's
+delay buffers above the Gram banks' clock pins as far as its estimate brings those pins nearest
+the clk mean (the routed layout reads them 46 to 67 ps early at SS),
+and moves the buffers on those clock paths that stand at a channel's one-side-fed end beyond the
+first M5 straps (flow/ram_clock.tcl), puts registers clocked straight from a gate's output behind a buffer where
+they stay within 25 ps of the mean (flow/gate_buffer.tcl), moves port registers later than 28 ps to
+a net above them that already carries a wire (flow/port_late.tcl) and takes out the buffers that
+leaves without a load (flow/unloaded.tcl), delays the early register of each pair over 78 ps of
+register-path skew at SS (flow/pair_skew.tcl), repairs setup and hold and routes the changed nets;
+`make eco-clk-vt` swaps thresholds, `make eco-clk-hold` repairs the hold that the swaps leave with
+buffers and routes the changed nets, `make eco-clk-hold-vt` swaps thresholds once more, and `make
+eco-clk-final` takes it to fill and GDS: this is the sign-off layout.
 `make signoff` does all of that and runs every check of `signoff` on it; `make signoff-base` runs them on the flow's layout without the ECO (`-D
 variant=base`). `make cts-trial` and `make
 clock-pin-slew` build and measure trial clock trees in flow variants of their own.
 
 Some targets stay in the Makefile for the record, outside `make signoff` and CI, since the fifth
 pass's layout does not need them. `make eco-fix-final` (the fourth round's layout taken to GDS) last
-ran for the fifth pass's eco_fix layout, which commit 3a724de records as judged. Each was last run at the commit named here, on the fourth pass's
+ran for the fifth pass's eco_fix layout, which commit 3a724de records as judged, and `make
+eco-late-final` (the fifth round's layout taken to GDS) for the eco_late layout, which commit
+c7cb719 records as judged. Each was last run at the commit named here, on the fourth pass's
 RTL: `make eco2` and `make eco2-final` (a second ECO round that split clock nets and routed every
 net again, commit 1e1c9a4), `make eco-final` and `make signoff-base` (the ECO stage's and the flow's
 layouts taken to GDS and judged alone, commit edfc582), `make eco-vt-final` (the threshold-swap
