@@ -24,20 +24,49 @@ floorplan:
 place:
 	$(ORFS) place
 
+# The chain from the clock tree to the sign-off layout runs as stages
+# (scripts/stage.py): a stage runs only when the content of what it reads,
+# its commands, the tools' versions or a stage before it have changed, and
+# leaves a stamp in build/stages once it has passed. A chain stopped part
+# way therefore goes on from the stage it stopped in, on this machine or on
+# one that has the same build folder. Each stage lists the project files it
+# reads; the flow's own makefile is given only do- targets after the clock
+# tree, which take its results as they are.
+STAGE = python3 scripts/stage.py
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_INPUTS = design.json $(DESIGN_FILES) constraints/flow.sdc flow/config.mk flow/parasitics.tcl \
+	flow/outline.tcl flow/scan.tcl flow/floorplan.tcl flow/post_floorplan.tcl flow/scan_replace.tcl \
+	flow/pdn.tcl flow/scan_stitch.tcl flow/supplies.tcl flow/clock_tree.tcl flow/clock_join.tcl \
+	flow/post_cts.tcl flow/force_tree.tcl flow/reset_tap.tcl flow/tree_repair.tcl flow/port_tap.tcl \
+	flow/si_hold.tcl flow/parasitics_update.tcl
+ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl
+# What sign-off's extraction reads besides the database
+EXTRACT_INPUTS = signoff/lacquer_pmi.toml signoff/lacquer_pmi.limits.toml design.json \
+	constraints/func.sdc constraints/shift.sdc
+# What every timing round reads (flow/signoff_load.tcl)
+ROUND_INPUTS = flow/config.mk flow/parasitics.tcl flow/signoff_load.tcl flow/parasitics_update.tcl \
+	constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(ROUND_INPUTS) flow/eco.tcl flow/eco_route.tcl
+REROUTE_INPUTS = flow/eco_reroute.tcl flow/eco_route.tcl
+VT_INPUTS = $(ROUND_INPUTS) flow/vt_swap.tcl flow/port_tap.tcl
+
+# Synthesis, floorplan, placement and the clock tree at eight threads
 cts:
-	$(ORFS) cts
+	$(STAGE) cts --inputs $(BASE_INPUTS) --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc -- \
+		$(ORFS) cts
 
 # Routing runs with jemalloc where the machine has it, and detailed routing
 # needs more than 40 GB (runs/routing.rst).
 JEMALLOC = $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 ROUTE_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
-route:
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=12 route
+route: cts
+	$(STAGE) route --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
+		$(ROUTE_ENV) $(ORFS) NUM_CORES=12 do-route
 
 # The routed layout to fill and GDS, without the ECO stage (flow variant base)
 final: route
-	$(ORFS) finish
+	$(ORFS) do-finish do-gds
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -94,7 +123,7 @@ clock-pin-slew:
 # Later stages alone, on the databases already built
 # The flow's own targets remake every earlier stage whose inputs are newer,
 # which a change to the flow's SDC makes true back to synthesis.
-.PHONY: resume-cts resume-route resume-final eco
+.PHONY: resume-cts resume-route resume-final
 resume-cts:
 	$(ORFS) do-4_1_cts do-4_cts
 
@@ -108,8 +137,9 @@ resume-route:
 # parasitics check alone, and loads TT as a third corner for clock slew.
 ECO_SPEF_OUT = build/signoff_eco
 .PHONY: eco-parasitics
-eco-parasitics:
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=base -D stage=5_route --out $(ECO_SPEF_OUT) -j 4
+eco-parasitics: route
+	$(STAGE) eco-parasitics --after route --inputs $(EXTRACT_INPUTS) --outputs $(ECO_SPEF_OUT) -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=base -D stage=5_route --out $(ECO_SPEF_OUT) -j 4
 
 # The ECO works in a flow variant of its own (eco), on a copy of the routed
 # database and its SDC, so that the layout without it stays in base beside
@@ -137,11 +167,13 @@ ECO_ROUTE ?= all
 # 3% of the cells, so hold keeps the flow's 10 ps.
 ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 10
-.PHONY: eco-final
+.PHONY: eco eco-final
 eco: eco-parasitics
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" \
+	$(STAGE) eco --after eco-parasitics --inputs $(ECO_INPUTS) flow/clock_slew.tcl flow/si_hold.tcl \
+		--outputs $(ECO_RESULTS)/5_route.odb -- \
+		rm -rf $(ECO_RESULTS) +++ mkdir -p $(ECO_RESULTS) +++ \
+		cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" \
 		LACQUER_ECO_STEPS="$(ECO_STEPS)" LACQUER_CLOCK_SPLIT=0 LACQUER_ECO_ROUTE=$(ECO_ROUTE) \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO_SPEF_OUT)/lacquer_pmi/parasitics $(ECO_SPEF_OUT)/parasitics)) \
@@ -168,7 +200,8 @@ ECO2_SETUP_MARGIN ?= 20
 ECO2_HOLD_MARGIN ?= 15
 .PHONY: eco2-parasitics eco2 eco2-final
 eco2-parasitics: eco
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(ECO_VARIANT) -D stage=5_route --out $(ECO2_SPEF_OUT) -j 4
+	$(STAGE) eco2-parasitics --after eco --inputs $(EXTRACT_INPUTS) --outputs $(ECO2_SPEF_OUT) -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(ECO_VARIANT) -D stage=5_route --out $(ECO2_SPEF_OUT) -j 4
 
 eco2: eco2-parasitics
 	rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS)
@@ -209,9 +242,10 @@ VT_SETUP_MARGIN ?= 2
 VT_HOLD_MARGIN ?= 0
 .PHONY: eco-vt eco-vt-final
 eco-vt: eco2-parasitics
-	rm -rf $(VT_RESULTS) && mkdir -p $(VT_RESULTS)
-	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(VT_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-vt --after eco2-parasitics --inputs $(VT_INPUTS) --outputs $(VT_RESULTS)/5_route.odb -- \
+		rm -rf $(VT_RESULTS) +++ mkdir -p $(VT_RESULTS) +++ \
+		cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(VT_RESULTS)/ +++ \
+		$(ORFS) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_VT_STEPS="$(VT_FIRST_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(ECO2_SPEF_OUT)/lacquer_pmi/parasitics $(ECO2_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_5_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
@@ -238,26 +272,32 @@ FIX_HOLD_MARGIN ?= 1
 FIX_ROUTE_ITERATIONS ?= 12
 .PHONY: eco-fix-parasitics eco-fix eco-fix-final
 eco-fix-parasitics: eco-vt
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(VT_VARIANT) -D stage=5_route --out $(FIX_SPEF_OUT) -j 4
+	$(STAGE) eco-fix-parasitics --after eco-vt --inputs $(EXTRACT_INPUTS) --outputs $(FIX_SPEF_OUT) -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(VT_VARIANT) -D stage=5_route --out $(FIX_SPEF_OUT) -j 4
 
+# The changed-nets route's violations are routed again with the kept nets
+# they touch (flow/eco_reroute.tcl), the stage's second command.
 eco-fix: eco-fix-parasitics
-	rm -rf $(FIX_RESULTS) && mkdir -p $(FIX_RESULTS)
-	cp $(VT_RESULTS)/5_route.odb $(VT_RESULTS)/5_route.sdc $(FIX_RESULTS)/
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-fix --after eco-fix-parasitics --inputs $(ECO_INPUTS) $(REROUTE_INPUTS) flow/clock_leaf_split.tcl \
+		flow/port_tap.tcl flow/port_early.tcl flow/slew_repeat.tcl flow/clock_common.tcl \
+		--outputs $(FIX_RESULTS)/5_route.odb -- \
+		rm -rf $(FIX_RESULTS) +++ mkdir -p $(FIX_RESULTS) +++ \
+		cp $(VT_RESULTS)/5_route.odb $(VT_RESULTS)/5_route.sdc $(FIX_RESULTS)/ +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_STEPS="$(FIX_STEPS)" LACQUER_CLOCK_SPLIT=0 LACQUER_ECO_ROUTE=changed \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_SKEW_PS=40 \
 		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(FIX_SPEF_OUT)/lacquer_pmi/parasitics $(FIX_SPEF_OUT)/parasitics)) \
-		RUN_LOG_NAME_STEM=5_6_fix run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-	# the changed-nets route's violations, with the kept nets they touch
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		RUN_LOG_NAME_STEM=5_6_fix run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_7_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
 
 # The split's parent nets, now branches, on the clock rule
 .PHONY: eco-fix-ndr
 eco-fix-ndr: eco-fix
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-fix-ndr --after eco-fix --inputs $(ROUND_INPUTS) flow/clock_ndr.tcl flow/eco_route.tcl --db $(FIX_RESULTS)/5_route.odb -- \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_7_ndr run RUN_SCRIPT=$(CURDIR)/flow/clock_ndr.tcl
 
@@ -273,10 +313,12 @@ UPPER_PITCH ?= 6.0
 UPPER_OFFSET ?= 0.7
 .PHONY: eco-fix-grid
 eco-fix-grid: eco-fix-ndr
-	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-fix-grid --after eco-fix-ndr --inputs flow/config.mk flow/pdn.tcl flow/grid_upper.tcl flow/grid_check.py \
+		--db $(FIX_RESULTS)/5_route.odb -- \
+		$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_UPPER_WIDTH=$(UPPER_WIDTH) LACQUER_UPPER_PITCH=$(UPPER_PITCH) LACQUER_UPPER_OFFSET=$(UPPER_OFFSET) \
-		RUN_LOG_NAME_STEM=5_8_grid run RUN_SCRIPT=$(CURDIR)/flow/grid_upper.tcl
-	GRID_DB=$(FIX_RESULTS)/5_route.odb GRID_ENDS=build/flow/reports/asap7/lacquer_pmi/$(FIX_VARIANT)/5_grid_m7_ends.txt \
+		RUN_LOG_NAME_STEM=5_8_grid run RUN_SCRIPT=$(CURDIR)/flow/grid_upper.tcl +++ \
+		GRID_DB=$(FIX_RESULTS)/5_route.odb GRID_ENDS=build/flow/reports/asap7/lacquer_pmi/$(FIX_VARIANT)/5_grid_m7_ends.txt \
 		openroad -no_init -no_splash -exit -python flow/grid_check.py
 
 # Port registers to the plan's 30 ps of the clock mean at SS and FF, on
@@ -294,17 +336,19 @@ FIX_PORT_SPEF_OUT = build/signoff_fix
 PORT_SKEW_PS ?= 28
 .PHONY: eco-fix-port-parasitics eco-fix-port
 eco-fix-port-parasitics: eco-fix-grid
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_PORT_SPEF_OUT) -j 4
+	$(STAGE) eco-fix-port-parasitics --after eco-fix-grid --inputs $(EXTRACT_INPUTS) --outputs $(FIX_PORT_SPEF_OUT) --db $(FIX_RESULTS)/5_route.odb -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_PORT_SPEF_OUT) -j 4
 
 eco-fix-port: eco-fix-port-parasitics
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-fix-port --after eco-fix-port-parasitics --inputs $(ECO_INPUTS) $(REROUTE_INPUTS) flow/port_tap.tcl flow/port_early.tcl flow/clock_common.tcl --db $(FIX_RESULTS)/5_route.odb -- \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_STEPS="port_tap port_early hold" LACQUER_ECO_ROUTE=changed \
 		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_SKEW_PS=$(PORT_SKEW_PS) \
 		LACQUER_PORT_EARLY_CORNERS="slow fast" LACQUER_PORT_EARLY_NDR=1 \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(FIX_PORT_SPEF_OUT)/lacquer_pmi/parasitics $(FIX_PORT_SPEF_OUT)/parasitics)) \
-		RUN_LOG_NAME_STEM=5_8_port run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		RUN_LOG_NAME_STEM=5_8_port run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_8_port_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
 
@@ -313,10 +357,12 @@ eco-fix-port: eco-fix-port-parasitics
 FIX_VT_SPEF_OUT = build/signoff_port
 .PHONY: eco-fix-vt-parasitics eco-fix-vt
 eco-fix-vt-parasitics: eco-fix-port
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_VT_SPEF_OUT) -j 4
+	$(STAGE) eco-fix-vt-parasitics --after eco-fix-port --inputs $(EXTRACT_INPUTS) --outputs $(FIX_VT_SPEF_OUT) --db $(FIX_RESULTS)/5_route.odb -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(FIX_VT_SPEF_OUT) -j 4
 
 eco-fix-vt: eco-fix-vt-parasitics
-	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-fix-vt --after eco-fix-vt-parasitics --inputs $(VT_INPUTS) --db $(FIX_RESULTS)/5_route.odb -- \
+		$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(FIX_VT_SPEF_OUT)/lacquer_pmi/parasitics $(FIX_VT_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_8_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
@@ -346,33 +392,39 @@ LATE_VT_SPEF_OUT = build/signoff_late_vt
 PORT_LATE_PS ?= 40
 .PHONY: eco-late-parasitics eco-late eco-late-vt-parasitics eco-late-vt eco-late-final
 eco-late-parasitics: eco-fix-vt
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(LATE_SPEF_OUT) -j 4
+	$(STAGE) eco-late-parasitics --after eco-fix-vt --inputs $(EXTRACT_INPUTS) --outputs $(LATE_SPEF_OUT) -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(FIX_VARIANT) -D stage=5_route --out $(LATE_SPEF_OUT) -j 4
 
 eco-late: eco-late-parasitics
-	rm -rf $(LATE_RESULTS) && mkdir -p $(LATE_RESULTS)
-	cp $(FIX_RESULTS)/5_route.odb $(FIX_RESULTS)/5_route.sdc $(LATE_RESULTS)/
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-late --after eco-late-parasitics --inputs $(ECO_INPUTS) $(REROUTE_INPUTS) flow/port_tap.tcl flow/port_late.tcl flow/clock_common.tcl \
+		--outputs $(LATE_RESULTS)/5_route.odb -- \
+		rm -rf $(LATE_RESULTS) +++ mkdir -p $(LATE_RESULTS) +++ \
+		cp $(FIX_RESULTS)/5_route.odb $(FIX_RESULTS)/5_route.sdc $(LATE_RESULTS)/ +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_STEPS="port_tap port_late setup hold" LACQUER_ECO_ROUTE=changed \
 		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_LATE_PS=$(PORT_LATE_PS) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(LATE_SPEF_OUT)/lacquer_pmi/parasitics $(LATE_SPEF_OUT)/parasitics)) \
-		RUN_LOG_NAME_STEM=5_9_late run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		RUN_LOG_NAME_STEM=5_9_late run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_9_late_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
 
 # The buffer chains' inner nets, branches of the tree, on the clock rule
 .PHONY: eco-late-ndr
 eco-late-ndr: eco-late
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-late-ndr --after eco-late --inputs $(ROUND_INPUTS) flow/clock_ndr.tcl flow/eco_route.tcl --db $(LATE_RESULTS)/5_route.odb -- \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_9_ndr run RUN_SCRIPT=$(CURDIR)/flow/clock_ndr.tcl
 
 eco-late-vt-parasitics: eco-late-ndr
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(LATE_VARIANT) -D stage=5_route --out $(LATE_VT_SPEF_OUT) -j 4
+	$(STAGE) eco-late-vt-parasitics --after eco-late-ndr --inputs $(EXTRACT_INPUTS) --outputs $(LATE_VT_SPEF_OUT) --db $(LATE_RESULTS)/5_route.odb -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(LATE_VARIANT) -D stage=5_route --out $(LATE_VT_SPEF_OUT) -j 4
 
 eco-late-vt: eco-late-vt-parasitics
-	$(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-late-vt --after eco-late-vt-parasitics --inputs $(VT_INPUTS) --db $(LATE_RESULTS)/5_route.odb -- \
+		$(ORFS) FLOW_VARIANT=$(LATE_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(LATE_VT_SPEF_OUT)/lacquer_pmi/parasitics $(LATE_VT_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_9_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
@@ -404,26 +456,32 @@ CLK_VT_SPEF_OUT = build/signoff_clk_vt
 CLK_PORT_LATE_PS ?= 28
 .PHONY: eco-clk-parasitics eco-clk eco-clk-vt-parasitics eco-clk-vt eco-clk-final
 eco-clk-parasitics: eco-late-vt
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(LATE_VARIANT) -D stage=5_route --out $(CLK_SPEF_OUT) -j 4
+	$(STAGE) eco-clk-parasitics --after eco-late-vt --inputs $(EXTRACT_INPUTS) --outputs $(CLK_SPEF_OUT) -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(LATE_VARIANT) -D stage=5_route --out $(CLK_SPEF_OUT) -j 4
 
 eco-clk: eco-clk-parasitics
-	rm -rf $(CLK_RESULTS) && mkdir -p $(CLK_RESULTS)
-	cp $(LATE_RESULTS)/5_route.odb $(LATE_RESULTS)/5_route.sdc $(CLK_RESULTS)/
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-clk --after eco-clk-parasitics --inputs $(ECO_INPUTS) $(REROUTE_INPUTS) flow/ram_clock.tcl flow/gate_buffer.tcl \
+		flow/port_tap.tcl flow/port_late.tcl flow/unloaded.tcl flow/pair_skew.tcl flow/clock_common.tcl \
+		--outputs $(CLK_RESULTS)/5_route.odb -- \
+		rm -rf $(CLK_RESULTS) +++ mkdir -p $(CLK_RESULTS) +++ \
+		cp $(LATE_RESULTS)/5_route.odb $(LATE_RESULTS)/5_route.sdc $(CLK_RESULTS)/ +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_STEPS="ram_clock gate_buffer port_tap port_late unloaded pair_skew setup hold" LACQUER_ECO_ROUTE=changed \
 		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) LACQUER_PORT_TAP_MOVES=0 LACQUER_PORT_LATE_PS=$(CLK_PORT_LATE_PS) LACQUER_PORT_LATE_BUFFERS=0 \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_SPEF_OUT)/parasitics)) \
-		RUN_LOG_NAME_STEM=5_10_clk run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		RUN_LOG_NAME_STEM=5_10_clk run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_10_clk_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
 
 eco-clk-vt-parasitics: eco-clk
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(CLK_VARIANT) -D stage=5_route --out $(CLK_VT_SPEF_OUT) -j 4
+	$(STAGE) eco-clk-vt-parasitics --after eco-clk --inputs $(EXTRACT_INPUTS) --outputs $(CLK_VT_SPEF_OUT) --db $(CLK_RESULTS)/5_route.odb -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(CLK_VARIANT) -D stage=5_route --out $(CLK_VT_SPEF_OUT) -j 4
 
 eco-clk-vt: eco-clk-vt-parasitics
-	$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-clk-vt --after eco-clk-vt-parasitics --inputs $(VT_INPUTS) --db $(CLK_RESULTS)/5_route.odb -- \
+		$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_VT_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_VT_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_10_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
@@ -439,27 +497,32 @@ eco-clk-vt: eco-clk-vt-parasitics
 CLK_HOLD_SPEF_OUT = build/signoff_clk_hold
 .PHONY: eco-clk-hold eco-clk-hold-parasitics eco-clk-hold-vt
 eco-clk-hold: eco-clk-vt
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-clk-hold --after eco-clk-vt --inputs $(ECO_INPUTS) $(REROUTE_INPUTS) --db $(CLK_RESULTS)/5_route.odb -- \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_STEPS="hold" LACQUER_ECO_ROUTE=changed \
 		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_VT_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_VT_SPEF_OUT)/parasitics)) \
-		RUN_LOG_NAME_STEM=5_10_hold run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		RUN_LOG_NAME_STEM=5_10_hold run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl +++ \
+		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_10_hold_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
 
 eco-clk-hold-parasitics: eco-clk-hold
-	signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(CLK_VARIANT) -D stage=5_route --out $(CLK_HOLD_SPEF_OUT) -j 4
+	$(STAGE) eco-clk-hold-parasitics --after eco-clk-hold --inputs $(EXTRACT_INPUTS) --outputs $(CLK_HOLD_SPEF_OUT) --db $(CLK_RESULTS)/5_route.odb -- \
+		signoff run signoff/lacquer_pmi.toml --only parasitics -D variant=$(CLK_VARIANT) -D stage=5_route --out $(CLK_HOLD_SPEF_OUT) -j 4
 
 eco-clk-hold-vt: eco-clk-hold-parasitics
-	$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+	$(STAGE) eco-clk-hold-vt --after eco-clk-hold-parasitics --inputs $(VT_INPUTS) --db $(CLK_RESULTS)/5_route.odb -- \
+		$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(VT_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_VT_STEPS="$(VT_STEPS)" LACQUER_VT_SETUP_PS=$(VT_SETUP_MARGIN) LACQUER_VT_HOLD_PS=$(VT_HOLD_MARGIN) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_HOLD_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_HOLD_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_10_hold_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
 
-eco-clk-final:
-	$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
+eco-clk-final: eco-clk-hold-vt
+	$(STAGE) eco-clk-final --after eco-clk-hold-vt --inputs flow/config.mk \
+		--outputs $(CLK_RESULTS)/6_final.odb $(CLK_RESULTS)/6_final.gds -- \
+		$(ORFS) FLOW_VARIANT=$(CLK_VARIANT) ASAP7_USE_VT="$(VT_FLAVOURS)" do-finish do-gds
 
 resume-final:
 	$(ORFS) do-finish do-gds
@@ -468,10 +531,14 @@ clean-flow:
 	rm -rf build/flow/logs build/flow/objects build/flow/reports build/flow/results
 
 # Reference model and cases
-.PHONY: model-test cases cases-check bench mutants global-place early check-global-place ci signoff signoff-base picture
+.PHONY: model-test stage-test cases cases-check bench mutants global-place early check-global-place ci signoff signoff-base picture
 
 model-test:
 	python3 -m pytest -q model
+
+# The chain's stage runner (scripts/stage.py) on small shell stages
+stage-test:
+	python3 -m pytest -q tests/test_stage.py
 
 cases:
 	python3 model/gen_cases.py
@@ -502,14 +569,15 @@ check-global-place: global-place
 # The checks of every landing
 # The mutants run beside synthesis and global placement, which take most of
 # the time and use eight cores.
-CI_CHECKS = model-test cases-check mutants early check-global-place
+CI_CHECKS = model-test stage-test cases-check mutants early check-global-place
 ci:
 	$(MAKE) -j3 $(CI_CHECKS)
 
 # Every check, on the sign-off layout: the sixth ECO round's (flow variant
-# eco_clk) after its threshold swaps, on the fifth round's (eco_late), the
-# fourth round's (eco_fix), the threshold-swap round's and the ECO stage's
-signoff: eco-clk-hold-vt eco-clk-final
+# eco_clk) after its hold stage and threshold swaps, with fill and GDS. From
+# an empty build folder this runs the whole chain above, from synthesis on;
+# afterwards only the stages whose inputs changed.
+signoff: eco-clk-final
 	signoff run signoff/lacquer_pmi.toml
 
 # Every check, on the flow's layout without the ECO stage (flow variant base)

@@ -145,7 +145,13 @@ register-path skew at SS (flow/pair_skew.tcl), repairs setup and hold and routes
 `make eco-clk-vt` swaps thresholds, `make eco-clk-hold` repairs the hold that the swaps leave with
 buffers and routes the changed nets, `make eco-clk-hold-vt` swaps thresholds once more, and `make
 eco-clk-final` takes it to fill and GDS: this is the sign-off layout.
-`make signoff` does all of that and runs every check of `signoff` on it; `make signoff-base` runs them on the flow's layout without the ECO (`-D
+`make signoff` does all of that, from synthesis on when the build folder is empty, and runs every
+check of `signoff` on the result. From the clock tree to the sign-off layout each step runs as a
+stage of scripts/stage.py: a stage runs only when the content of the project files it reads, its
+commands, the tools' versions or a stage before it have changed, and leaves a stamp in
+build/stages once it has passed, so a chain stopped part way goes on from the stage it stopped in
+(a stage that edits a database in place starts again from its own copy of what it found). `make
+stage-test` tests that runner. `make signoff-base` runs the checks on the flow's layout without the ECO (`-D
 variant=base`). `make cts-trial` and `make
 clock-pin-slew` build and measure trial clock trees in flow variants of their own.
 
