@@ -47,6 +47,14 @@ round). Two checks stay open, and each stands in signoff/pending with its figure
   the beam scorer's clock tails and five others, which the verification notes argue cannot change a
   port.
 
+These figures are the fifth pass's layout's, which was built round by round while the ECO scripts
+changed. `make signoff` on an empty build folder with this commit's files (2026-12-26) rebuilt
+synthesis, placement, the clock tree and the detailed route exactly as the fifth pass had them,
+and its ECO stage then found 1,632 hold endpoints where the fifth pass's had found 1,510, since
+its timing now reads the constraints after sign-off's extraction; every later round therefore
+builds a layout of its own, which has not yet been judged (runs/signoff.rst, section The chain
+from an empty build folder).
+
 The own clock-tree check passes the port registers (within 23.4 ps at SS and 27.6 ps at FF on the
 flow's extraction, against the plan's 30 ps) and the clock rule, and fails on skew (130.8 ps at SS
 against the plan's 50 ps), on register-path skew (-77.9 ps), on the trunk, on five layer-update
