@@ -71,6 +71,10 @@ ECO sixth round             47 cells, 61 nets     +2.1      0.0        -26.4    
 swaps (sixth round)         85 swaps              +2.1      0.0        -2.4      n/a       0        n/a
 hold (sixth round)          20 hold buffers       +2.1      0.0        +1.0      n/a       0        n/a
 swaps after hold            none, fill, GDS       +2.1      0.0        +1.0      n/a       0        24,136
+global route (rebuild)      global routing        n/a       n/a        n/a       0         n/a      n/a
+detail route (rebuild)      six rounds            n/a       n/a        n/a       n/a       0        n/a
+ECO (rebuild)               all nets, routed      -12.1     n/a        -7.1      n/a       0        n/a
+swaps (rebuild), first      setup, slew, clock    +7.5      0.0        -7.1      n/a       0        n/a
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.
