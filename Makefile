@@ -486,20 +486,26 @@ eco-clk-vt: eco-clk-vt-parasitics
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_VT_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_VT_SPEF_OUT)/parasitics)) \
 		RUN_LOG_NAME_STEM=5_10_vt run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl
 
-# Hold left by the swaps: the buffers that the round moved include the Gram
-# banks' root clock buffer, which also clocks the accumulator's read-data
-# registers, and once routed their paths into the beam scorer's scan inputs
-# missed hold at FF by up to 26.4 ps, which the swaps took only to -2.4 ps
-# (runs/signoff.rst, section Fifth pass: the sixth ECO round). Hold is
-# repaired with buffers at the fourth round's margin on sign-off's
-# extraction of the swapped database (the swaps change no wire), the
+# The RAM clock pins on the route's wires, and the hold left by the swaps.
+# On sign-off's extraction of the round's routed database (the swaps change
+# no wire), the RAM clock step runs again without moves and trims each
+# chain above the Gram banks by up to three added buffers or by taking more
+# out (flow/ram_clock.tcl). The buffers that the round moved include the
+# Gram banks' root clock buffer, which also clocks the accumulator's
+# read-data registers, and once routed their paths into the beam scorer's
+# scan inputs missed hold at FF by up to 26.4 ps, which the swaps took only
+# to -2.4 ps (runs/signoff.rst, section Fifth pass: the sixth ECO round).
+# Hold is then repaired with buffers at the fourth round's margin, the
 # changed nets are routed, and the swaps run once more on the result.
 CLK_HOLD_SPEF_OUT = build/signoff_clk_hold
+RAM_CLOCK_ADD ?= 3
 .PHONY: eco-clk-hold eco-clk-hold-parasitics eco-clk-hold-vt
 eco-clk-hold: eco-clk-vt
-	$(STAGE) eco-clk-hold --after eco-clk-vt --inputs $(ECO_INPUTS) $(REROUTE_INPUTS) --db $(CLK_RESULTS)/5_route.odb -- \
+	$(STAGE) eco-clk-hold --after eco-clk-vt --inputs $(ECO_INPUTS) $(REROUTE_INPUTS) flow/ram_clock.tcl flow/clock_common.tcl \
+		--db $(CLK_RESULTS)/5_route.odb -- \
 		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
-		LACQUER_ECO_STEPS="hold" LACQUER_ECO_ROUTE=changed \
+		LACQUER_ECO_STEPS="ram_clock hold" LACQUER_RAM_CLOCK_ADD=$(RAM_CLOCK_ADD) LACQUER_RAM_CLOCK_MOVES=0 \
+		LACQUER_ECO_ROUTE=changed \
 		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(CLK_VT_SPEF_OUT)/lacquer_pmi/parasitics $(CLK_VT_SPEF_OUT)/parasitics)) \
@@ -507,6 +513,18 @@ eco-clk-hold: eco-clk-vt
 		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
 		RUN_LOG_NAME_STEM=5_10_hold_reroute run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl
+
+# The RAM clock paths stage by stage on a routed variant and sign-off's
+# extraction of it (a measurement, not a check; build/ram_clock_trace)
+.PHONY: ram-clock-trace
+TRACE_VARIANT ?= $(CLK_VARIANT)
+TRACE_SPEF_DIR ?= $(CLK_VT_SPEF_OUT)
+TRACE_OUT ?= build/ram_clock_trace/$(TRACE_VARIANT)
+ram-clock-trace:
+	$(ORFS) FLOW_VARIANT=$(TRACE_VARIANT) NUM_CORES=4 CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
+		ECO_SPEF_DIR=$(CURDIR)/$(firstword $(wildcard $(TRACE_SPEF_DIR)/lacquer_pmi/parasitics $(TRACE_SPEF_DIR)/parasitics)) \
+		LOG_DIR=$(CURDIR)/$(TRACE_OUT) REPORTS_DIR=$(CURDIR)/$(TRACE_OUT) OBJECTS_DIR=$(CURDIR)/$(TRACE_OUT)/objects \
+		RUN_LOG_NAME_STEM=ram_clock_trace run RUN_SCRIPT=$(CURDIR)/scripts/ram_clock_trace.tcl
 
 eco-clk-hold-parasitics: eco-clk-hold
 	$(STAGE) eco-clk-hold-parasitics --after eco-clk-hold --inputs $(EXTRACT_INPUTS) --outputs $(CLK_HOLD_SPEF_OUT) --db $(CLK_RESULTS)/5_route.odb -- \
@@ -531,7 +549,7 @@ clean-flow:
 	rm -rf build/flow/logs build/flow/objects build/flow/reports build/flow/results
 
 # Reference model and cases
-.PHONY: model-test stage-test cases cases-check bench mutants global-place early check-global-place ci signoff signoff-base picture
+.PHONY: model-test stage-test own-test cases cases-check bench mutants global-place early check-global-place ci signoff signoff-base picture
 
 model-test:
 	python3 -m pytest -q model
@@ -539,6 +557,10 @@ model-test:
 # The chain's stage runner (scripts/stage.py) on small shell stages
 stage-test:
 	python3 -m pytest -q tests/test_stage.py
+
+# The own checks' runner (scripts/own_checks.py) on stand-in commands
+own-test:
+	python3 -m pytest -q tests/test_own_checks.py
 
 cases:
 	python3 model/gen_cases.py
@@ -569,16 +591,62 @@ check-global-place: global-place
 # The checks of every landing
 # The mutants run beside synthesis and global placement, which take most of
 # the time and use eight cores.
-CI_CHECKS = model-test stage-test cases-check mutants early check-global-place
+CI_CHECKS = model-test stage-test own-test cases-check mutants early check-global-place
 ci:
 	$(MAKE) -j3 $(CI_CHECKS)
 
 # Every check, on the sign-off layout: the sixth ECO round's (flow variant
 # eco_clk) after its hold stage and threshold swaps, with fill and GDS. From
 # an empty build folder this runs the whole chain above, from synthesis on;
-# afterwards only the stages whose inputs changed.
+# afterwards only the stages whose inputs changed. The project's own checks
+# follow on the same layout whatever the signoff command's verdict, and the
+# target fails when that command fails or an own check fails with no row of
+# signoff/pending for its miss (scripts/own_checks.py).
 signoff: eco-clk-final
-	signoff run signoff/lacquer_pmi.toml
+	status=0; signoff run signoff/lacquer_pmi.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the sign-off layout: the flow's final
+# database, netlist and extraction of it, and for power and IR the signoff
+# command's export of the same layout (SIGNOFF_OUT, from make signoff). Each
+# runs alone as own-NAME; make own-checks runs them all and holds their
+# misses against signoff/pending.
+OWN_CHECKS = floorplan scan_shift reset_xsim gating_share vt_share clock_tree power_ratios ir_two_rows
+OWN_WORK = build/own_checks
+OWN_DB = $(CLK_RESULTS)/6_final.odb
+OWN_NETLIST = $(CLK_RESULTS)/6_final.v
+OWN_SPEF = $(CLK_RESULTS)/6_final.spef
+.PHONY: own-checks own-floorplan own-scan-shift own-reset-xsim own-gating-share own-vt-share own-clock-tree \
+	own-power-ratios own-ir-two-rows
+own-checks:
+	python3 scripts/own_checks.py --pending signoff/pending --work $(OWN_WORK) $(OWN_CHECKS)
+
+own-floorplan:
+	CHECK_PLACED_DB=$(OWN_DB) openroad -no_init -exit scripts/check_floorplan.tcl
+
+own-scan-shift:
+	python3 scripts/scan_shift.py $(OWN_DB) --work $(OWN_WORK)/scan_shift
+
+own-reset-xsim:
+	python3 scripts/reset_xsim.py $(OWN_NETLIST) --work $(OWN_WORK)/reset_xsim
+
+own-gating-share:
+	python3 scripts/gating_share.py $(OWN_NETLIST)
+
+own-vt-share:
+	python3 scripts/vt_share.py $(OWN_DB)
+
+own-clock-tree:
+	$(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_STAGE=6_final CHECK_CLOCK_DB=$(CURDIR)/$(OWN_DB) \
+		CHECK_CLOCK_SPEF=$(CURDIR)/$(OWN_SPEF) CLOCK_CHECK_DIR=$(OWN_WORK)/clock_tree
+
+# ir_two_rows takes the instance power that power_ratios writes
+own-power-ratios:
+	$(MAKE) --no-print-directory power-ratios POWER_WORK=$(OWN_WORK)/power
+
+own-ir-two-rows:
+	$(MAKE) --no-print-directory ir-two-rows POWER_WORK=$(OWN_WORK)/power
 
 # Every check, on the flow's layout without the ECO stage (flow variant base)
 signoff-base: final

@@ -13,10 +13,22 @@
 # offset from the clk mean at SS, TT and FF is predicted with the k buffers
 # nearest the RAMs taken out, from each buffer's own stage delay (the next
 # cell's input less its own input arrival; the cells are alike, so the
-# driver above sees the same load). The k with the smallest worst offset
-# over the chain's RAMs and the three corners is taken, the larger k where
-# two lie within 0.5 ps. A buffer is taken out by moving its loads to its
-# input net.
+# driver above sees the same load). With LACQUER_RAM_CLOCK_ADD = n (default
+# 0), k runs from -n, and a negative k adds |k| buffers of the chain's cell
+# below its last buffer, each predicted at that buffer's stage delay. The k
+# with the smallest worst offset over the chain's RAMs and the three corners
+# is taken, the larger k where two lie within 0.5 ps. A buffer is taken out
+# by moving its loads to its input net; an added one stands at the last
+# buffer's place until the ECO legalizes it, so its input wire is short.
+#
+# The prediction holds only for the wires that the timer reads: the nets
+# that an edit changes keep no parasitics until the next extraction, and
+# the moves below change wires that the timer still reads as they were. So
+# the first run (make eco-clk) takes buffers out and moves them, and a
+# second run on sign-off's extraction of the routed result (make
+# eco-clk-hold, LACQUER_RAM_CLOCK_ADD = 3, no moves) reads the offsets that
+# the route gave and trims each chain again, by buffers whose own wires are
+# short (runs/clock-tree.rst, section RAM clock pins after the route).
 #
 # The rows of each channel between the banks start 1 um from a bank's edge,
 # and the M5 straps nearest that edge lie over the bank or its halo, where
@@ -70,7 +82,13 @@ if {[dict size $rc_rams] == 0 && $rc_other == 0} {
     puts "ram clock: no RAM clock pin has delay buffers above it"
 }
 
+set rc_add [expr {[info exists ::env(LACQUER_RAM_CLOCK_ADD)] ? $::env(LACQUER_RAM_CLOCK_ADD) : 0}]
+set rc_moves [expr {[info exists ::env(LACQUER_RAM_CLOCK_MOVES)] ? $::env(LACQUER_RAM_CLOCK_MOVES) : 1}]
+if {![string is integer -strict $rc_add] || $rc_add < 0 || $rc_moves ni {0 1}} {
+    error "ram clock: LACQUER_RAM_CLOCK_ADD is '$rc_add' and LACQUER_RAM_CLOCK_MOVES '$rc_moves'"
+}
 set rc_removed 0
+set rc_added 0
 dict for {top chain} $rc_chains {
     # Stage delay of each buffer, per corner
     set stages {}
@@ -98,16 +116,21 @@ dict for {top chain} $rc_chains {
         lappend stages $stage
         puts [format "ram clock:   %s stage %s" $name [lacquer_cc_text $stage]]
     }
-    # Predicted worst offset with the last k buffers out
+    # Predicted worst offset with the last k buffers out, or -k added
     set best_k 0
     set best_cost ""
-    for {set k 0} {$k <= [llength $chain]} {incr k} {
+    for {set k [expr {-$rc_add}]} {$k <= [llength $chain]} {incr k} {
         set cut [dict create]
         foreach corner $cc_corners {
             dict set cut $corner 0.0
         }
+        if {$k < 0} {
+            foreach corner $cc_corners {
+                dict set cut $corner [expr {$k * [dict get [lindex $stages end] $corner]}]
+            }
+        }
         foreach stage [lrange $stages end-[expr {$k - 1}] end] {
-            if {$k == 0} break
+            if {$k <= 0} break
             foreach corner $cc_corners {
                 dict set cut $corner [expr {[dict get $cut $corner] + [dict get $stage $corner]}]
             }
@@ -119,7 +142,11 @@ dict for {top chain} $rc_chains {
                 set cost [expr {max($cost, abs([dict get $offsets $corner] - [dict get $cut $corner]))}]
             }
         }
-        puts [format "ram clock:   %d of %d out: worst %.1f ps predicted" $k [llength $chain] $cost]
+        if {$k < 0} {
+            puts [format "ram clock:   %d added below the %d: worst %.1f ps predicted" [expr {-$k}] [llength $chain] $cost]
+        } else {
+            puts [format "ram clock:   %d of %d out: worst %.1f ps predicted" $k [llength $chain] $cost]
+        }
         if {$best_cost eq "" || $cost < $best_cost + 0.5} {
             if {$best_cost eq "" || $cost < $best_cost} {
                 set best_cost $cost
@@ -128,12 +155,36 @@ dict for {top chain} $rc_chains {
         }
     }
     foreach name [lreverse [lrange $chain end-[expr {$best_k - 1}] end]] {
-        if {$best_k == 0} break
+        if {$best_k <= 0} break
         lacquer_cc_remove [$cc_block findInst $name]
         incr rc_removed
     }
-    puts [format "ram clock: %d of the %d delay buffers from %s taken out (worst %.1f ps predicted)" \
-        $best_k [llength $chain] $top $best_cost]
+    if {$best_k >= 0} {
+        puts [format "ram clock: %d of the %d delay buffers from %s taken out (worst %.1f ps predicted)" \
+            $best_k [llength $chain] $top $best_cost]
+    }
+    # Buffers added below the last one, each taking over all its loads
+    set last [$cc_block findInst [lindex $chain end]]
+    for {set n 0} {$n < -$best_k} {incr n} {
+        set out [[$last findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$out getITerms] {
+            if {[$iterm getInst] ne $last} {
+                lappend loads $iterm
+            }
+        }
+        lassign [$last getLocation] x y
+        set added [lacquer_cc_buffer ram_clock [[$last getMaster] getName] $out $loads $x $y]
+        lacquer_cc_branch_rule $out "ram clock"
+        lacquer_cc_branch_rule [[$added findITerm Y] getNet] "ram clock"
+        incr rc_added
+        puts "ram clock: [$added getName] ([[$last getMaster] getName]) added below [$last getName]"
+        set last $added
+    }
+    if {$best_k < 0} {
+        puts [format "ram clock: %d delay buffers added below %s's chain of %d (worst %.1f ps predicted)" \
+            [expr {-$best_k}] $top [llength $chain] $best_cost]
+    }
 }
 
 # Buffers on the Gram banks' clock paths at the one-side-fed channel ends
@@ -224,6 +275,10 @@ proc lacquer_rc_free_site {inst x direction} {
 }
 
 set rc_moved 0
+if {!$rc_moves} {
+    puts "ram clock: no moves (LACQUER_RAM_CLOCK_MOVES = 0)"
+    set rc_path_cells [dict create]
+}
 foreach name [lsort [dict keys $rc_path_cells]] {
     set inst [$cc_block findInst $name]
     set box [$inst getBBox]
@@ -292,4 +347,4 @@ dict for {top rams} $rc_rams {
         puts [format "ram clock: %s from %s to %s" $name [lacquer_cc_text $before] [lacquer_cc_text $after]]
     }
 }
-puts "ram clock: $rc_removed delay buffers taken out"
+puts "ram clock: $rc_removed delay buffers taken out, $rc_added added"

@@ -118,7 +118,8 @@ rule was limited to M4 to M7); `make route` preloads the machine's jemalloc wher
 
     make ci
 
-This runs the reference model's tests, checks that the committed cases are up to date, runs the
+This runs the reference model's tests, the tests of the chain's stage runner and of the own checks'
+runner, checks that the committed cases are up to date, runs the
 testbench, coverage and mutants through `signoff`, takes the flow through global placement, runs
 `signoff --early` on that database, and checks the floorplan and scan targets. The mutants run beside
 the flow. A clean clone with an empty HOME took 17 minutes 55 seconds on 15 cores with nothing beside it at commit b4b47ce, and 28 minutes 43 seconds at commit fa88e6b at the lowest priority beside a sign-off run. `make place` takes the
@@ -150,11 +151,18 @@ they stay within 25 ps of the mean (flow/gate_buffer.tcl), moves port registers 
 a net above them that already carries a wire (flow/port_late.tcl) and takes out the buffers that
 leaves without a load (flow/unloaded.tcl), delays the early register of each pair over 78 ps of
 register-path skew at SS (flow/pair_skew.tcl), repairs setup and hold and routes the changed nets;
-`make eco-clk-vt` swaps thresholds, `make eco-clk-hold` repairs the hold that the swaps leave with
+`make eco-clk-vt` swaps thresholds, `make eco-clk-hold` runs the RAM clock step again on
+`signoff`'s extraction of the routed round, without moves, trimming each chain above the Gram banks
+by up to three added buffers or by taking more out, repairs the hold that the swaps leave with
 buffers and routes the changed nets, `make eco-clk-hold-vt` swaps thresholds once more, and `make
 eco-clk-final` takes it to fill and GDS: this is the sign-off layout.
-`make signoff` does all of that, from synthesis on when the build folder is empty, and runs every
-check of `signoff` on the result. From the clock tree to the sign-off layout each step runs as a
+`make signoff` does all of that, from synthesis on when the build folder is empty, runs every
+check of `signoff` on the result, and then the project's own checks below on the same layout
+(`make own-checks`, scripts/own_checks.py), whatever `signoff`'s verdict. It prints each own
+check's result and fails when `signoff` fails or when an own check fails with a miss that no row
+of signoff/pending lists; a row for an own check names the check, or the check and the failed
+item as the check prints it (clock_tree:ram-clock-pins-on-own-buffers-near-the-clk-mean), and a
+row under which nothing failed fails the run too. `make own-NAME` runs one of them alone. From the clock tree to the sign-off layout each step runs as a
 stage of scripts/stage.py: a stage runs only when the content of the project files it reads, its
 commands, the tools' versions or a stage before it have changed, and leaves a stamp in
 build/stages once it has passed, so a chain stopped part way goes on from the stage it stopped in
@@ -179,16 +187,21 @@ report draws it.
 The `resume-cts`, `resume-route` and `resume-final` targets run a later stage on the databases
 already built. Misses that are known stand in signoff/pending with their figures and causes.
 
-The project's own checks cover what `signoff` does not measure:
+The project's own checks cover what `signoff` does not measure. `make signoff` runs the first
+eight on the sign-off layout, in this order, as `make own-checks` (own check names in brackets;
+their records go to build/own_checks):
 
 | target | check |
 |---|---|
-| make check-floorplan | outline, macro channels, supplies, scan chains traced in the database |
-| make check-clock-tree | insertion delay, skew, port registers, trunk, RAM clocks, wide rule, utilization |
-| make power-ratios | idle and partial-load power against full load, gate-level activity at TT |
-| make ir-two-rows | static drop with the sign-off row, two rows and the row at every position the pitch allows; the sign-off row must be the worst |
-| scripts/scan_shift.py | every chain shifts on a database's netlist |
-| scripts/reset_xsim.py | no control output is unknown after reset, in each reset order |
-| scripts/gating_share.py, scripts/vt_share.py | clock-gating share and SLVT share |
+| make check-floorplan (floorplan) | outline, macro channels, supplies, scan chains traced in the database; in make signoff on the final database |
+| scripts/scan_shift.py (scan_shift) | every chain shifts on a database's netlist; in make signoff on the final database |
+| scripts/reset_xsim.py (reset_xsim) | no control output is unknown after reset, in each reset order; in make signoff on the final netlist |
+| scripts/gating_share.py (gating_share) | clock-gating share; in make signoff on the final netlist |
+| scripts/vt_share.py (vt_share) | SLVT share; in make signoff on the final database |
+| make check-clock-tree (clock_tree) | insertion delay, skew, port registers, trunk, RAM clocks, wide rule, utilization; in make signoff on the final database and the flow's extraction of it |
+| make power-ratios (power_ratios) | idle and partial-load power against full load, gate-level activity at TT, on `signoff`'s export of the layout |
+| make ir-two-rows (ir_two_rows) | static drop with the sign-off row, two rows and the row at every position the pitch allows; the sign-off row must be the worst |
 | scripts/check_views.py (in make views) | the hand-off views against one another: files, outline, pins, clocks and supplies |
+
+`make own-test` tests the runner on stand-in commands.
 
