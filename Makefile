@@ -436,8 +436,9 @@ eco-late-final:
 # timed on sign-off's extraction of it. It takes out the tree builder's
 # delay buffers above the Gram banks' clock pins as far as brings those
 # pins nearest the clk mean, and moves the buffers on those clock paths that
-# stand at a channel's one-side-fed end beyond the first M5 straps
-# (flow/ram_clock.tcl); puts registers clocked straight from a gate's
+# stand at a channel's one-side-fed end beyond the first M5 straps, except
+# those on a net with more than 5 ps of wire delay at SS, which the ECO's
+# route would make again (flow/ram_clock.tcl); puts registers clocked straight from a gate's
 # output behind a buffer where they stay within 25 ps of the mean
 # (flow/gate_buffer.tcl); moves port registers later than 28 ps at SS, TT
 # or FF to a net above them with no buffer added, since the timer sees no

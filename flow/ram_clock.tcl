@@ -15,7 +15,9 @@
 # cell's input less its own input arrival; the cells are alike, so the
 # driver above sees the same load). With LACQUER_RAM_CLOCK_ADD = n (default
 # 0), k runs from -n, and a negative k adds |k| buffers of the chain's cell
-# below its last buffer, each predicted at that buffer's stage delay. The k
+# below its last buffer, each predicted at that buffer's cell delay alone:
+# the wire to the load moves to the added buffer's output, and the last
+# buffer then drives a short net, as the buffers inside a chain do. The k
 # with the smallest worst offset over the chain's RAMs and the three corners
 # is taken, the larger k where two lie within 0.5 ps. A buffer is taken out
 # by moving its loads to its input net; an added one stands at the last
@@ -38,7 +40,18 @@
 # buffer on a clock path from a clock gate down to a Gram bank's clock pin
 # that stands in such an end moves along its row to the first free site
 # LACQUER_RAM_CLOCK_CLEAR_UM (1.0 um) or more beyond both rails' first
-# straps.
+# straps, unless one of its nets has more wire delay at SS than
+# LACQUER_RAM_CLOCK_MOVE_WIRE_PS (5 ps) on the extraction: the ECO routes a
+# moved cell's nets again, and a long net can come back with a wire delay
+# far from the one the timer read. On the rebuilt chain's threshold-swap
+# round (eco_vt, sign-off's extraction) the banks' gated clock net
+# (clk_banks, from the gate to clkbuf_0_clk_banks) runs 162 um on M2 and M3
+# with 86 ps of wire delay at SS and 82 ps at FF. The fifth pass's sixth
+# round moved clkbuf_0_clk_banks by 2.9 um, and its routed layout read the
+# banks 46 to 67 ps before the mean at SS and 41 to 55 ps before it at FF
+# where the step had predicted them within 5.8 ps: alike at both corners,
+# as a change of wire delay is and a change of cell delay is not
+# (runs/clock-tree.rst, section RAM clock pins after the route).
 
 source $::env(PROJECT_DIR)/flow/clock_common.tcl
 
@@ -90,8 +103,10 @@ if {![string is integer -strict $rc_add] || $rc_add < 0 || $rc_moves ni {0 1}} {
 set rc_removed 0
 set rc_added 0
 dict for {top chain} $rc_chains {
-    # Stage delay of each buffer, per corner
+    # Stage delay of each buffer (to its load's input) and its cell delay
+    # alone, per corner
     set stages {}
+    set cells {}
     foreach name $chain {
         set inst [$cc_block findInst $name]
         set out [[$inst findITerm Y] getNet]
@@ -105,16 +120,20 @@ dict for {top chain} $rc_chains {
             error "ram clock: $name has no load"
         }
         set stage [dict create]
+        set cell [dict create]
         foreach corner $cc_corners {
             set from [lacquer_cc_arrival [lacquer_cc_pin $inst A] $corner]
+            set at_out [lacquer_cc_arrival [lacquer_cc_pin $inst Y] $corner]
             set to [lacquer_cc_arrival [lacquer_cc_pin [$load getInst] [[$load getMTerm] getName]] $corner]
-            if {$from eq "" || $to eq ""} {
+            if {$from eq "" || $at_out eq "" || $to eq ""} {
                 error "ram clock: no clk arrival across $name at the $corner corner"
             }
             dict set stage $corner [expr {$to - $from}]
+            dict set cell $corner [expr {$at_out - $from}]
         }
         lappend stages $stage
-        puts [format "ram clock:   %s stage %s" $name [lacquer_cc_text $stage]]
+        lappend cells $cell
+        puts [format "ram clock:   %s stage %s; cell alone %s" $name [lacquer_cc_text $stage] [lacquer_cc_text $cell]]
     }
     # Predicted worst offset with the last k buffers out, or -k added
     set best_k 0
@@ -126,7 +145,7 @@ dict for {top chain} $rc_chains {
         }
         if {$k < 0} {
             foreach corner $cc_corners {
-                dict set cut $corner [expr {$k * [dict get [lindex $stages end] $corner]}]
+                dict set cut $corner [expr {$k * [dict get [lindex $cells end] $corner]}]
             }
         }
         foreach stage [lrange $stages end-[expr {$k - 1}] end] {
@@ -274,6 +293,31 @@ proc lacquer_rc_free_site {inst x direction} {
     return ""
 }
 
+# The largest wire delay at SS, in ps, from a net's driver to any of its
+# loads that the clock reaches, on the wires that the timer reads
+proc lacquer_rc_wire_ps {net} {
+    set driver [lacquer_cc_driver $net]
+    if {$driver eq ""} {
+        error "ram clock: [$net getName] has no driver cell"
+    }
+    set from [lacquer_cc_arrival [lacquer_cc_pin [$driver getInst] [[$driver getMTerm] getName]] slow]
+    if {$from eq ""} {
+        error "ram clock: no clk arrival at the driver of [$net getName]"
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set to [lacquer_cc_arrival [lacquer_cc_pin [$iterm getInst] [[$iterm getMTerm] getName]] slow]
+        if {$to ne ""} {
+            set worst [expr {max($worst, $to - $from)}]
+        }
+    }
+    return $worst
+}
+set rc_move_wire_ps [expr {[info exists ::env(LACQUER_RAM_CLOCK_MOVE_WIRE_PS)] ? $::env(LACQUER_RAM_CLOCK_MOVE_WIRE_PS) : 5.0}]
+# Arrivals after the removals and additions
+sta::find_timing
+
 set rc_moved 0
 if {!$rc_moves} {
     puts "ram clock: no moves (LACQUER_RAM_CLOCK_MOVES = 0)"
@@ -324,6 +368,22 @@ foreach name [lsort [dict keys $rc_path_cells]] {
         }
     }
     if {$target eq ""} continue
+    # A moved cell's nets are routed again, and the route can give a long
+    # net a wire delay far from the one the timer reads now, so a buffer on
+    # a net with more wire delay than the bound stays
+    set long {}
+    foreach term {A Y} {
+        set net [[$inst findITerm $term] getNet]
+        set wire [lacquer_rc_wire_ps $net]
+        if {$wire > $rc_move_wire_ps} {
+            lappend long [format "%s %.1f ps" [$net getName] $wire]
+        }
+    }
+    if {[llength $long]} {
+        puts [format "ram clock: %s at x = %.3f um stays, its nets' wire delay at SS is over %.1f ps (%s)" \
+            $name $x0 $rc_move_wire_ps [join $long ", "]]
+        continue
+    }
     set direction [expr {$target > $x0 ? 1 : -1}]
     set placed [lacquer_rc_free_site $inst [expr {int(round($target * $rc_dbu))}] $direction]
     if {$placed eq ""} {

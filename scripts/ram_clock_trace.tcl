@@ -6,8 +6,9 @@
 # inverters and clock gates to the port, and prints for each cell its
 # master, place, the clk arrival at its input and output at SS and FF (ps,
 # midway between early and late), the cell's delay, the wire delay of its
-# output net to the next cell's input, and that net's routed length and
-# pin count. The RAM's offset from the clk mean heads each path.
+# output net to the next cell's input, and that net's routed state, wire
+# capacitance at SS and pin count. The RAM's offset from the clk mean heads
+# each path.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/signoff_load.tcl
@@ -35,12 +36,17 @@ proc rt_fmt {value} {
     return [format "%6.1f" $value]
 }
 
-proc rt_wire_um {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return "no wire"
+# The output net's routed state and its wire capacitance at SS on the
+# extraction read (the timer's report_net, in its units, fF)
+proc rt_wire {net} {
+    set routed [expr {[$net getWire] eq "NULL" ? "no wire" : "routed"}]
+    sta::redirect_string_begin
+    report_net -corner slow -digits 2 [$net getName]
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: (\S+)} $text -> cap]} {
+        error "ram clock trace: no wire capacitance for [$net getName] in: $text"
     }
-    return [format "%.1f um" [expr {[$wire getLength] / double($::dbu)}]]
+    return "$routed, wire $cap fF at SS"
 }
 
 set rams 0
@@ -87,7 +93,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         puts [format "  %-44s %-22s %-18s %s/%s %s/%s %s/%s %s/%s  %s, %s, %d pins" [$cell getName] $master \
             [format "(%.2f, %.2f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             [rt_fmt $in_s] [rt_fmt $in_f] [rt_fmt $out_s] [rt_fmt $out_f] [rt_fmt $cell_s] [rt_fmt $cell_f] \
-            [rt_fmt $wire_s] [rt_fmt $wire_f] [$net getName] [rt_wire_um $net] [llength [$net getITerms]]]
+            [rt_fmt $wire_s] [rt_fmt $wire_f] [$net getName] [rt_wire $net] [llength [$net getITerms]]]
         set load_inst $cell
         set load_term $input
         set net [[$cell findITerm $input] getNet]

@@ -144,9 +144,12 @@ is within 20 um, with buffers at its clock pin, repairs setup and hold and route
 nets, `make eco-late-ndr` puts the clock rule on the buffer chains' inner nets, and `make
 eco-late-vt` swaps thresholds. `make eco-clk` (flow variant eco_clk) takes out the tree builder's
 delay buffers above the Gram banks' clock pins as far as its estimate brings those pins nearest
-the clk mean (the routed layout reads them 46 to 67 ps early at SS),
-and moves the buffers on those clock paths that stand at a channel's one-side-fed end beyond the
-first M5 straps (flow/ram_clock.tcl), puts registers clocked straight from a gate's output behind a buffer where
+the clk mean (the fifth pass's round moved the banks' root clock buffer, so the banks' gated clock
+net, with 86 ps of wire delay at SS on the rebuilt chain's eco_vt layout, was routed again, and
+its routed layout read the banks 46 to 67 ps early at SS; runs/clock-tree.rst, section RAM clock
+pins after the route), and moves the buffers on those clock
+paths that stand at a channel's one-side-fed end beyond the first M5 straps, except a buffer on a
+net with more than 5 ps of wire delay at SS (flow/ram_clock.tcl), puts registers clocked straight from a gate's output behind a buffer where
 they stay within 25 ps of the mean (flow/gate_buffer.tcl), moves port registers later than 28 ps to
 a net above them that already carries a wire (flow/port_late.tcl) and takes out the buffers that
 leaves without a load (flow/unloaded.tcl), delays the early register of each pair over 78 ps of
