@@ -75,6 +75,7 @@ global route (rebuild)      global routing        n/a       n/a        n/a      
 detail route (rebuild)      six rounds            n/a       n/a        n/a       n/a       0        n/a
 ECO (rebuild)               all nets, routed      -12.1     n/a        -7.1      n/a       0        n/a
 swaps (rebuild), first      setup, slew, clock    +7.5      0.0        -7.1      n/a       0        n/a
+ECO fourth round (rebuild)  13 cells, 25 nets     +4.4      0.0        -10.5     n/a       0        n/a
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.
