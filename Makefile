@@ -491,21 +491,24 @@ eco-clk-vt: eco-clk-vt-parasitics
 # On sign-off's extraction of the round's routed database (the swaps change
 # no wire), the RAM clock step runs again without moves and trims each
 # chain above the Gram banks by up to three added buffers or by taking more
-# out (flow/ram_clock.tcl). The buffers that the round moved include the
-# Gram banks' root clock buffer, which also clocks the accumulator's
-# read-data registers, and once routed their paths into the beam scorer's
-# scan inputs missed hold at FF by up to 26.4 ps, which the swaps took only
-# to -2.4 ps (runs/signoff.rst, section Fifth pass: the sixth ECO round).
-# Hold is then repaired with buffers at the fourth round's margin, the
-# changed nets are routed, and the swaps run once more on the result.
+# out, where its banks stand more than 25 ps off the mean
+# (flow/ram_clock.tcl). On the fifth pass the round had moved the Gram
+# banks' root clock buffer, which also clocks the accumulator's read-data
+# registers, and once routed their paths into the beam scorer's scan inputs
+# missed hold at FF by up to 26.4 ps, which the swaps took only to -2.4 ps
+# (runs/signoff.rst, section Fifth pass: the sixth ECO round). Hold is
+# repaired here with buffers at the fourth round's margin, the changed nets
+# are routed, and the swaps run once more on the result.
 CLK_HOLD_SPEF_OUT = build/signoff_clk_hold
 RAM_CLOCK_ADD ?= 3
+RAM_CLOCK_KEEP_PS ?= 25
 .PHONY: eco-clk-hold eco-clk-hold-parasitics eco-clk-hold-vt
 eco-clk-hold: eco-clk-vt
 	$(STAGE) eco-clk-hold --after eco-clk-vt --inputs $(ECO_INPUTS) $(REROUTE_INPUTS) flow/ram_clock.tcl flow/clock_common.tcl \
 		--db $(CLK_RESULTS)/5_route.odb -- \
 		$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(CLK_VARIANT) NUM_CORES=$(ECO_CORES) CORNERS="slow fast typ" ASAP7_USE_VT="$(VT_FLAVOURS)" \
 		LACQUER_ECO_STEPS="ram_clock hold" LACQUER_RAM_CLOCK_ADD=$(RAM_CLOCK_ADD) LACQUER_RAM_CLOCK_MOVES=0 \
+		LACQUER_RAM_CLOCK_KEEP_PS=$(RAM_CLOCK_KEEP_PS) \
 		LACQUER_ECO_ROUTE=changed \
 		SETUP_SLACK_MARGIN=$(FIX_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) \
 		LACQUER_ECO_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \

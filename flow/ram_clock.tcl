@@ -19,7 +19,9 @@
 # the wire to the load moves to the added buffer's output, and the last
 # buffer then drives a short net, as the buffers inside a chain do. The k
 # with the smallest worst offset over the chain's RAMs and the three corners
-# is taken, the larger k where two lie within 0.5 ps. A buffer is taken out
+# is taken, the larger k where two lie within 0.5 ps, and none where the
+# chain's RAMs already stand within LACQUER_RAM_CLOCK_KEEP_PS (default 0) of
+# the mean at every corner. A buffer is taken out
 # by moving its loads to its input net; an added one stands at the last
 # buffer's place until the ECO legalizes it, so its input wire is short.
 #
@@ -30,7 +32,10 @@
 # second run on sign-off's extraction of the routed result (make
 # eco-clk-hold, LACQUER_RAM_CLOCK_ADD = 3, no moves) reads the offsets that
 # the route gave and trims each chain again, by buffers whose own wires are
-# short (runs/clock-tree.rst, section RAM clock pins after the route).
+# short, where its RAMs stand more than LACQUER_RAM_CLOCK_KEEP_PS = 25 ps,
+# half the plan's bound, off the mean, so that a chain already near the
+# mean keeps its cells and their load on the rails (runs/clock-tree.rst,
+# section RAM clock pins after the route).
 #
 # The rows of each channel between the banks start 1 um from a bank's edge,
 # and the M5 straps nearest that edge lie over the bank or its halo, where
@@ -97,6 +102,7 @@ if {[dict size $rc_rams] == 0 && $rc_other == 0} {
 
 set rc_add [expr {[info exists ::env(LACQUER_RAM_CLOCK_ADD)] ? $::env(LACQUER_RAM_CLOCK_ADD) : 0}]
 set rc_moves [expr {[info exists ::env(LACQUER_RAM_CLOCK_MOVES)] ? $::env(LACQUER_RAM_CLOCK_MOVES) : 1}]
+set rc_keep_ps [expr {[info exists ::env(LACQUER_RAM_CLOCK_KEEP_PS)] ? $::env(LACQUER_RAM_CLOCK_KEEP_PS) : 0.0}]
 if {![string is integer -strict $rc_add] || $rc_add < 0 || $rc_moves ni {0 1}} {
     error "ram clock: LACQUER_RAM_CLOCK_ADD is '$rc_add' and LACQUER_RAM_CLOCK_MOVES '$rc_moves'"
 }
@@ -166,12 +172,21 @@ dict for {top chain} $rc_chains {
         } else {
             puts [format "ram clock:   %d of %d out: worst %.1f ps predicted" $k [llength $chain] $cost]
         }
+        if {$k == 0} {
+            set kept_cost $cost
+        }
         if {$best_cost eq "" || $cost < $best_cost + 0.5} {
             if {$best_cost eq "" || $cost < $best_cost} {
                 set best_cost $cost
             }
             set best_k $k
         }
+    }
+    if {$best_k != 0 && $kept_cost <= $rc_keep_ps} {
+        puts [format "ram clock: %s's RAMs stand within %.1f ps of the mean (bound %.1f ps); the chain stays" \
+            $top $kept_cost $rc_keep_ps]
+        set best_k 0
+        set best_cost $kept_cost
     }
     foreach name [lreverse [lrange $chain end-[expr {$best_k - 1}] end]] {
         if {$best_k <= 0} break
