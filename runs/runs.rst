@@ -78,6 +78,7 @@ swaps (rebuild), first      setup, slew, clock    +7.5      0.0        -7.1     
 ECO fourth round (rebuild)  13 cells, 25 nets     +4.4      0.0        -10.5     n/a       0        n/a
 ECO port step (rebuild)     27 port, 3 hold buf   +5.4      0.0        +1.7      n/a       0        n/a
 swaps (rebuild), fourth     none                  +5.4      0.0        +1.7      n/a       0        n/a
+ECO fifth round (rebuild)   2 port, 6 hold buf    +5.3      0.0        +1.7      n/a       0        n/a
 ==========================  ====================  ========  =========  ========  ========  =======  ===========
 
 Records: synthesis, placement, function-checks, clock-tree, routing, power, signoff, views.
