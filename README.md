@@ -52,7 +52,7 @@ changed. `make signoff` on an empty build folder with this commit's files (2026-
 synthesis, placement, the clock tree and the detailed route exactly as the fifth pass had them,
 and its ECO stage then found 1,632 hold endpoints where the fifth pass's had found 1,510, since
 its timing now reads the constraints after sign-off's extraction; every later round therefore
-builds a layout of its own. That chain holds stamps through eco-late; its sixth round, whose RAM
+builds a layout of its own. That chain holds stamps through eco-late-ndr; its sixth round, whose RAM
 clock step now leaves buffers on long clock nets in place and runs again on the routed round's
 extraction (runs/clock-tree.rst, section RAM clock pins after the route), its layout, `signoff` on
 it and the own checks after it have not run yet (runs/signoff.rst, section The chain from an
